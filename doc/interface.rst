@@ -1,0 +1,699 @@
+Interface of the ACL classifier
+===============================
+
+The classifier accepts one IPv4 5-tuple header every two cycles of ``clk`` and
+returns, for every accepted header, one result on the east edge exactly 15
+cycles later. A result names the first rule that matches the header and its
+action (a hit), or reports a miss. A miss that received a miss ID is followed
+by a resolution on the miss-resolution stream once the fallback engine has
+scanned the rule table.
+
+This document gives everything that is observable at the ports and registers
+of the top (``acl_classifier``) and of its two partitions (``field_search`` and
+``xp_cache``). Cycle numbers count from the cycle in which ``hdr_valid`` is high
+at the port (cycle 0). A signal "in cycle n" is the value that is stable during
+cycle n and sampled at the rising edge that ends it.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 840 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Synchronous core reset, active low
+   * - ``s_axi_aclk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 1,680 ps, rising edges aligned with every other rising edge of ``clk``
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - ``s_axi_aclk``
+     - Synchronous AXI reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+     - Scan chains (see `Scan chains`_)
+   * - ``hdr_valid``
+     - in
+     - 1
+     - ``clk``
+     - Header valid
+   * - ``hdr_data``
+     - in
+     - 120
+     - ``clk``
+     - Header, see `Header format`_
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - Result valid
+   * - ``res_data``
+     - out
+     - 37
+     - ``clk``
+     - Result, see `Result format`_
+   * - ``mres_valid``
+     - out
+     - 1
+     - ``clk``
+     - Miss resolution valid
+   * - ``mres_data``
+     - out
+     - 20
+     - ``clk``
+     - Miss resolution, see `Resolution format`_
+   * - ``alarm``
+     - out
+     - 2
+     - ``clk``
+     - Bit 0 supply droop, bit 1 over-temperature
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - in/out
+     -
+     - ``s_axi_aclk``
+     - AXI4-Lite slave, 16-bit address, 32-bit data, no ``*prot``
+
+The AXI4-Lite signals are ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_awaddr[15:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``,
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[15:0]``, ``s_axi_rvalid``,
+``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``.
+
+Header format
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``hdr_data``
+     - Field
+   * - 119:88
+     - Source address
+   * - 87:56
+     - Destination address
+   * - 55:40
+     - Source port
+   * - 39:24
+     - Destination port
+   * - 23:16
+     - Protocol
+   * - 15:0
+     - Handle, returned unchanged with the result
+
+Result format
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``res_data``
+     - Field
+     - Hit
+     - Miss with ID
+     - Miss without ID
+   * - 36:21
+     - Handle
+     - handle
+     - handle
+     - handle
+   * - 20
+     - Hit
+     - 1
+     - 0
+     - 0
+   * - 19:12
+     - Rule
+     - matching rule
+     - 0
+     - 0
+   * - 11:4
+     - Action
+     - rule's action
+     - 1
+     - 0
+   * - 3:0
+     - Miss ID
+     - 0
+     - miss ID
+     - 0
+
+Resolution format
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``mres_data``
+     - Field
+   * - 19:16
+     - Miss ID
+   * - 15:8
+     - Rule (first match for the header that allocated the ID)
+   * - 7:0
+     - Action of that rule
+
+Header stream
+-------------
+
+A header is accepted in cycle n when ``hdr_valid`` is high in cycle n, the core
+is out of reset (``rst_n`` high in cycle n), and no header was accepted in
+cycle n-1. A header with ``hdr_valid`` high in the cycle right after an
+accepted one breaks the stream contract: it is dropped, counted in
+``OVERRUN``, and gets no result. So a valid in every cycle gives an accepted
+header in every other cycle.
+
+Every accepted header gets exactly one result, with ``res_valid`` high in
+cycle n+15. Results leave in the order of their headers. There is no
+back-pressure on either output stream.
+
+Each accepted header carries the table bank that was active in the cycle of
+its acceptance, and the two flags below. Every table that the lookup reads
+(field trees, class words, protocol classes) is read from that bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Value at acceptance
+     - Effect in the cache
+   * - live
+     - 1 once a commit has executed since the last core reset
+     - 0: the result is a miss without ID, with no hit, merge or allocation
+   * - alloc
+     - live, and no rule write has been requested since the last commit
+     - 0: the lookup may hit or merge but never allocates a pending entry
+
+Lookup outcome
+--------------
+
+The cache key of a header is {source address class, destination address
+class, source port class, destination port class, protocol class} (8, 8, 8, 8
+and 3 bits). A lookup is resolved in this order:
+
+1. If live is 0, the result is a miss without ID.
+2. If a valid way of the key's set holds the key, the result is a hit with the
+   way's rule and action.
+3. If a pending entry of the current generation holds the key, the lookup
+   merges onto it. If the entry has been resolved, the result is a hit with the
+   entry's rule and action. Otherwise the result is a miss with the entry's ID.
+4. If alloc is 1 and a pending entry is free, the lowest-numbered free entry is
+   allocated, and the result is a miss with its ID. The miss is queued for the
+   fallback engine.
+5. Otherwise the result is a miss without ID.
+
+The rule and action reported on a hit are always the first match of some
+header with the same key and bank, scanned against the rule table of the same
+commit period. Software must keep the class tables consistent with the rule
+table, as described in `Table update`_.
+
+Miss IDs and resolutions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fallback engine takes allocated misses in the order of allocation. For each
+it scans rules 0 to 255, one per cycle, with the 5-tuple of the header that
+allocated the entry, and stops at the first match. Rule 255 matches every
+header. The entry is then resolved, and ``mres_valid`` is high for one cycle
+with the ID, rule and action.
+
+The following hold for every miss ID e, and the bench checks each of them:
+
+* Every result that carries ID e leaves before ``mres`` of e.
+* After ``mres`` of e, no result carries ID e until e is allocated again. A
+  header with the same key is then reported as a hit.
+* Each allocation of e is followed by exactly one ``mres`` of e, unless the core
+  is reset first.
+* Between an allocation and its resolution, e is never allocated again.
+
+After the resolution the entry's rule and action are written into a way of
+the set (the fill), unless a commit has passed the cache since the entry was
+allocated, in which case the fill is dropped and only the resolution is
+reported. The entry is freed once the fill has been written and every lookup
+that read the set before the write has completed.
+
+A set never holds the same key twice. When the set has an invalid way, the fill
+takes the lowest-numbered invalid way; otherwise it replaces the way named by
+the set's round-robin pointer, which then advances.
+
+Table update
+------------
+
+Software writes the shadow bank of every table, then commits. Writes never
+touch the active bank, whatever bank bit the command holds.
+
+1. Field trees and class words are written with ``FIELD_DATA`` and
+   ``FIELD_CMD`` (see `Field table commands`_).
+2. Protocol classes are written with ``PROTO_CMD``.
+3. Rules are written with ``RULE_DATA0`` to ``RULE_DATA8`` and ``RULE_CMD``.
+   The rule table has one bank. A rule write request sets ``STATUS.rules_dirty``
+   until the next commit, and from then until that commit no lookup allocates.
+   The rule write itself waits until every pending entry has been freed and the
+   engine is idle, so an entry allocated before the request is scanned against
+   the old rules. ``STATUS.rule_busy`` is high while a write waits.
+4. ``COMMIT`` flips the active bank for every header accepted from the cycle in
+   which the commit executes. The commit passes down the pipeline between the
+   lookups around it. When it reaches the cache, the cache clears every valid
+   bit and advances its generation, so older pending entries no longer merge
+   and their fills are dropped.
+
+A commit executes only when no earlier commit is still travelling to the cache
+and no pending entry of an older generation remains. Otherwise ``COMMIT``
+completes with SLVERR and has no effect, and software retries after
+``STATUS.commit_busy`` falls. This keeps the one-bit generation unambiguous.
+
+Until the first commit after a core reset, every header is reported as a miss
+without ID, and the cache makes no fill.
+
+AXI4-Lite register map
+----------------------
+
+Registers are 32 bits wide and word-aligned. A write with ``s_axi_wstrb`` other
+than ``4'hf`` completes with SLVERR and has no effect. An access to an address
+that is not listed completes with SLVERR, and a read returns 0. A read of a
+write-only register returns 0 with OKAY. A write to a read-only register
+completes with SLVERR.
+
+Registers marked "core" are held in the ``clk`` domain, and an access to them
+goes through the core request handshake (see `Crossings between clk and
+s_axi_aclk`_). Registers marked "AXI" are held in the ``s_axi_aclk`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - AXI
+     - 0xAC1C0001
+     - Block identifier
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - core
+     - 0
+     - See `STATUS fields`_
+   * - 0x0008
+     - ``COMMIT``
+     - WO
+     - core
+     -
+     - Any write requests a commit
+   * - 0x000C
+     - ``OVERRUN``
+     - RO
+     - core
+     - 0
+     - Headers dropped for breaking the stream contract, wrapping at 2^32
+   * - 0x0020
+     - ``FIELD_DATA``
+     - RW
+     - AXI
+     - 0
+     - Data for the next field table command
+   * - 0x0024
+     - ``FIELD_CMD``
+     - WO
+     - core
+     -
+     - Field table command, see `Field table commands`_
+   * - 0x0030
+     - ``PROTO_CMD``
+     - WO
+     - core
+     -
+     - Bits 7:0 protocol, bits 10:8 its class, written into the shadow bank
+   * - 0x0040 to 0x0060
+     - ``RULE_DATA0`` to ``RULE_DATA8``
+     - RW
+     - AXI
+     - 0
+     - Rule staging words, see `Rule format`_
+   * - 0x0064
+     - ``RULE_CMD``
+     - WO
+     - core
+     -
+     - Bits 7:0 rule index. SLVERR, with no effect, while ``STATUS.rule_busy`` is high
+   * - 0x0070 to 0x007C
+     - ``SENSOR_CODE0`` to ``SENSOR_CODE3``
+     - RO
+     - core
+     - 0
+     - Bit 16 a code has arrived since reset, bits 9:0 the last code of channel 0 to 3
+   * - 0x0080
+     - ``DROOP_THRESHOLD``
+     - RW
+     - core
+     - 0
+     - Bits 9:0. ``alarm[0]`` is high while the channel 0 code is below it
+   * - 0x0084
+     - ``TEMP_THRESHOLD``
+     - RW
+     - core
+     - 0x3FF
+     - Bits 9:0. ``alarm[1]`` is high while the channel 1 code is above it
+
+STATUS fields
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``active_bank``
+     - Bank used by headers accepted now
+   * - 1
+     - ``live``
+     - A commit has executed since the last core reset
+   * - 2
+     - ``commit_busy``
+     - A commit would complete with SLVERR now
+   * - 3
+     - ``rule_busy``
+     - A rule write is waiting
+   * - 4
+     - ``rules_dirty``
+     - A rule write has been requested since the last commit
+   * - 12:8
+     - ``pending``
+     - Pending-miss entries in use
+
+Field table commands
+~~~~~~~~~~~~~~~~~~~~
+
+A write to ``FIELD_CMD`` sends one table command, with ``FIELD_DATA`` as its
+data, to the field instance that bits 13:12 select (0 source address, 1
+destination address, 2 source port, 3 destination port). Bits 9:0 are the
+command's address ``{op[2:0], bank, index[5:0]}``. The top replaces the bank
+bit with the shadow bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Effect
+   * - 0
+     - Staging word ``index[2:0]`` (bits ``32*index+31 : 32*index`` of the 256-bit staging register) takes the data
+   * - 1
+     - Root boundary ``index[2:0]`` (0 to 6) of the bank takes the data
+   * - 2
+     - Level-1 node ``index[2:0]`` of the bank takes the staging register
+   * - 3
+     - Level-2 node ``index[5:0]`` of the bank takes the staging register
+   * - 4
+     - Class word ``index[5:0]`` of the bank takes staging bits 63:0
+   * - 5 to 7
+     - No effect
+
+Field search
+~~~~~~~~~~~~
+
+Each field instance maps a 32-bit key (ports are zero-extended) to an 8-bit
+class through a fan-out-8 tree. A node holds seven 32-bit boundaries b0 to b6
+(boundary i in bits ``32*i+31 : 32*i`` of a 256-bit word, bits 255:224 unused).
+The branch taken at a node is the number of its boundaries that are less than
+or equal to the key, 0 to 7. The boundaries need not be sorted.
+
+* The root gives branch i0. Level-1 node i0 gives branch i1. Level-2 node
+  ``{i0, i1}`` gives branch i2.
+* The class is byte i2 (bits ``8*i2+7 : 8*i2``) of class word ``{i0, i1}``.
+
+Protocol classes
+~~~~~~~~~~~~~~~~
+
+The protocol table holds a 3-bit class for each of the 256 protocol values in
+each bank. The cache key uses the class of the header's protocol.
+
+Rule format
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - ``RULE_DATA0``, ``RULE_DATA1``
+     - Source address low and high bound
+   * - ``RULE_DATA2``, ``RULE_DATA3``
+     - Destination address low and high bound
+   * - ``RULE_DATA4``, ``RULE_DATA5``
+     - Source port low and high bound (32 bits)
+   * - ``RULE_DATA6``, ``RULE_DATA7``
+     - Destination port low and high bound (32 bits)
+   * - ``RULE_DATA8``
+     - Bit 24 valid, bits 23:16 action, bits 15:8 protocol mask, bits 7:0 protocol value
+
+A rule matches a header when it is valid, each of the four fields lies within
+its bounds (low <= value <= high, ports zero-extended), and the header's
+protocol ANDed with the mask equals the value ANDed with the mask. Rule 255
+matches every header whatever it holds, and its action is the default action.
+Rule contents after a core reset are whatever the memories powered up with.
+
+Crossings between clk and s_axi_aclk
+------------------------------------
+
+The two clocks are synchronous, so no synchronizer is used, and every path
+between them is timed. An access to a core register crosses as a held level
+request with a held acknowledge (a four-phase handshake):
+
+* The AXI side raises its request, with the address and data held, only while
+  the core acknowledge is low. It keeps the request until the acknowledge
+  rises, takes the response, drops the request, and waits for the acknowledge
+  to fall before the next request.
+* The core side acts on a request only after it has seen the request low since
+  its own reset. It then performs the access once, raises the acknowledge with
+  the response, and drops the acknowledge when the request falls.
+* While the core reset flag is set, the AXI side completes a waiting or new
+  core access with SLVERR and drops its request. So a request that began
+  before a core reset is never performed after it.
+
+No one-cycle strobe crosses in either direction.
+
+Resets
+------
+
+Both resets are synchronous. Each domain can be reset alone.
+
+Core reset (``rst_n`` low)
+    Headers are not accepted, and ``res_valid``, ``mres_valid`` and ``alarm``
+    are low from the cycle after ``rst_n`` is first low, until results of new
+    headers arrive. Lookups in flight are lost without a result, and pending
+    misses are lost without a resolution. The active bank returns to 0, live
+    and rules_dirty to 0, the pending-miss table and the cache valid bits are
+    cleared, and ``OVERRUN`` is cleared. Table contents are kept. A core access
+    from AXI completes with SLVERR while the core reset flag (the core reset
+    delayed by one register) is set. A header in the first cycle with ``rst_n``
+    high is accepted, and gets its result.
+AXI reset (``s_axi_aresetn`` low)
+    The AXI slave drops any access in progress without a response, and its
+    AXI registers return to their reset values. The core keeps classifying,
+    and a core access that was in progress is either completed or not
+    started, never repeated. An AXI access in the first cycle with
+    ``s_axi_aresetn`` high is accepted.
+
+Sensor
+------
+
+The droop and temperature sensor ``u_sensor`` has four channels (0 core
+supply droop, 1 temperature, 2 and 3 spare). A sequencer in the
+``sensor_clk`` domain selects each channel in turn, holds ``en`` high, and
+stores the code that the sensor returns with ``valid``. The sensor returns one
+code for each conversion four ``sensor_clk`` cycles after the channel is
+selected.
+
+The codes are copied into core registers, readable as ``SENSOR_CODE0`` to
+``SENSOR_CODE3``. ``alarm[0]`` is high while the channel 0 code is below
+``DROOP_THRESHOLD``, and ``alarm[1]`` while the channel 1 code is above
+``TEMP_THRESHOLD``. Each alarm bit stays low until its channel has produced a
+code since the last core reset. No path runs directly between the
+``sensor_clk`` and ``s_axi_aclk`` domains.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+   * - 0
+     - Top core and sensor domain registers
+   * - 1
+     - Top ``s_axi_aclk`` domain registers
+   * - 2 to 5
+     - Fields (source address, destination address, source port, destination port), both chains of each in series
+   * - 6
+     - Cache chains 0 and 1 in series
+   * - 7
+     - Cache chains 2 and 3 in series
+
+In shift mode ``scan_en`` and ``test_mode`` are high and every clock gate
+passes its clock.
+
+Partition ports
+---------------
+
+Every partition input is registered inside the partition, and every output
+comes from a register. Both partitions have ``clk``, ``rst_n`` (the top's
+``rst_n``, registered once inside), ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``. Cycle numbers below are those of the header.
+
+``field_search``
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - Scan chains
+   * - ``key_valid``
+     - in
+     - 1
+     - A lookup, in cycle 1, at most every other cycle
+   * - ``key_bank``
+     - in
+     - 1
+     - The lookup's bank
+   * - ``key_data``
+     - in
+     - 32
+     - The key
+   * - ``class_data``
+     - out
+     - 8
+     - The class, in cycle 8 (seven cycles after the key)
+   * - ``cfg_valid``
+     - in
+     - 1
+     - A table command, at least four cycles after the previous one
+   * - ``cfg_addr``
+     - in
+     - 10
+     - ``{op[2:0], bank, index[5:0]}``, as in `Field table commands`_
+   * - ``cfg_data``
+     - in
+     - 32
+     - The command's data
+
+A command that writes an SRAM is performed in the first cycle in which that
+SRAM has no lookup read, which is at most one cycle after it arrives. A command
+to the bank that a lookup in flight reads is the top's error, and the top never
+issues one.
+
+``xp_cache``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Scan chains
+   * - ``lookup_valid``
+     - in
+     - 1
+     - A lookup, in cycle 8, at most every other cycle
+   * - ``lookup_commit``
+     - in
+     - 1
+     - A commit, which applies before a lookup in the same cycle
+   * - ``lookup_bank``
+     - in
+     - 1
+     - The lookup's bank; with ``lookup_commit``, the new active bank
+   * - ``lookup_live``, ``lookup_alloc``
+     - in
+     - 1, 1
+     - The lookup's flags
+   * - ``lookup_key``
+     - in
+     - 35
+     - ``{class of source address, destination address, source port, destination port, protocol class}``
+   * - ``lookup_handle``
+     - in
+     - 16
+     - The header's handle
+   * - ``lookup_slot``
+     - in
+     - 3
+     - The top's slot number of the lookup
+   * - ``result_valid``, ``result_data``
+     - out
+     - 1, 37
+     - The result in cycle 13, in the format of ``res_data``
+   * - ``result_mres_valid``, ``result_mres_data``
+     - out
+     - 1, 20
+     - A resolution, in the format of ``mres_data``, never in the same cycle as a result
+   * - ``miss_valid``, ``miss_id``, ``miss_slot``
+     - out
+     - 1, 4, 3
+     - An allocation, in the cycle of its result
+   * - ``fill_valid``, ``fill_id``, ``fill_rule``, ``fill_action``
+     - in
+     - 1, 4, 8, 8
+     - A resolution from the engine, held until taken
+   * - ``fill_ready``
+     - out
+     - 1
+     - The cache takes the resolution in a cycle with ``fill_valid`` and ``fill_ready`` high
+   * - ``cfg_pending_count``
+     - out
+     - 5
+     - Pending entries in use
+   * - ``cfg_old_pending``
+     - out
+     - 1
+     - A pending entry of an older generation is in use
+
+The set of a key k is ``c0 ^ rotl(c1, 3) ^ rotl(c2, 5) ^ rotl(c3, 7) ^ {p, p, p[2:1]}``,
+where c0 to c3 are the four 8-bit classes in the order of the key, p is the
+protocol class, and rotl rotates an 8-bit value left. A way word holds
+``{13'b0, key[34:0], rule[7:0], action[7:0]}``.
