@@ -288,6 +288,13 @@ and no pending entry of an older generation remains. Otherwise ``COMMIT``
 completes with SLVERR and has no effect, and software retries after
 ``STATUS.commit_busy`` falls. This keeps the one-bit generation unambiguous.
 
+A field or protocol command that reaches the core within 16 cycles after a
+commit is held until those 16 cycles have passed, because lookups accepted
+before the commit still read the bank that has just become the shadow bank.
+The command is delayed, not refused. A commit that executes while a rule write
+waits leaves ``rules_dirty`` set, so allocation stays stopped until a commit
+after the write.
+
 Until the first commit after a core reset, every header is reported as a miss
 without ID, and the cache makes no fill.
 
@@ -517,9 +524,13 @@ Core reset (``rst_n`` low)
     misses are lost without a resolution. The active bank returns to 0, live
     and rules_dirty to 0, the pending-miss table and the cache valid bits are
     cleared, and ``OVERRUN`` is cleared. Table contents are kept. A core access
-    from AXI completes with SLVERR while the core reset flag (the core reset
-    delayed by one register) is set. A header in the first cycle with ``rst_n``
-    high is accepted, and gets its result.
+    from AXI completes with SLVERR while the core reset flag is set. The flag
+    rises at the first ``clk`` edge that samples ``rst_n`` low and falls at the
+    second edge after ``rst_n`` is sampled high, so it spans at least one
+    ``s_axi_aclk`` edge however short the reset. An access performed at the
+    edge where ``rst_n`` is first sampled low still returns SLVERR, since its
+    effect may be lost. A header in the first cycle with ``rst_n`` high is
+    accepted, and gets its result.
 AXI reset (``s_axi_aresetn`` low)
     The AXI slave drops any access in progress without a response, and its
     AXI registers return to their reset values. The core keeps classifying,
@@ -535,7 +546,10 @@ supply droop, 1 temperature, 2 and 3 spare). A sequencer in the
 ``sensor_clk`` domain selects each channel in turn, holds ``en`` high, and
 stores the code that the sensor returns with ``valid``. The sensor returns one
 code for each conversion four ``sensor_clk`` cycles after the channel is
-selected.
+selected. The channel select moves on at the edge that ends a conversion, so a
+conversion takes five ``sensor_clk`` cycles and each channel is refreshed
+every 320 ``clk`` cycles. After a core reset, the first code of channel k
+arrives in cycle n+147+80k, where n is the first cycle with ``rst_n`` high.
 
 The codes are copied into core registers, readable as ``SENSOR_CODE0`` to
 ``SENSOR_CODE3``. ``alarm[0]`` is high while the channel 0 code is below

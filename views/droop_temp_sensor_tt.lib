@@ -1,0 +1,188 @@
+library (droop_temp_sensor_tt) {
+  delay_model : table_lookup;
+  time_unit : "1ns";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  leakage_power_unit : "1uW";
+  pulling_resistance_unit : "1kohm";
+  capacitive_load_unit (1, pf);
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_upper_threshold_pct_fall : 90;
+  slew_derate_from_library : 1;
+  default_max_transition : 0.320;
+  default_fanout_load : 1;
+  nom_process : 1;
+  nom_temperature : 25;
+  nom_voltage : 0.70;
+  voltage_map (VDD_SNS, 0.70);
+  voltage_map (VSS, 0);
+  operating_conditions (PVT_0P7V_25C) {
+    process : 1;
+    temperature : 25;
+    voltage : 0.70;
+  }
+  default_operating_conditions : PVT_0P7V_25C;
+  lu_table_template (load_template) {
+    variable_1 : total_output_net_capacitance;
+    index_1 ("0.0005, 0.002, 0.005, 0.01");
+  }
+  type (bus2) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 2;
+    bit_from : 1;
+    bit_to : 0;
+    downto : true;
+  }
+  type (bus10) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 10;
+    bit_from : 9;
+    bit_to : 0;
+    downto : true;
+  }
+  cell (droop_temp_sensor) {
+    area : 252;
+    is_macro_cell : true;
+    interface_timing : true;
+    dont_touch : true;
+    cell_leakage_power : 280.0;
+    leakage_power () {
+      related_pg_pin : VDD_SNS;
+      value : 280.0;
+    }
+    pg_pin (VDD_SNS) {
+      voltage_name : VDD_SNS;
+      pg_type : primary_power;
+    }
+    pg_pin (VSS) {
+      voltage_name : VSS;
+      pg_type : primary_ground;
+    }
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 0.0012;
+      max_transition : 0.320;
+      related_power_pin : VDD_SNS;
+      related_ground_pin : VSS;
+    }
+    pin (en) {
+      direction : input;
+      capacitance : 0.0010;
+      max_transition : 0.320;
+      related_power_pin : VDD_SNS;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) {
+          values ("0.060");
+        }
+        fall_constraint (scalar) {
+          values ("0.060");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) {
+          values ("0.025");
+        }
+        fall_constraint (scalar) {
+          values ("0.025");
+        }
+      }
+    }
+    bus (ch_sel) {
+      bus_type : bus2;
+      direction : input;
+      capacitance : 0.0010;
+      max_transition : 0.320;
+      related_power_pin : VDD_SNS;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) {
+          values ("0.060");
+        }
+        fall_constraint (scalar) {
+          values ("0.060");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) {
+          values ("0.025");
+        }
+        fall_constraint (scalar) {
+          values ("0.025");
+        }
+      }
+    }
+    bus (code) {
+      bus_type : bus10;
+      direction : output;
+      max_capacitance : 0.010;
+      related_power_pin : VDD_SNS;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (load_template) {
+          index_1 ("0.0005, 0.002, 0.005, 0.01");
+          values ("0.147, 0.150, 0.154, 0.160");
+        }
+        cell_fall (load_template) {
+          index_1 ("0.0005, 0.002, 0.005, 0.01");
+          values ("0.147, 0.150, 0.154, 0.160");
+        }
+        rise_transition (load_template) {
+          index_1 ("0.0005, 0.002, 0.005, 0.01");
+          values ("0.014, 0.020, 0.031, 0.048");
+        }
+        fall_transition (load_template) {
+          index_1 ("0.0005, 0.002, 0.005, 0.01");
+          values ("0.014, 0.020, 0.031, 0.048");
+        }
+      }
+    }
+    pin (valid) {
+      direction : output;
+      max_capacitance : 0.010;
+      related_power_pin : VDD_SNS;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (load_template) {
+          index_1 ("0.0005, 0.002, 0.005, 0.01");
+          values ("0.147, 0.150, 0.154, 0.160");
+        }
+        cell_fall (load_template) {
+          index_1 ("0.0005, 0.002, 0.005, 0.01");
+          values ("0.147, 0.150, 0.154, 0.160");
+        }
+        rise_transition (load_template) {
+          index_1 ("0.0005, 0.002, 0.005, 0.01");
+          values ("0.014, 0.020, 0.031, 0.048");
+        }
+        fall_transition (load_template) {
+          index_1 ("0.0005, 0.002, 0.005, 0.01");
+          values ("0.014, 0.020, 0.031, 0.048");
+        }
+      }
+    }
+  }
+}
