@@ -1,0 +1,135 @@
+LEVELS := field_search xp_cache
+THREADS ?= 4
+VARIANT ?= base
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= $(shell command -v openroad)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts check picture ci-flow FORCE
+all: place
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+check: $(addprefix check-,$(LEVELS))
+picture: $(addprefix picture-,$(LEVELS))
+
+# stage inputs
+RTL_FILES ?= $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
+SETTINGS = flow/common/asap7.mk flow/$(1)/config.mk tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) sdc/$(1).sdc tools/synth.tcl $(call SETTINGS,$(1))
+FLOORPLAN_INPUTS = build/$(1)/synth/$(1).v sdc/$(1).sdc $(call SETTINGS,$(1)) \
+	flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/macros.tcl \
+	flow/common/pins.tcl flow/common/pdn.tcl flow/$(1)/macros.tcl
+PLACE_INPUTS = build/$(1)/stamps/$(VARIANT)/floorplan.sum flow/common/scan_stitch.tcl flow/common/post_place.tcl \
+	flow/common/reports.tcl
+CTS_INPUTS = build/$(1)/stamps/$(VARIANT)/place.sum flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+	flow/common/sram_clock.tcl
+
+results = build/$(1)/results/asap7/$(1)/$(VARIANT)
+
+# the stock flow, run stage by stage; this file decides what is stale
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/$(1).v \
+	SYNTH_DIR=$(CURDIR)/build/$(1)/synth
+
+# A stamp holds the digest of a stage's inputs, and of the settings given
+# on the command line, and is rewritten only when that changes, so a stage
+# reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "$(filter-out THREADS=% VARIANT=%,$(MAKEOVERRIDES))" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+define level_rules
+
+build/$(1)/stamps/synth.sum: FORCE
+	$$(call stamp,$$(call SYNTH_INPUTS,$(1)))
+
+build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.sum
+	$$(call flow,$(1)) -f $(CURDIR)/tools/tools.mk gate-netlist
+	@grep -h "FLOW-040" build/$(1)/synth/synth.log || true
+
+build/$(1)/stamps/$(VARIANT)/floorplan.sum: FORCE | build/$(1)/synth/$(1).v
+	$$(call stamp,$$(call FLOORPLAN_INPUTS,$(1)))
+
+$(call results,$(1))/2_floorplan.odb: build/$(1)/stamps/$(VARIANT)/floorplan.sum
+	@mkdir -p $(call results,$(1))
+	cp build/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp sdc/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+	$$(call flow,$(1)) do-1_synth do-floorplan
+
+build/$(1)/stamps/$(VARIANT)/place.sum: FORCE | $(call results,$(1))/2_floorplan.odb
+	$$(call stamp,$$(call PLACE_INPUTS,$(1)))
+
+$(call results,$(1))/3_3_place_gp.odb: build/$(1)/stamps/$(VARIANT)/place.sum
+	$$(call flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(call results,$(1))/3_place.odb: $(call results,$(1))/3_3_place_gp.odb
+	$$(call flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+build/$(1)/stamps/$(VARIANT)/cts.sum: FORCE | $(call results,$(1))/3_place.odb
+	$$(call stamp,$$(call CTS_INPUTS,$(1)))
+
+$(call results,$(1))/4_cts.odb: build/$(1)/stamps/$(VARIANT)/cts.sum
+	$$(call flow,$(1)) do-4_1_cts do-4_cts
+
+# flow checks and equivalence at global placement
+build/$(1)/gp_checked: $(call results,$(1))/3_3_place_gp.odb flow/common/flow_checks.tcl tools/tools.mk tools/drop_ports.py
+	$$(call flow,$(1)) CHECK_STAGE=3_3_place_gp \
+		RUN_SCRIPT=$(CURDIR)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_3_checks run > build/$(1)/gp_checks.log 2>&1 \
+		|| { grep FAULT build/$(1)/gp_checks.log; exit 1; }
+	@tail -1 build/$(1)/gp_checks.log
+	$$(call flow,$(1)) -f $(CURDIR)/tools/tools.mk EQUIV_STAGE=3_3_place_gp gate-equivalence
+	cp $(call results,$(1))/3_3_place_gp.def build/$(1)/global_placed.def
+	touch $$@
+
+build/$(1)/placed.def: $(call results,$(1))/3_place.odb
+	cp $(call results,$(1))/3_place.def $$@
+
+build/$(1)/placed.png: build/$(1)/placed.def
+	QT_QPA_PLATFORM=offscreen $$(call flow,$(1)) OPENROAD_EXE=$(OPENROAD) \
+		PICTURE_DEF=$(CURDIR)/$$< PICTURE_FILE=$(CURDIR)/$$@ \
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run > build/$(1)/picture.log 2>&1
+
+.PHONY: synth-$(1) floorplan-$(1) gp-$(1) place-$(1) cts-$(1) check-$(1) picture-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+floorplan-$(1): $(call results,$(1))/2_floorplan.odb
+gp-$(1): build/$(1)/gp_checked
+place-$(1): build/$(1)/placed.def check-$(1) picture-$(1)
+cts-$(1): $(call results,$(1))/4_cts.odb
+picture-$(1): build/$(1)/placed.png
+
+check-$(1): build/$(1)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/config.mk --limits signoff/$(1).limits.toml \
+		--def build/$(1)/placed.def --netlist build/$(1)/synth/$(1).v
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# the main partition through global placement, checked and proved equal to
+# the RTL, then placed in detail and held to its floorplan
+ci-flow: gp-field_search check-field_search test-floorplan-check
+
+# the floorplan check on a placement with known faults, each of which it must report
+.PHONY: test-floorplan-check
+test-floorplan-check:
+	@mkdir -p build
+	@if $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad/config.mk \
+		--limits signoff/field_search.limits.toml --def tests/cases/floorplan_bad/placed.def \
+		--netlist tests/cases/floorplan_bad/netlist.v > build/floorplan_bad.log; then \
+		echo "the check passed a faulty placement"; exit 1; fi
+	@missing=$$(grep -v -x -F -f build/floorplan_bad.log tests/cases/floorplan_bad/expected.txt); \
+		if [ -n "$$missing" ]; then echo "not reported:"; echo "$$missing"; exit 1; fi
+	@echo "floorplan check: $$(grep -c '^FAULT' build/floorplan_bad.log) faults reported on tests/cases/floorplan_bad"
+
+FORCE:

@@ -1,0 +1,47 @@
+include = "signoff/field_search.limits.toml"
+design = "designs/field_search.json"
+
+[files]
+synth = "build/field_search/synth/field_search.v"
+def = "build/field_search/final/field_search.def"
+gds = "build/field_search/final/field_search.gds"
+
+# partition port budgets: 30% of the period inside each partition and 40% of
+# top wire, so 70% of the period lies outside either side of a port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["sdc/field_search.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/field_search.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]

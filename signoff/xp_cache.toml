@@ -1,0 +1,43 @@
+include = "signoff/xp_cache.limits.toml"
+design = "designs/xp_cache.json"
+
+[files]
+synth = "build/xp_cache/synth/xp_cache.v"
+def = "build/xp_cache/final/xp_cache.def"
+gds = "build/xp_cache/final/xp_cache.gds"
+
+# partition port budgets: 30% of the period inside each partition and 40% of
+# top wire, so 70% of the period lies outside either side of a port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["sdc/xp_cache.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/xp_cache.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
