@@ -132,4 +132,11 @@ test-floorplan-check:
 		if [ -n "$$missing" ]; then echo "not reported:"; echo "$$missing"; exit 1; fi
 	@echo "floorplan check: $$(grep -c '^FAULT' build/floorplan_bad.log) faults reported on tests/cases/floorplan_bad"
 
+# the top level keeps its own rules
+-include flow/acl_classifier/top.mk
+
+# continuous integration and the own checks
+include ci.mk
+-include flow/checks.mk
+
 FORCE:

@@ -221,8 +221,8 @@ and 3 bits). A lookup is resolved in this order:
 1. If live is 0, the result is a miss without ID.
 2. If a valid way of the key's set holds the key, the result is a hit with the
    way's rule and action.
-3. If a pending entry of the current generation holds the key, the lookup
-   merges onto it. If the entry has been resolved, the result is a hit with the
+3. If a pending entry holds the key and was allocated with the lookup's own
+   bank, the lookup merges onto it. If the entry has been resolved, the result is a hit with the
    entry's rule and action. Otherwise the result is a miss with the entry's ID.
 4. If alloc is 1 and a pending entry is free, the lowest-numbered free entry is
    allocated, and the result is a miss with its ID. The miss is queued for the
@@ -274,17 +274,19 @@ touch the active bank, whatever bank bit the command holds.
 3. Rules are written with ``RULE_DATA0`` to ``RULE_DATA8`` and ``RULE_CMD``.
    The rule table has one bank. A rule write request sets ``STATUS.rules_dirty``
    until the next commit, and from then until that commit no lookup allocates.
-   The rule write itself waits until every pending entry has been freed and the
-   engine is idle, so an entry allocated before the request is scanned against
-   the old rules. ``STATUS.rule_busy`` is high while a write waits.
+   The rule write itself waits at least 20 cycles after the request, so that
+   every header accepted before it has passed the cache, and then until every
+   pending entry has been freed and the engine is idle. An entry allocated
+   before the request is therefore scanned against the old rules. ``STATUS.rule_busy`` is high while a write waits.
 4. ``COMMIT`` flips the active bank for every header accepted from the cycle in
    which the commit executes. The commit passes down the pipeline between the
    lookups around it. When it reaches the cache, the cache clears every valid
    bit and advances its generation, so older pending entries no longer merge
    and their fills are dropped.
 
-A commit executes only when no earlier commit is still travelling to the cache
-and no pending entry of an older generation remains. Otherwise ``COMMIT``
+A commit executes only when at least 16 cycles have passed since the previous
+commit (so that it has passed the cache's cycle 11) and no pending entry of an
+older generation remains. Otherwise ``COMMIT``
 completes with SLVERR and has no effect, and software retries after
 ``STATUS.commit_busy`` falls. This keeps the one-bit generation unambiguous.
 
