@@ -1,0 +1,85 @@
+CHECK_LEVELS = field_search xp_cache acl_classifier
+CHECK_PARTITIONS = field_search xp_cache
+CHECK_STAGES = 6_final 5_route 4_cts 3_place 3_3_place_gp
+chain_report = build/$(1)/reports/asap7/$(1)/$(VARIANT)/scan_chains.txt
+check_netlist = build/checks/$(1)/netlist.v
+check_block = --block $(1)=$(call check_netlist,$(1)),$(call chain_report,$(1))
+
+.PHONY: check-own $(addprefix check-netlist-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
+	$(addprefix check-targets-,$(CHECK_LEVELS)) check-four-state check-four-state-rtl check-four-state-netlist \
+	test-checks
+check-own: $(addprefix check-scan-,$(CHECK_LEVELS)) check-four-state $(addprefix check-targets-,$(CHECK_LEVELS))
+
+# The netlist of the latest stage that has a DEF from the current run.
+# Scan chains are stitched at global placement, so a DEF older than the
+# chain report belongs to an earlier run and is passed over.
+$(addprefix check-netlist-,$(CHECK_LEVELS)): check-netlist-%:
+	@mkdir -p build/checks/$*
+	@report=$(call chain_report,$*); test -f $$report || { echo "$*: no chain report $$report"; exit 1; }; \
+	for stage in $(CHECK_STAGES); do \
+		def=$(call results,$*)/$$stage.def; \
+		if [ -f $$def ] && [ ! $$def -ot $$report ]; then break; fi; \
+		def=; \
+	done; \
+	test -n "$$def" || { echo "$*: no DEF in $(call results,$*) as new as $$report"; exit 1; }; \
+	echo "$*: netlist of $$def"; \
+	echo $$def > build/checks/$*/netlist.stage; \
+	$(call flow,$*) WORK_HOME=$(CURDIR)/build/checks/$*/flow \
+		STAGE_DEF=$(CURDIR)/$$def STAGE_NETLIST=$(CURDIR)/$(call check_netlist,$*) \
+		RUN_SCRIPT=$(CURDIR)/scripts/stage_netlist.tcl RUN_LOG_NAME_STEM=stage_netlist run \
+		> build/checks/$*/netlist.log 2>&1 || { tail -20 build/checks/$*/netlist.log; exit 1; }
+
+# scan shift through every chain, the top's through the partitions too
+$(addprefix check-scan-,$(CHECK_PARTITIONS)): check-scan-%: check-netlist-%
+	$(PYTHON) scripts/scan_flush.py --level $* --netlist $(call check_netlist,$*) \
+		--chains $(call chain_report,$*) --out build/checks/$*/scan --threads $(THREADS)
+
+check-scan-acl_classifier: check-netlist-acl_classifier $(addprefix check-netlist-,$(CHECK_PARTITIONS))
+	$(PYTHON) scripts/scan_flush.py --level acl_classifier --netlist $(call check_netlist,acl_classifier) \
+		--chains $(call chain_report,acl_classifier) $(foreach level,$(CHECK_PARTITIONS),$(call check_block,$(level))) \
+		--out build/checks/acl_classifier/scan --threads $(THREADS)
+
+# no control output unknown after reset, on the RTL and the synthesized top
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	scripts/four_state.sh rtl
+
+check-four-state-netlist:
+	scripts/four_state.sh netlist
+
+# Vt share, utilization, channels, sensor position, halo and blockage
+$(addprefix check-targets-,$(CHECK_LEVELS)): check-targets-%: check-netlist-%
+	$(PYTHON) scripts/targets.py --level $* --def $$(cat build/checks/$*/netlist.stage) \
+		--netlist build/$*/synth/$*.v $(foreach lef,$(wildcard build/*/views/*.lef views/*.lef),--lef $(lef))
+
+# each check on an input with known faults, which it must report
+test-checks:
+	@mkdir -p build/checks/test
+	@if $(PYTHON) scripts/scan_flush.py --level scan_case --netlist tests/cases/scan_cut/netlist.v \
+		--chains tests/cases/scan_cut/scan_chains.txt --out build/checks/test/scan_cut > build/checks/test/scan_cut.log; then \
+		echo "the scan flush passed a cut chain"; exit 1; fi
+	@grep -q "^chain 0: 3 flops, inverting, .* pass$$" build/checks/test/scan_cut.log && \
+		grep -q "^chain 1: 4 flops expected, .* FAIL$$" build/checks/test/scan_cut.log || \
+		{ cat build/checks/test/scan_cut.log; echo "the scan flush did not tell the cut chain from the whole one"; exit 1; }
+	@echo "scan flush: the cut chain of tests/cases/scan_cut fails"
+	@if scripts/four_state.sh files tests/cases/four_state_bad/files.f build/checks/test/four_state \
+		> build/checks/test/four_state.log 2>&1; then echo "the four-state check passed an unknown alarm"; exit 1; fi
+	@grep -qx "long: pass.*" build/checks/test/four_state.log && \
+		grep -q "^FOUR-STATE alarm unknown" build/checks/test/four_state.log || \
+		{ cat build/checks/test/four_state.log; echo "the four-state check did not report the unknown alarm"; exit 1; }
+	@echo "four-state: the alarm of tests/cases/four_state_bad is unknown after a short reset"
+	@if scripts/four_state.sh patched tests/cases/four_state_r7.patch build/checks/test/four_state_r7 \
+		> build/checks/test/four_state_r7.log 2>&1; then echo "the four-state check passed the RTL without the sensor reset"; exit 1; fi
+	@test $$(grep -c "^FOUR-STATE alarm unknown" build/checks/test/four_state_r7.log) -eq 2 || \
+		{ cat build/checks/test/four_state_r7.log; echo "the four-state check did not report the unknown alarm twice"; exit 1; }
+	@echo "four-state: the alarm of the RTL with tests/cases/four_state_r7.patch is unknown in both scenarios"
+	@if $(PYTHON) scripts/targets.py --level acl_classifier --def tests/cases/targets_bad/top.def \
+		--lef tests/cases/targets_bad/blocks.lef --lef views/droop_temp_sensor.lef > build/checks/test/targets.log; then \
+		echo "the target check passed a faulty top"; exit 1; fi
+	@if $(PYTHON) scripts/targets.py --level field_search --def tests/cases/targets_bad/partition.def \
+		--netlist tests/cases/targets_bad/partition.v >> build/checks/test/targets.log; then \
+		echo "the target check passed a faulty partition"; exit 1; fi
+	@missing=$$(grep -v -x -F -f build/checks/test/targets.log tests/cases/targets_bad/expected.txt); \
+		if [ -n "$$missing" ]; then cat build/checks/test/targets.log; echo "not reported:"; echo "$$missing"; exit 1; fi
+	@echo "targets: $$(grep -c '^FAIL' build/checks/test/targets.log) faults reported on tests/cases/targets_bad"
