@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_LEVELS = field_search xp_cache acl_classifier
 CI_FUNCTION = lock,design,bench,mutants
-CI_STEPS = model $(addprefix function-,$(CI_LEVELS)) flow early-field_search early-xp_cache early-acl_classifier
+CI_STEPS = model own-checks $(addprefix function-,$(CI_LEVELS)) flow early-field_search early-xp_cache early-acl_classifier
 
-.PHONY: ci ci-model $(addprefix ci-function-,$(CI_LEVELS)) ci-early-field_search ci-early-xp_cache ci-early-acl_classifier
+.PHONY: ci ci-model ci-own-checks $(addprefix ci-function-,$(CI_LEVELS)) ci-early-field_search ci-early-xp_cache ci-early-acl_classifier
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \
@@ -23,6 +23,10 @@ ci:
 # reference model
 ci-model:
 	$(PYTHON) -m pytest -q model
+
+# the own checks on their bad inputs, and the four-state reset check on the RTL
+ci-own-checks:
+	$(MAKE) --no-print-directory test-checks check-four-state-rtl
 
 # specification checks, bench and mutants at each level
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:

@@ -2,6 +2,10 @@ include = "signoff/acl_classifier.limits.toml"
 design = "designs/acl_classifier.json"
 patience = 4
 
+# where the partitions' views are read from; -D partition_views=DIR for others
+[vars]
+partition_views = "build"
+
 [files]
 synth = "build/acl_classifier/synth/acl_classifier.v"
 def = "build/acl_classifier/final/acl_classifier.def"
@@ -34,6 +38,18 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "field_search"
+lef = "$partition_views/field_search/views/field_search.lef"
+lib = { slow = "$partition_views/field_search/views/field_search_ss.lib", typical = "$partition_views/field_search/views/field_search_tt.lib", fast = "$partition_views/field_search/views/field_search_ff.lib" }
+gds = "build/field_search/final/field_search.gds"
+
+[[macro]]
+name = "xp_cache"
+lef = "$partition_views/xp_cache/views/xp_cache.lef"
+lib = { slow = "$partition_views/xp_cache/views/xp_cache_ss.lib", typical = "$partition_views/xp_cache/views/xp_cache_tt.lib", fast = "$partition_views/xp_cache/views/xp_cache_ff.lib" }
+gds = "build/xp_cache/final/xp_cache.gds"
 
 [[macro]]
 name = "droop_temp_sensor"
