@@ -73,6 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=3",
+      "+test=random +seed=4",
       "+test=merge",
       "+test=races",
       "+test=commit",
@@ -92,7 +93,9 @@
     "fakeram_256x64",
     "fakeram_256x128",
     "fakeram7_256x32",
-    "droop_temp_sensor"
+    "droop_temp_sensor",
+    "field_search",
+    "xp_cache"
   ],
   "platform": "asap7",
   "flow": {
