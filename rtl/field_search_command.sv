@@ -24,12 +24,21 @@ module field_search_command (
   localparam logic [2:0] OP_LEVEL2 = 3'd3;
   localparam logic [2:0] OP_CLASS = 3'd4;
 
+  // A command already taken must finish its SRAM write, even when it was
+  // deferred into the first cycles of a core reset, so the command state
+  // takes the reset one register later than the lookup pipeline.
+  logic command_reset_n;
+
+  always_ff @(posedge clk) begin
+    command_reset_n <= reset_n;
+  end
+
   // command register
   logic       command_valid;
   logic [2:0] op;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!command_reset_n) begin
       command_valid <= 1'b0;
     end else begin
       command_valid <= cfg_valid;
@@ -87,7 +96,7 @@ module field_search_command (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!command_reset_n) begin
       write_pending <= 1'b0;
     end else begin
       write_pending <= write_request && write_busy;

@@ -54,9 +54,10 @@ module xp_cache_valid #(
     end
   end
 
+  // a commit clears the replacement state together with the valid bits
   always_ff @(posedge clk) begin
     for (int set = 0; set < 256; set++) begin
-      if (!reset_n) begin
+      if (!reset_n || clear) begin
         pointer[set] <= '0;
       end else if (write && advance && write_row == 8'(set)) begin
         pointer[set] <= next_pointer;
