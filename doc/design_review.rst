@@ -169,3 +169,124 @@ Second review
      - The cache is shortened to leave a top channel along its south edge for
        clock, reset and scan, with buffer sites, and the outline includes it.
      - Trial floorplan of the top (not yet run)
+
+Third review
+------------
+
+The plan was reviewed again after the trial floorplan, by a reviewer who read
+only the requirements, the plan and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A one-cycle ``rst_n`` pulse: the output valid register clears, but the
+       result register behind it (one register deep) still holds a result
+       from before the reset, which leaves two cycles later.
+     - high
+     - Already handled: results and resolutions pass the result register
+       only from the 13th cycle after ``rst_n`` rises.
+     - Four-state reset check (10-cycle reset); a one-cycle pulse is listed
+       as a bench case still to add
+   * - T2
+     - A lookup accepted two cycles before a commit allocates in the cache
+       after the commit has advanced the generation, so its fill looks
+       current.
+     - high
+     - Already handled: each entry keeps the bank of its own lookup, and the
+       fill is dropped when it differs from the latest commit's bank. The
+       interface now says so.
+     - Pipeline model (rule P6); bench run ``test=commit``
+   * - T3
+     - A rule write that waits reads staging words that software has since
+       changed, or that an AXI reset has cleared.
+     - high
+     - Already handled: ``RULE_CMD`` copies the 288 staging bits into the
+       core when it is performed.
+     - Bench run ``test=rules``
+   * - T4
+     - The alloc flag and ``rules_dirty`` were defined two ways when a
+       commit executes while a rule write waits.
+     - medium
+     - The interface now defines alloc from ``rules_dirty``, which only a
+       commit with no write waiting clears.
+     - Bench run ``test=rules``
+   * - T5
+     - The partitions' ``rst_n`` inputs carry the 588 ps data budget, which
+       the top's 420 ps port budget and the route from the south pin may not
+       leave.
+     - medium
+     - No change: the routed top meets these paths with the partitions'
+       views, and flat timing meets them across the hierarchy.
+     - Top timing sign-off and flat timing
+   * - T6
+     - With the sensor divider held at zero, the sensor domain keeps its old
+       state for about 15 cycles after a core reset, and a stale code could
+       unmask an alarm.
+     - medium
+     - Already handled: the core copies of the codes and the alarm compares
+       are held cleared while the sensor-domain reset is asserted. The
+       interface now states the gate's enable decode and the masking.
+     - Four-state reset check; bench run ``test=sensor``
+   * - T7
+     - A field command acknowledged OKAY one cycle before a core reset is
+       deferred by a lookup read and then cleared by the partition's reset.
+     - medium
+     - Fixed: the field's command state takes the reset one register later,
+       so a command already in the partition finishes its write.
+     - Listed as a bench case still to add
+   * - T8
+     - The sensor shares VSS, so the supply across it can drop by its own 2%
+       plus the top's VSS share.
+     - medium
+     - No change: the requirements hold the sensor rail and VSS each to their
+       own limit. The VSS drop at the sensor is reported with the IR results.
+     - Top IR sign-off
+   * - T9
+     - The outline is 1.75:1, and a flatter field shape (125.28 x 88.56 um)
+       would give about 2.1:1 at the same area.
+     - medium
+     - Open: the field shape follows from its memory stacks; reshaping is
+       weighed at RTL freeze, when the outline is fixed.
+     - Floorplan check of the top
+   * - T10
+     - The 32.4 um band is wider than the 12 um limit for plain channels.
+     - medium
+     - No change: the band is a top region holding the header register, the
+       key and class repeaters and the sensor, as the plan places it.
+     - Floorplan check of the top (channel widths)
+   * - T11
+     - No minimum port budgets were stated, and shift-mode budgets were
+       missing.
+     - medium
+     - The plan now states them: minimum 0 in both modes, 3.5 ns outside in
+       shift mode. Flat timing checks the real paths.
+     - Partition hold sign-off; flat timing
+   * - T12
+     - The alarm register was not listed among the registers on the direct
+       reset.
+     - low
+     - The plan now lists it.
+     - Four-state reset check
+   * - T13
+     - The west-to-east derivation of the outline did not add up.
+     - low
+     - The plan now lists every margin and gap.
+     - Floorplan check of the top
+   * - T14
+     - The memory table still counted 8 ways and 27 macros.
+     - low
+     - Updated to 11 ways and 30 macros.
+     -
+   * - T15
+     - The sensor's pins could not be reached under the M1 to M4 blockage
+       unless they are on M5 or above.
+     - low
+     - Already handled: the sensor's abstract has its signal pins on M5.
+     - Top routing sign-off

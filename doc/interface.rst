@@ -208,7 +208,7 @@ its acceptance, and the two flags below. Every table that the lookup reads
      - 1 once a commit has executed since the last core reset
      - 0: the result is a miss without ID, with no hit, merge or allocation
    * - alloc
-     - live, and no rule write has been requested since the last commit
+     - live, and ``rules_dirty`` is 0
      - 0: the lookup may hit or merge but never allocates a pending entry
 
 Lookup outcome
@@ -253,9 +253,11 @@ The following hold for every miss ID e, and the bench checks each of them:
 * Between an allocation and its resolution, e is never allocated again.
 
 After the resolution the entry's rule and action are written into a way of
-the set (the fill), unless a commit has passed the cache since the entry was
-allocated, in which case the fill is dropped and only the resolution is
-reported. The entry is freed once the fill has been written and every lookup
+the set (the fill). Each entry keeps the bank of the lookup that allocated it.
+When that bank differs from the bank of the latest commit to reach the cache,
+the fill is dropped and only the resolution is reported. A commit that clears
+the valid bits in the cycle of a fill wins, and the fill is lost with the rest
+of the cache. A commit also returns every round-robin pointer to way 0. The entry is freed once the fill has been written and every lookup
 that read the set before the write has completed.
 
 A set never holds the same key twice. When the set has an invalid way, the fill
@@ -272,8 +274,9 @@ touch the active bank, whatever bank bit the command holds.
    ``FIELD_CMD`` (see `Field table commands`_).
 2. Protocol classes are written with ``PROTO_CMD``.
 3. Rules are written with ``RULE_DATA0`` to ``RULE_DATA8`` and ``RULE_CMD``.
-   The rule table has one bank. A rule write request sets ``STATUS.rules_dirty``
-   until the next commit, and from then until that commit no lookup allocates.
+   The rule table has one bank. A rule write request sets ``rules_dirty``,
+   and only a commit that executes while no rule write waits clears it. A
+   header accepted in the cycle of the request, or later, does not allocate.
    The rule write itself waits at least 20 cycles after the request, so that
    every header accepted before it has passed the cache, and then until every
    pending entry has been freed and the engine is idle. An entry allocated
@@ -531,8 +534,10 @@ Core reset (``rst_n`` low)
     second edge after ``rst_n`` is sampled high, so it spans at least one
     ``s_axi_aclk`` edge however short the reset. An access performed at the
     edge where ``rst_n`` is first sampled low still returns SLVERR, since its
-    effect may be lost. A header in the first cycle with ``rst_n`` high is
-    accepted, and gets its result.
+    effect may be lost. A table command that has already reached a field
+    partition completes its memory write during the first two cycles of the
+    reset, so a command acknowledged with OKAY always takes effect. A header
+    in the first cycle with ``rst_n`` high is accepted, and gets its result.
 AXI reset (``s_axi_aresetn`` low)
     The AXI slave drops any access in progress without a response, and its
     AXI registers return to their reset values. The core keeps classifying,
@@ -557,7 +562,12 @@ The codes are copied into core registers, readable as ``SENSOR_CODE0`` to
 ``SENSOR_CODE3``. ``alarm[0]`` is high while the channel 0 code is below
 ``DROOP_THRESHOLD``, and ``alarm[1]`` while the channel 1 code is above
 ``TEMP_THRESHOLD``. Each alarm bit stays low until its channel has produced a
-code since the last core reset. No path runs directly between the
+code since the last core reset. The ``sensor_clk`` gate is enabled when the
+divider has reached 15, and the divider is held at zero while the core is in
+reset, so ``sensor_clk`` has no edge during a core reset. The sensor domain is
+held in reset until two ``sensor_clk`` edges have passed after that, and the
+core copies of the codes, their arrival bits and the alarm compares are held
+cleared while it is. No path runs directly between the
 ``sensor_clk`` and ``s_axi_aclk`` domains.
 
 Scan chains

@@ -99,8 +99,8 @@ Resets
 ------
 
 Both resets are synchronous and active low, and each domain can be reset
-alone. The header register and the output valid registers take ``rst_n``
-directly, so no header is taken and no result leaves while ``rst_n`` is low.
+alone. The header register, the output valid registers and the ``alarm``
+register take ``rst_n`` directly, so no header is taken and no result leaves while ``rst_n`` is low.
 Every other core register takes a registered copy of ``rst_n``, one register
 deep. A stage j registers behind the header register therefore gets its reset
 at most j registers deep, and the first header after the reset ends meets no
@@ -206,7 +206,7 @@ Memories
      - One way each
      - ``fakeram_256x64``
      - 16.72 x 42.00
-     - 8
+     - 11
    * - ``acl_classifier``
      - Rule address and port ranges
      - ``fakeram_256x128``
@@ -218,8 +218,9 @@ Memories
      - 8.36 x 42.00
      - 1
 
-That is 4 x 4 + 8 + 3 = 27 macros, with 5,029 um2 of macro area in each field,
-5,618 um2 in the cache and 3,160 um2 in the top. Each macro sits behind a
+With the cache at 11 ways (see `Size`_) that is 4 x 4 + 11 + 3 = 30 macros,
+with 5,029 um2 of macro area in each field, 7,725 um2 in the cache and
+3,160 um2 in the top. The 27 macros of the first estimate assumed 8 ways. Each macro sits behind a
 wrapper (``sram_64x256``, ``sram_128x64``, ``sram_256x64``, ``sram_256x128``,
 ``sram_256x32``). The simulation models are the project's own. The SRAM
 Liberty views are typical-only, so every timing figure that rests on them is an
@@ -251,7 +252,11 @@ period inside the driving partition, 40% for the top's wire and repeaters, and
 
 A partition's constraints therefore give each input an input delay of 588 ps
 and each output an output delay of 588 ps, both counted from the mean clock
-arrival at the partition's registers. These budgets are frozen with the
+arrival at the partition's registers. The minimum delays are 0, so hold inside
+a partition is closed against a neighbour that launches at the mean clock
+arrival with no delay at all. In shift mode the same shares apply to 5 ns
+(3.5 ns outside, minimum 0). The real paths across the boundaries are timed
+flat, at both corners and in both modes. These budgets are frozen with the
 outline and kept in each partition's own constraints.
 
 Top port budgets
@@ -387,11 +392,12 @@ utilization, on the 0.432 x 2.16 um macro grid, with 2.16 um margins.
      - 412.128 x 235.44
      -
 
-From west to east the top holds two columns of fields (111.888 um each), the
-east column (50.112 um) with the rule memories, engine, protocol table, slot
-buffer, miss store and AXI registers under the north pins, a 4.32 um channel,
-the cache (101.952 um), and the east strip (23.33 um) with the result and
-resolution output registers and the east pins. That gives 412.128 um. From
+From west to east the top holds a 2.16 um margin, two columns of fields
+(111.888 um each, 2.16 um apart), a 2.16 um row halo, the east column
+(50.112 um) with the rule memories, engine, protocol table, slot buffer, miss
+store and AXI registers under the north pins, a 4.32 um channel, the cache
+(101.952 um), the east strip (23.33 um) with the result and resolution output
+registers and the east pins, and a 2.16 um margin. That gives 412.128 um. From
 south to north the cache stands on a 10.8 um channel, which carries the clock,
 reset and scan nets to the east strip and has rows for their buffers, so the
 core height is 10.8 + 220.32 = 231.12 um. The field rows take 2 x 99.36 um of
@@ -406,7 +412,9 @@ header register sit at the west end of the band. Keys enter the fields'
 band-facing edges, and classes leave the same edges and run east along the
 band, past the sensor on both sides and over it on M6, to the cache's west
 edge. The sensor's centre is 0.56 um from the die centre. Its 4 um halo is
-free of cells, and M1 to M4 are blocked over the sensor and its halo.
+free of cells, and M1 to M4 are blocked over the sensor and its halo, so its
+signal pins are on M5. The band is a top region, not a plain channel: it
+holds the header register, the key and class repeaters and the sensor.
 
 Top ports sit on the edges that their logic faces: the header stream, clock,
 scan and test ports on the west edge at the band, AXI4-Lite and ``alarm`` on
