@@ -7,13 +7,15 @@ OPENROAD ?= $(shell command -v openroad)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts check picture ci-flow FORCE
+.PHONY: all synth floorplan place cts route views check picture ci-flow FORCE
 all: place
 
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+views: $(addprefix views-,$(LEVELS))
 check: $(addprefix check-,$(LEVELS))
 picture: $(addprefix picture-,$(LEVELS))
 
@@ -28,8 +30,11 @@ PLACE_INPUTS = build/$(1)/stamps/$(VARIANT)/floorplan.sum flow/common/scan_stitc
 	flow/common/reports.tcl
 CTS_INPUTS = build/$(1)/stamps/$(VARIANT)/place.sum flow/common/pre_cts.tcl flow/common/post_cts.tcl \
 	flow/common/sram_clock.tcl
+ROUTE_INPUTS = build/$(1)/stamps/$(VARIANT)/cts.sum flow/common/post_grt.tcl
+FINAL_INPUTS = build/$(1)/stamps/$(VARIANT)/route.sum flow/common/final_report.tcl
 
 results = build/$(1)/results/asap7/$(1)/$(VARIANT)
+reports = build/$(1)/reports/asap7/$(1)/$(VARIANT)
 
 # the stock flow, run stage by stage; this file decides what is stale
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -38,6 +43,14 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/$(1).v \
 	SYNTH_DIR=$(CURDIR)/build/$(1)/synth
+
+# a view of the level for the top: abstract, or one corner's timing
+views_run = $(call flow,$(1)) VIEW_KIND=$(2) VIEW_SDC=$(CURDIR)/build/$(1)/views/$(1).sdc \
+	VIEW_DIR=$(CURDIR)/build/$(1)/views RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	RUN_LOG_NAME_STEM=views_$(2) run > build/$(1)/views/$(2).log 2>&1 \
+	|| { tail -20 build/$(1)/views/$(2).log; exit 1; }
+
+SIGNOFF ?= signoff
 
 # A stamp holds the digest of a stage's inputs, and of the settings given
 # on the command line, and is rewritten only when that changes, so a stage
@@ -82,6 +95,48 @@ build/$(1)/stamps/$(VARIANT)/cts.sum: FORCE | $(call results,$(1))/3_place.odb
 $(call results,$(1))/4_cts.odb: build/$(1)/stamps/$(VARIANT)/cts.sum
 	$$(call flow,$(1)) do-4_1_cts do-4_cts
 
+build/$(1)/stamps/$(VARIANT)/route.sum: FORCE | $(call results,$(1))/4_cts.odb
+	$$(call stamp,$$(call ROUTE_INPUTS,$(1)))
+
+$(call results,$(1))/5_1_grt.odb: build/$(1)/stamps/$(VARIANT)/route.sum
+	$$(call flow,$(1)) do-5_1_grt
+	@head -3 $(call reports,$(1))/5_1_grt_summary.txt
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+build/$(1)/stamps/$(VARIANT)/final.sum: FORCE | $(call results,$(1))/5_route.odb
+	$$(call stamp,$$(call FINAL_INPUTS,$(1)))
+
+$(call results,$(1))/6_final.odb: build/$(1)/stamps/$(VARIANT)/final.sum
+	$$(call flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@head -5 $(call reports,$(1))/6_final_summary.txt
+
+# the routed block at the paths of its sign-off configuration
+build/$(1)/final/$(1).gds: $(call results,$(1))/6_final.odb
+	$$(call flow,$(1)) do-gds
+	@mkdir -p $$(@D)
+	cp $(call results,$(1))/6_final.def build/$(1)/final/$(1).def
+	cp $(call results,$(1))/6_final.gds $$@
+
+build/$(1)/final/$(1).png: build/$(1)/final/$(1).gds
+	QT_QPA_PLATFORM=offscreen $$(call flow,$(1)) OPENROAD_EXE=$(OPENROAD) \
+		PICTURE_DEF=$(CURDIR)/build/$(1)/final/$(1).def PICTURE_FILE=$(CURDIR)/$$@ \
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final run > build/$(1)/final/picture.log 2>&1
+
+# views from the routed block once it exists, else from the clock tree
+build/$(1)/views/$(1).sdc: sdc/$(1).sdc
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' $$< > $$@
+
+build/$(1)/views/$(1).lef: $(call results,$(1))/4_cts.odb $(wildcard $(call results,$(1))/6_final.odb) \
+		build/$(1)/views/$(1).sdc flow/common/views.tcl
+	$$(call views_run,$(1),abstract)
+
+build/$(1)/views/$(1)_%.lib: $(call results,$(1))/4_cts.odb $(wildcard $(call results,$(1))/6_final.odb) \
+		build/$(1)/views/$(1).sdc flow/common/views.tcl
+	$$(call views_run,$(1),$$*)
+
 # flow checks and equivalence at global placement
 build/$(1)/gp_checked: $(call results,$(1))/3_3_place_gp.odb flow/common/flow_checks.tcl tools/tools.mk tools/drop_ports.py
 	$$(call flow,$(1)) CHECK_STAGE=3_3_place_gp \
@@ -100,13 +155,22 @@ build/$(1)/placed.png: build/$(1)/placed.def
 		PICTURE_DEF=$(CURDIR)/$$< PICTURE_FILE=$(CURDIR)/$$@ \
 		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run > build/$(1)/picture.log 2>&1
 
-.PHONY: synth-$(1) floorplan-$(1) gp-$(1) place-$(1) cts-$(1) check-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) gp-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) views-$(1) signoff-$(1)
+.PHONY: check-$(1) picture-$(1)
 synth-$(1): build/$(1)/synth/$(1).v
 floorplan-$(1): $(call results,$(1))/2_floorplan.odb
 gp-$(1): build/$(1)/gp_checked
 place-$(1): build/$(1)/placed.def check-$(1) picture-$(1)
 cts-$(1): $(call results,$(1))/4_cts.odb
+grt-$(1): $(call results,$(1))/5_1_grt.odb
+route-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).png
+views-$(1): build/$(1)/views/$(1).lef $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib)
 picture-$(1): build/$(1)/placed.png
+
+# the level from its sources to GDS and views, then the whole sign-off
+signoff-$(1): route-$(1)
+	$(MAKE) --no-print-directory views-$(1)
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1)
 
 check-$(1): build/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/config.mk --limits signoff/$(1).limits.toml \
@@ -115,6 +179,23 @@ check-$(1): build/$(1)/placed.def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Every level from its sources to GDS and views, then each level's whole
+# sign-off and the own checks. The partitions run side by side; the top
+# reads their views and their sign-off reports, so it comes after them.
+# Every step runs even when one before it fails, and the target fails if
+# any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-field_search signoff-xp_cache || status=1; \
+	$(MAKE) --no-print-directory signoff-acl_classifier || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	for level in field_search xp_cache acl_classifier; do \
+		$(PYTHON) -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
+			$$level build/signoff/$$level/report.json || { echo "$$level: no sign-off report"; status=1; }; \
+	done; \
+	exit $$status
 
 # the main partition through global placement, checked and proved equal to
 # the RTL, then placed in detail and held to its floorplan

@@ -37,10 +37,10 @@ def read_settings(path):
     return settings
 
 
-def read_lefs():
+def read_lefs(extra):
     """Size of each macro and, for blocks, the edges that hold signal pins."""
     sizes, pin_edges = {}, {}
-    for path in LEF_FILES:
+    for path in LEF_FILES + extra:
         text = open(path).read()
         for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             name, body = macro.group(1), macro.group(2)
@@ -146,13 +146,19 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--limits", help="signoff/<level>.limits.toml")
+    parser.add_argument("--lef", action="append", default=os.environ.get("FLOORPLAN_LEFS", "").split(),
+                        help="LEF of a partition or black box that the level places (repeatable)")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
-    sizes, pin_edges = read_lefs()
+    sizes, pin_edges = read_lefs(args.lef)
     design = read_def(args.def_file)
     faults = []
     components = design["components"]
+    unknown = sorted({c["master"] for c in components.values() if c["master"] not in sizes})
+    if unknown:
+        print("FAULT no LEF for %s" % " ".join(unknown))
+        return 1
     macros = {name: c for name, c in components.items() if c["master"] in pin_edges}
     cells = {name: c for name, c in components.items() if c["master"] not in pin_edges}
 
@@ -166,16 +172,28 @@ def main():
     start = 100.0 * (netlist_area(args.netlist, sizes, pin_edges) + macro_area) / core_area
     placed = 100.0 * (sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values()
                           if not c["master"].startswith("TAPCELL")) + macro_area) / core_area
-    target = float(settings["CORE_UTILIZATION"])
-    print("utilization: %.1f%% at the floorplan (target %.0f%%), %.1f%% placed" % (start, target, placed))
-    if abs(start - target) > 1.0:
-        faults.append("utilization %.1f%% at the floorplan, not %.0f%%" % (start, target))
+    if "CORE_UTILIZATION" in settings:
+        target = float(settings["CORE_UTILIZATION"])
+        print("utilization: %.1f%% at the floorplan (target %.0f%%), %.1f%% placed" % (start, target, placed))
+        if abs(start - target) > 1.0:
+            faults.append("utilization %.1f%% at the floorplan, not %.0f%%" % (start, target))
+    else:
+        print("utilization: %.1f%% at the floorplan, %.1f%% placed" % (start, placed))
+
+    # A level whose outline is fixed (the top) must keep it.
+    if "DIE_AREA" in settings:
+        outline = [float(value) for value in settings["DIE_AREA"].split()]
+        if any(abs(a - b) > 0.001 for a, b in zip(outline, design["die"])):
+            faults.append("die is %s, not DIE_AREA %s" % (" ".join("%g" % v for v in design["die"]),
+                                                          settings["DIE_AREA"]))
 
     # every instance placed; macros fixed, inside the core, on the grid, apart, with clear halos
     for name, component in components.items():
         if component["status"] == "UNPLACED":
             faults.append("%s is not placed" % name)
     halo_x, halo_y = float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])
+    partitions = settings.get("PARTITIONS", "").split()
+    sensor = settings.get("SENSOR_INSTANCE")
     for name, box in boxes.items():
         if macros[name]["status"] != "FIXED":
             faults.append("macro %s is %s, not fixed" % (name, macros[name]["status"]))
@@ -183,12 +201,19 @@ def main():
             faults.append("macro %s lies outside the core" % name)
         if abs(box[1] / 2.16 - round(box[1] / 2.16)) > 0.001 or abs(box[0] / 0.432 - round(box[0] / 0.432)) > 0.001:
             faults.append("macro %s is off the 0.432 x 2.16 um grid" % name)
-        if macros[name]["orient"] not in ("N", "FN"):
+        # A partition lies on the macro grid in both directions, so it may
+        # also be mirrored about the x axis.
+        allowed = ("N", "FN", "FS") if macros[name]["master"] in partitions else ("N", "FN")
+        if macros[name]["orient"] not in allowed:
             faults.append("macro %s is %s, which moves its pins off the M4 tracks" % (name, macros[name]["orient"]))
         for other, other_box in boxes.items():
             if other > name and box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]:
                 faults.append("macros %s and %s overlap" % (name, other))
-        keep_out = (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)
+        if name == sensor:
+            keep_x = keep_y = float(settings["SENSOR_HALO"])
+        else:
+            keep_x, keep_y = halo_x, halo_y
+        keep_out = (box[0] - keep_x, box[1] - keep_y, box[2] + keep_x, box[3] + keep_y)
         for cell_name, cell in cells.items():
             if "x" not in cell:
                 continue
@@ -330,8 +355,15 @@ def main():
     print("scan chains: %s flops" % " + ".join(str(n) for n in lengths))
     for name in sorted(scan_flops - seen):
         faults.append("scan flop %s is on no chain" % name)
-    if lengths and max(lengths) - min(lengths) > max(1, max(lengths) // 20):
-        faults.append("chains are unbalanced: %s" % lengths)
+
+    # Chains are balanced among those of one clock. Where each chain follows
+    # a clock domain of its own (SCAN_CHAIN_CLOCKS), the domains set their
+    # lengths and no rule applies.
+    clocks = settings.get("SCAN_CHAIN_CLOCKS", "").split() or ["*"] * chains
+    for clock in sorted(set(clocks)):
+        shared = [length for length, own in zip(lengths, clocks) if own == clock]
+        if len(shared) > 1 and max(shared) - min(shared) > max(1, max(shared) // 20):
+            faults.append("chains are unbalanced: %s" % shared)
 
     for fault in faults[:200]:
         print("FAULT " + fault)

@@ -79,11 +79,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/acl_classifier/post_global_place.tcl
 # Clock tree: the rule SRAMs hang on the early branch, and each partition's
 # clock pin on the tap that its view's insertion delay, read at the slew
 # that the tree aims at on its leaves, sets. The tree takes plain buffers
-# only, now that the delay cells are free.
+# only, now that the delay cells are free. The AXI clock is delayed at its
+# port until its registers' mean arrival is within the tolerance (ps) of
+# the core registers'.
 export PRE_CTS_TCL = $(FLOW_DIR)/acl_classifier/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/acl_classifier/post_cts.tcl
 export CLOCK_LEAF_SLEW = 33
 export CTS_BUF_LIST = $(foreach size,2 3 4 5 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_$(PRIMARY_VT_TAG))
+export AXI_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export AXI_CLOCK_TOLERANCE = 10
 
 # layout: the partitions' own GDS; the fakerams have no layout in the PDK,
 # and the sensor's comes from the analog team at chip level

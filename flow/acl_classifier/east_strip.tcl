@@ -45,6 +45,7 @@ proc row_at {y} {
 }
 
 set placed 0
+set strip_registers {}
 foreach bterm [$block getBTerms] {
   set pin_box [$bterm getBBox]
   if {[$pin_box xMax] != [$die xMax]} continue
@@ -61,6 +62,54 @@ foreach bterm [$block getBTerms] {
   $register setOrient [$row getOrient]
   $register setLocation [expr {[$core xMax] - $margin - [$master getWidth]}] $row_y
   $register setPlacementStatus FIRM
+  lappend strip_registers $register
   incr placed
 }
 utl::info FLW 986 "$placed output registers placed in the east strip."
+
+# The strip's registers take the core reset through gates of their own. An
+# inverter of rst_n that also serves the east column is placed among those
+# loads, and its branch to the strip then runs round the cache by the north
+# margin, about 440 um from the pin against about 300 um along the channel
+# below the cache. A copy of the inverter serves the strip alone.
+set strip_gates $strip_registers
+foreach register $strip_registers {
+  foreach iterm [[[$register findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend strip_gates [$iterm getInst]
+    }
+  }
+}
+set reset_net [[$block findBTerm rst_n] getNet]
+set copied 0
+foreach iterm [$reset_net getITerms] {
+  set inverter [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match INV* [[$inverter getMaster] getName]]} continue
+  set output [[$inverter findITerm Y] getNet]
+  set moved {}
+  set stays 0
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[$load getInst] in $strip_gates} {
+      lappend moved $load
+    } else {
+      incr stays
+    }
+  }
+  if {![llength $moved] || !$stays} continue
+  set copy [odb::dbInst_create $block [$inverter getMaster] "[$inverter getName]_strip"]
+  set net [odb::dbNet_create $block "[$output getName]_strip"]
+  [$copy findITerm A] connect $reset_net
+  [$copy findITerm Y] connect $net
+  foreach load $moved {
+    $load disconnect
+    $load connect $net
+  }
+  incr copied
+}
+utl::info FLW 987 "$copied reset inverters copied for the east strip."
+
+# layer rules of the top's long nets, in the router's own terms
+if {[info exists ::env(TOP_NET_RULES)]} {
+  source $::env(TOP_NET_RULES)
+}

@@ -20,8 +20,11 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 # The M7 offset keeps the straps off the ends of the field partitions' M6
 # pins at 4.32 um, where a partial crossing takes no via.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 3.564 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+# Bumps of one rail stand 56.6 um apart, and most of the drop is spread
+# along M8 and M9 away from them, so these two layers take a 5.4 um pitch
+# (2.1% of drop at 10.8 um).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

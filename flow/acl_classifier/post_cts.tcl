@@ -52,6 +52,43 @@ detailed_placement
 estimate_parasitics -placement
 report_sram_clocks
 
+# The AXI tree drives a few hundred registers and comes out far shallower
+# than the core tree. Every crossing between the two would then take hold
+# cells worth the difference at the fast corner, which cost two to three
+# times as much at the slow one, so buffers at the AXI port bring its
+# registers to the core registers' mean arrival.
+proc domain_clock_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] in $::sram_clock_pins} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set axi_port [$block findBTerm s_axi_aclk]
+lassign [$axi_port getFirstPinLocation] found port_x port_y
+set delay_x [expr {min(max($port_x, [$core xMin]), [$core xMax]) / double($dbu)}]
+set delay_y [expr {min(max($port_y, [$core yMin]), [$core yMax]) / double($dbu)}]
+estimate_parasitics -placement
+set lag [expr {[domain_clock_mean clk] - [domain_clock_mean s_axi_aclk]}]
+set stages 0
+while {$lag > $::env(AXI_CLOCK_TOLERANCE) && $stages < 32} {
+  set delay [insert_buffer -net [[$axi_port getNet] getName] -buffer_cell $::env(AXI_CLOCK_DELAY_CELL) \
+    -buffer_name axi_clock_delay -net_name axi_clock_delay -location [list $delay_x $delay_y]]
+  foreach pin {A Y} {
+    [[$delay findITerm $pin] getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+  set lag [expr {[domain_clock_mean clk] - [domain_clock_mean s_axi_aclk]}]
+  incr stages
+}
+utl::info FLW 993 [format "AXI clock delayed by %d buffers, %.1f ps behind the core registers' mean." $stages $lag]
+
 # Port budgets count from the registers' mean clock arrival, which only
 # the built tree gives, so the constraints are read again before repair.
 set ::clock_tree_built 1

@@ -1,11 +1,21 @@
 # The top level: the common stage rules, with the top's own hooks and the
 # partitions' views among the inputs of every stage.
 PARTITION_VIEWS ?= build
-TOP_HOOKS = $(wildcard flow/acl_classifier/*.tcl) \
+include tools/top.mk
+TOP_HOOKS = $(wildcard flow/acl_classifier/*.tcl) tools/top.mk $(wildcard tools/top_*.tcl) \
 	$(foreach level,field_search xp_cache,$(addprefix $(PARTITION_VIEWS)/$(level)/views/$(level),.lef _ss.lib _ff.lib))
 SETTINGS = flow/common/asap7.mk flow/$(1)/config.mk tools/tools.mk $(if $(filter acl_classifier,$(1)),$(TOP_HOOKS))
 
 $(eval $(call level_rules,acl_classifier))
+
+# the partitions' views are built first when they are read from this build
+ifeq ($(PARTITION_VIEWS),build)
+build/acl_classifier/stamps/synth.sum: | $(foreach level,field_search xp_cache,views-$(level))
+endif
+
+# the floorplan check reads the partitions' and the sensor's abstracts
+check-acl_classifier: export FLOORPLAN_LEFS = \
+	$(foreach level,field_search xp_cache,$(PARTITION_VIEWS)/$(level)/views/$(level).lef) views/droop_temp_sensor.lef
 
 # constraints and taps of the placed top
 .PHONY: early-acl_classifier
@@ -32,3 +42,19 @@ flat-timing:
 		|| { tail -20 build/acl_classifier/flat_timing_$$mode.log; exit 1; }; \
 		tail -22 build/acl_classifier/flat_timing_$$mode.log; \
 	done
+
+# The floorplan check on a top with known faults, each of which it must
+# report. The partition mirrored about the x axis is not one of them.
+.PHONY: test-floorplan-check-top
+test-floorplan-check-top:
+	@mkdir -p build
+	@if $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_top_bad/config.mk \
+		--limits signoff/acl_classifier.limits.toml --def tests/cases/floorplan_top_bad/placed.def \
+		--netlist tests/cases/floorplan_top_bad/netlist.v --lef tests/cases/floorplan_top_bad/blocks.lef \
+		> build/floorplan_top_bad.log; then echo "the check passed a faulty top"; exit 1; fi
+	@missing=$$(grep -v -x -F -f build/floorplan_top_bad.log tests/cases/floorplan_top_bad/expected.txt); \
+		if [ -n "$$missing" ]; then echo "not reported:"; echo "$$missing"; exit 1; fi
+	@if grep -q "u_part_0" build/floorplan_top_bad.log; then echo "the mirrored partition was reported"; exit 1; fi
+	@echo "floorplan check: $$(grep -c '^FAULT' build/floorplan_top_bad.log) faults reported on tests/cases/floorplan_top_bad"
+
+ci-flow: test-floorplan-check-top

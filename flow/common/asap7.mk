@@ -62,3 +62,17 @@ export SRAM_CLOCK_LEAD = 50
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SRAM_CLOCK_INVERTER = INVx11_ASAP7_75t_$(PRIMARY_VT_TAG)
 export FLOW_SDC = $(SDC_FILE)
+
+# Hold repair from the tree on keeps 10 ps, the few ps by which hold inside
+# a block reads worse in flat timing at the top than in the block alone,
+# and some for the router.
+export HOLD_SLACK_MARGIN = 10
+
+# routing: repairs at global route, then detailed route and filler cells
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_grt.tcl
+
+# final report: each corner reads the extracted parasitics; the drop is
+# judged at sign-off with the block's supply pins as its sources
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_report.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

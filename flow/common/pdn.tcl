@@ -25,6 +25,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $sram_masters]} {
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
-    -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
   add_pdn_connect -grid sram -layers {M4 M5}
 }

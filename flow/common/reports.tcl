@@ -56,6 +56,11 @@ proc write_stage_summary {file stage} {
   puts $out "stage $stage"
   puts $out [format "setup wns %.1f ps, tns %.1f ps" [worst_slack -max] [total_negative_slack -max]]
   puts $out [format "hold wns %.1f ps, tns %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+  foreach corner $::env(CORNERS) {
+    puts $out [format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
   puts $out [format "cells %d, cell area %.1f um2, macro area %.1f um2, core area %.1f um2" \
     [dict get $areas cells] [dict get $areas cell_area] [dict get $areas macro_area] [dict get $areas core_area]]
   puts $out [format "utilization %.1f%%" [expr {100.0 * ([dict get $areas cell_area] + [dict get $areas macro_area]) / [dict get $areas core_area]}]]

@@ -28,3 +28,9 @@ export PIN_SIDES = $(PIN_EDGE):key_valid $(PIN_EDGE):key_bank $(PIN_EDGE):key_da
 
 # scan
 export SCAN_CHAINS = 2
+
+# clock tree: the SRAMs stay on the register tree. The tree is only about
+# 125 ps deep, so an early branch led them by 10 to 32 ps, no more than the
+# tree builder gives them, and it took 12.7 ps of setup from the level-1
+# address paths and added 83 hold buffers.
+export SRAM_CLOCK_LEAD = 0

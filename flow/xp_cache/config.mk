@@ -3,13 +3,18 @@ export MACRO_NAMES = fakeram_256x64
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
 
-# floorplan: the cache spans the height of the top's west part, two field
-# rows of 99.36 um and a band of 30 um (228.72 um), so its core is
-# 224.64 um high within 2.16 um margins, on the 2.16 um macro grid; the
-# width follows from 52% utilization
+# floorplan: the die is 220.32 um high (core 216.00 um within 2.16 um
+# margins, on the 2.16 um macro grid), which leaves the top a 10.8 um
+# channel along the cache's south edge for the clock, reset and scan nets
+# of the east strip. The width follows from 52% utilization.
 export CORE_UTILIZATION = 52
-export CORE_HEIGHT = 224.64
+export CORE_HEIGHT = 216.00
 export CORE_MARGIN = 2.16
+
+# placement: at the stock density of 0.60 the placer packs the tag and way
+# logic into the west spine, which then overflows at global route; 0.50
+# routed with no overflow from three placer seeds
+export PLACE_DENSITY = 0.50
 
 # way SRAMs in facing columns around the logic spine
 export MACRO_WAY_PATTERN = *u_way*

@@ -36,9 +36,21 @@ if {$columns == 2} {
   set column_orient {MY R0 MY}
 }
 
+# A column with fewer ways leaves its free slot next to the gap, so that
+# the east pins spread over the gap and the free slot, at mid height, and
+# not over the strip above the upper stack.
+set slot_order {}
+for {set slot 0} {$slot < $lower} {incr slot} {
+  lappend slot_order $slot
+}
+for {set slot [expr {$per_column - 1}]} {$slot >= $lower} {incr slot -1} {
+  lappend slot_order $slot
+}
+
 set index 0
 foreach x $column_x orient $column_orient {
-  for {set slot 0} {$slot < $per_column && $index < [llength $ways]} {incr slot} {
+  set count [expr {min($per_column, [llength $ways] - $index)}]
+  foreach slot [lsort -integer [lrange $slot_order 0 [expr {$count - 1}]]] {
     if {$slot < $lower} {
       set y [expr {$core_lly + $slot * $step}]
     } else {
