@@ -94,8 +94,8 @@ Edges and pins
 --------------
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. The top routes signals on M2 to M7, so the chip may route over
-the block only on M8 and above, where the block's grid lies.
+south edges. The top routes signals on M2 to M7 and its grid takes M8 and M9,
+the kit's top layers, so the chip does not route over the block.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,11 @@ end of the band and the output valid registers in the east strip both take
 cycle after ``rst_n`` is first low. From the west edge the path to the east
 strip runs round the cache through its channel, about 600 um, which does not
 fit the 420 ps that the port budget leaves. From the foot of the east
-column every load of ``rst_n`` is within about 350 um.
+column the west fields and the east strip are both about 330 um away, by
+the band and by the channel below the cache. The net and its repeaters are
+held to M6 and M7, and the strip takes ``rst_n`` through an inverter of its
+own, so that its branch runs along the channel rather than round the north
+of the cache.
 
 Clocks and resets
 -----------------
@@ -144,15 +148,18 @@ Clocks and resets
      - Requirement at the port
    * - ``clk``
      - 840 ps
-     - The chip's core clock. The block's registers see it 302 ps after the
-       port on average at the slow corner (227 ps typical, 185 ps fast), and
+     - The chip's core clock. The block's registers see it 339 ps after the
+       port on average at the slow corner (255 ps typical, 208 ps fast), and
        the budgets of the other ports count from that mean arrival.
    * - ``s_axi_aclk``
      - 1,680 ps
      - Divided from ``clk`` outside the block, with its rising edges on every
        other rising edge of ``clk`` at the ports. Both clocks are timed
        together, so the chip must keep their edges aligned at the block's
-       pins within the 25 ps of setup uncertainty.
+       pins within the 25 ps of setup uncertainty. Inside the block the AXI
+       clock is delayed by buffers at its port, so that its registers see
+       it at the core registers' mean arrival (346 ps at the slow corner,
+       203 ps fast).
    * - ``rst_n``
      -
      - Synchronous to ``clk``, active low, valid 420 ps after the clock edge
@@ -196,7 +203,7 @@ sensor shares ``VSS``, which is joined in metal inside the block.
    * - M8, M9
      - horizontal, vertical
      - Straps from the bumps; the M9 straps are the block's supply pins
-     - 1.6, 10.8
+     - 1.6, 5.4
    * - M6 to M9
      -
      - ``VDD_SNS`` and ``VSS`` straps of the sensor's own grid over the
@@ -230,25 +237,32 @@ The static drop allowed inside the block is 2% of the supply on ``VDD`` and
 ``VSS`` and 2% on ``VDD_SNS``. The partitions hold their own share of 1%
 below their M6 pins.
 
-The figures below are estimates from the routed layout at the typical corner
-(0.7 V, 25 C), with every input toggling in one cycle in ten and no workload
-behind them. The SRAMs are counted at 2.5 mW each, as the requirements set,
-and the sensor at its stated 0.4 mA. The workload of the testbench replaces
-them at sign-off.
+The figures below are sign-off's, from the testbench's sustained workload
+on the routed top at the typical corner (0.7 V, 25 C). Each partition counts
+with the power of its own sign-off run, each SRAM with 2.5 mW over its
+Liberty figure, as the requirements set, and the sensor at its stated
+0.4 mA. The SRAM views are typical only, so all of them are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power (mW)
-   * - Registers, logic and clock network of the top and the partitions
-     - 65
-   * - 27 SRAMs
-     - 67.5
+   * - Registers, logic and clock network of the top
+     - 8.0
+   * - Three rule SRAMs
+     - 17.5
+   * - Four ``field_search`` partitions, 24.3 each
+     - 97.2
+   * - ``xp_cache`` partition
+     - 76.8
    * - Total on ``VDD``
-     - 132 (about 190 mA)
+     - 200.1 (about 286 mA)
    * - Sensor on ``VDD_SNS``
      - 0.28
+
+Fed at the bump sites above, this gives a static drop of 1.45% on ``VDD``,
+1.36% on ``VSS`` and 0.08% on ``VDD_SNS``, the worst over the cache.
 
 Views
 -----

@@ -104,9 +104,11 @@ Outputs are judged from the cycle after ``rst_n`` is first low. A run prints
        value until it is taken. No response is valid during an AXI reset.
    * - ``STATUS``
      - ``active_bank``, ``live`` and ``rules_dirty`` equal the bench's state on
-       every read. With no header in flight, ``pending``, ``commit_busy`` and
-       ``rule_busy`` lie within what must and what may have been true when the
-       core sampled them. Reserved bits read 0.
+       every read. ``rule_busy`` is high on every read that completes within 20
+       cycles of a rule write request that set ``rules_dirty``. With no header
+       in flight, ``pending``, ``commit_busy`` and ``rule_busy`` lie within what
+       must and what may have been true when the core sampled them. Reserved
+       bits read 0.
    * - ``alarm``
      - Low in every cycle of a run that leaves the thresholds at their reset
        values. Each bit is low after a core reset until its channel's first
@@ -167,7 +169,10 @@ events, and the model treats each as follows.
        reach the same state are merged.
    * - A rule write request takes effect
      - The same
-     - The same
+     - The same. A commit that completes within 20 cycles of a request that set
+       ``rules_dirty`` has met the waiting write and leaves ``rules_dirty`` set.
+       Any other commit while a write may be waiting is a bench error, so the
+       runs never leave this open.
    * - A fill is written and its entry freed
      - After the resolution leaves
      - For 48 cycles after the resolution leaves, a lookup may find the entry
@@ -178,7 +183,10 @@ events, and the model treats each as follows.
 A commit may be refused with SLVERR only while an entry of an older generation
 may still be pending, or while the previous commit may still be on its way to
 the cache (the bench allows 40 cycles after its response). Otherwise the bench
-requires OKAY.
+requires OKAY. Where the commit run retries a commit, an attempt must be refused
+when a miss of an older bank was allocated in the cache by the attempt's
+handshake (its header 11 cycles earlier) and its resolution has not left four
+cycles after the response, since the miss was then pending throughout.
 
 Runs
 ----
@@ -208,24 +216,39 @@ Runs are selected with ``+test=NAME``, and random runs take ``+seed=N``.
        allocations, then a full table), merges from the same tuple and from
        another tuple with the same key, ``STATUS.pending`` of 16, then the key
        that the engine is scanning at the full rate across all 16 resolutions,
-       fills and releases, and the twenty keys again after the drain
-     - Lookup outcome rules 3 to 5, engine order, R2, R3
+       fills and releases, and the twenty keys again after the drain. Last,
+       classes chosen so that 35 headers each have a key one bit away from a
+       base header's key, one for every key bit, each looked up while the base
+       header's miss is pending
+     - Lookup outcome rules 3 to 5, engine order, R2, R3, every key bit in the
+       pending and tag compares
    * - ``test=races``
      - Flows whose keys all fall into one set. One new key twice at 2, 4 and 6
-       cycles apart. The set is filled to 11 ways and read back, then four
-       rounds each replace the way that the pointer names while its old key is
-       read at the full rate and the new key arrives at the full rate across its
-       resolution. An ID is freed and reused under traffic on its old key. After
-       a commit to new tables, twelve keys go into every one of the 256 sets, so
-       each set fills all its ways and replaces one, and the keys are read back.
-     - R1, R2, R5, way selection and round-robin replacement in every set
+       cycles apart, and once more after its fill. The set is filled to 11 ways
+       and read back, then four rounds each replace the way that the pointer
+       names while its old key is read at the full rate and the new key arrives
+       at the full rate across its resolution. One more replacement with only
+       the old key at the full rate. An ID is freed and reused under traffic on
+       its old key. A commit to the same tables, the set filled again, and one
+       more key, which must replace way 0. After a commit to new tables, twelve
+       keys go into every one of the 256 sets, so each set fills all its ways
+       and replaces one, and the keys are read back. A last commit to the same
+       tables, after which the keys of ways 0 and 1 must miss in every set.
+     - R1, R2, R5, way selection and round-robin replacement in every set,
+       pointers and valid bits cleared by a commit
    * - ``test=commit``
      - Four commits in mid-traffic with new tables, the headers on either phase
        of the AXI clock. Two commits back to back. A table whose misses take
        about 256 cycles: one commit with misses pending, then a second one that
        must be refused, the same tuples allocating new entries, and the retry
-       after ``commit_busy`` falls
-     - R8, S4, bank per header, generation
+       after ``commit_busy`` falls. Four class table reloads under traffic with
+       random spacing, with coarse rules so that most values share a class with
+       values under other tree nodes. Pairs of flows around a commit, where the
+       new bank gives each second flow the old key of the first, on both
+       parities. New flows around a commit with the same tables in both banks.
+       Nine commits whose arrival at the cache steps across a fill. A second
+       commit retried from right behind the first until it is taken.
+     - R8, S4, bank per header, generation, table commands that meet lookups
    * - ``test=resets``
      - Core reset alone in mid-traffic, with a commit or a read waiting on the
        core when ``rst_n`` falls (SLVERR, never performed later), core accesses
@@ -236,7 +259,12 @@ Runs are selected with ``+test=NAME``, and random runs take ``+seed=N``.
        points of its crossing. AXI reset alone in mid-traffic, with and without a
        commit in progress, and an access in the first AXI cycle after it.
        Resets follow an odd and an even number of core requests, and release on
-       either phase of the AXI clock. Headers before the first commit.
+       either phase of the AXI clock. Headers before the first commit. A class
+       word command met by a core reset 1 to 6 cycles after its handshake,
+       under traffic on both parities. One-cycle core resets on both phases,
+       with a protocol command held on the core by the commit before it, or
+       right after a resolution leaves, with a header in the first cycle after
+       each.
      - R6, R13, S2, reset rules of the interface
    * - ``test=axi``
      - Reset values, read-back of every RW register after writes to other
@@ -262,9 +290,12 @@ Runs are selected with ``+test=NAME``, and random runs take ``+seed=N``.
      - Two headers that share a key under the old rules, the first one scanned
        for at least 150 cycles. A rule that matches only the first is requested
        while the miss is pending: ``rule_busy`` and ``rules_dirty`` high, a second
-       request refused, new keys without allocation, merges onto the pending
-       entry, the resolution from the old rules, hits from the cache. New class
-       tables and a commit then separate the two keys.
+       request refused, the staging words overwritten while the write waits,
+       new keys without allocation, merges onto the pending entry, the
+       resolution from the old rules, hits from the cache. New class tables and
+       a commit then separate the two keys. A commit right behind a rule write
+       request, after which no header allocates until a commit after the write.
+       A rule write requested among headers of new flows that it would match.
      - S1, rule write rules of the interface
    * - ``test=directed``
      - Replays ``tests/cases/acl_directed.hex``: table and rule writes, a
@@ -274,6 +305,127 @@ Runs are selected with ``+test=NAME``, and random runs take ``+seed=N``.
 Every run also sends headers before its first commit, which must all be misses
 without ID (R13), and holds ``alarm`` to its expected value.
 
+Review and protocol cases
+-------------------------
+
+Each counterexample of the cache protocol models and each finding of the third
+design review is covered as follows. Findings that concern timing, the floorplan
+or the power grid have no bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Case
+     - Run
+     - Check
+   * - C1
+     - ``test=races``
+     - One new key twice, 2, 4 and 6 cycles apart: both results carry the same
+       ID, one resolution follows, and a third header after the fill hits.
+   * - C2
+     - ``test=races``
+     - The old key alone at the full rate while a fill replaces its way, so the
+       fill is written in the cycle after one of its reads. A hit of the old
+       key must carry its own rule.
+   * - C3
+     - ``test=merge``
+     - The key under scan at the full rate across 16 resolutions, so that
+       resolutions are offered while a header of the flow is in stage 11. Every
+       result with ID e leaves before the resolution of e.
+   * - C4
+     - ``test=merge``
+     - The same traffic, so every fill is written in the cycle after a read of
+       its own key. The header is a hit, and the flow gets one ID and one
+       resolution.
+   * - C5
+     - ``test=commit``
+     - Pairs of flows around a commit. A second flow right behind the commit,
+       whose new key is the old key of the first, allocates its own entry and
+       is resolved with its own first match.
+   * - C6
+     - ``test=commit``
+     - New flows every two cycles from before a commit, and a second commit
+       retried from right behind the first. An attempt that completes while a
+       miss of the older bank, allocated before its handshake, is still
+       unresolved four cycles later must be refused.
+   * - C7
+     - ``test=commit``
+     - Two commits while a miss of the first period is pending: the second is
+       refused, and the same tuples allocate new entries.
+   * - C8
+     - ``test=commit``
+     - After the resolutions of the pairs, each second flow still misses. New
+       flows around a commit with the same tables in both banks miss again after
+       their resolutions when they were accepted before the commit.
+   * - C9
+     - ``test=commit``
+     - Nine commits whose arrival at the cache steps across the fill of a flow,
+       one cycle apart. The next header of the flow misses.
+   * - C10
+     - ``test=rules``
+     - A commit right behind a rule write request. The interface lets it
+       execute, and it leaves ``rules_dirty`` set, so no header allocates until
+       the write is done and a later commit clears it.
+   * - C11
+     - ``test=rules``
+     - A rule write requested among headers of new flows that it would match.
+       Those accepted before it resolve with their old first match, those after
+       it get no ID, and ``rule_busy`` reads high within 20 cycles.
+   * - C12
+     - ``test=rules``
+     - Headers after a rule write request never allocate (review case S1).
+   * - T1
+     - ``test=resets``
+     - One-cycle core resets on both phases of the AXI clock, with results and
+       resolutions in flight. Nothing from before the reset leaves after it, the
+       header in the first cycle after it gets its result 15 cycles later, and
+       a command held on the core completes with SLVERR.
+   * - T2
+     - ``test=commit``
+     - The pairs run on both parities, so the last header of the old bank is
+       accepted one cycle before the commit on one and two cycles before it on
+       the other. Its fill must not become visible to the new bank.
+   * - T3
+     - ``test=rules``
+     - The staging words are overwritten while the write waits. The new rule
+       then decides the first matches after the next commit.
+   * - T4
+     - ``test=rules``
+     - As C10.
+   * - T5
+     - none
+     - Top timing sign-off and flat timing.
+   * - T6
+     - ``test=sensor``
+     - Codes and alarms cleared and masked after a short core reset. Also the
+       four-state reset check.
+   * - T7
+     - ``test=resets``
+     - A class word command met by a core reset 1 to 6 cycles after its
+       handshake, under traffic on both parities, so that the reset falls one
+       and two cycles after the core performs a write that a lookup defers.
+       With OKAY the word decides two probe headers after the next commit.
+   * - T8
+     - none
+     - Top IR-drop sign-off.
+   * - T9, T10, T13
+     - none
+     - Floorplan check of the top.
+   * - T11
+     - none
+     - Partition hold sign-off and flat timing.
+   * - T12
+     - every run
+     - ``alarm`` is low from the cycle after ``rst_n`` is first low. Also the
+       four-state reset check.
+   * - T14
+     - none
+     - A correction of the plan.
+   * - T15
+     - none
+     - Top routing sign-off.
+
 Python model and vectors
 ------------------------
 
@@ -281,9 +433,12 @@ Python model and vectors
 field tree walk, the cache key and set, the first match with the catch-all
 rule, the register encoding of table writes with a decoder for them, a builder
 of class trees from sorted values, and a transaction-level model of the lookup
-outcome (ways, round-robin replacement, pending entries, generations). The
-unit tests work small examples by hand, such as a node with unsorted and equal
-boundaries, a cache set computed term by term, and a full pending table.
+outcome (ways, round-robin replacement, pending entries, generations). In the
+register decoder a rule write request copies the staging words and waits until
+``perform_rule_write`` is called, so a commit in between leaves
+``rules_dirty`` set. The unit tests work small examples by hand, such as a node
+with unsorted and equal boundaries, a cache set computed term by term, and a
+full pending table.
 
 The directed vectors are regenerated with ``python3 model/gen_directed.py``.
 Each line of the file is one record of six hexadecimal words: a write, a
@@ -306,9 +461,10 @@ Readings of the interface
 Where the interface leaves a question open, the bench takes the following
 reading.
 
-* A commit clears the round-robin pointers along with the valid bits, as the
-  plan describes the replacement state being cleared with the cache. The set
-  that the races run fills before its last commit is filled again after it.
+* The minimum wait of 20 cycles after a rule write request is owed by the
+  request that sets ``rules_dirty``. A later request in the same commit period
+  may be written as soon as the table is empty and the engine idle, since no
+  header accepted after the first request allocates.
 * An AXI access "accepted in the first cycle" after a reset is one that is
   presented in that cycle and then completes normally. The slave may raise
   its ready a cycle after valid.
@@ -318,8 +474,6 @@ reading.
 * Bits outside a register's fields read 0, and an unaligned or aliased address
   counts as not listed.
 * ``res_data`` and ``mres_data`` are not checked while their valid is low.
-* Software does not change ``RULE_DATA0`` to ``RULE_DATA8`` while a rule write
-  waits, and does not commit while ``rule_busy`` is high.
 
 Not covered
 -----------

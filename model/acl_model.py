@@ -237,6 +237,7 @@ class RegisterModel:
         self.active_bank = 0
         self.live = False
         self.rules_dirty = False
+        self.waiting_rule = None
         self.field_data = 0
         self.rule_data = [0] * 9
         self.staging = [[None] * 8 for _ in range(4)]
@@ -252,14 +253,24 @@ class RegisterModel:
         elif address == ADDR_PROTO_CMD:
             shadow.protocol_classes[data & 0xFF] = (data >> 8) & 0x7
         elif address == ADDR_RULE_CMD:
-            self.rules[data & 0xFF] = Rule.from_words(self.rule_data)
+            if self.waiting_rule is not None:
+                raise ValueError("RULE_CMD while a rule write waits is refused")
+            # the staging words are copied now, and later changes to them do not reach the rule
+            self.waiting_rule = (data & 0xFF, Rule.from_words(self.rule_data))
             self.rules_dirty = True
         elif address == ADDR_COMMIT:
             self.active_bank ^= 1
             self.live = True
-            self.rules_dirty = False
+            if self.waiting_rule is None:
+                self.rules_dirty = False
         else:
             raise ValueError(f"no table effect at 0x{address:04x}")
+
+    def perform_rule_write(self):
+        """The waiting rule write reaches the rule table, once the engine is idle."""
+        index, rule = self.waiting_rule
+        self.rules[index] = rule
+        self.waiting_rule = None
 
     def _field_command(self, shadow, command):
         instance = (command >> 12) & 0x3

@@ -208,8 +208,33 @@ def test_commit_flips_the_bank_and_clears_dirty():
     registers = RegisterModel()
     registers.write(model.ADDR_RULE_CMD, 3)
     assert registers.rules_dirty and not registers.live
+    registers.perform_rule_write()
     registers.write(model.ADDR_COMMIT, 1)
     assert registers.active_bank == 1 and registers.live and not registers.rules_dirty
+
+
+def test_commit_while_a_rule_write_waits_keeps_dirty():
+    registers = RegisterModel()
+    registers.write(model.ADDR_COMMIT, 1)
+    registers.write(model.ADDR_RULE_CMD, 3)
+    registers.write(model.ADDR_COMMIT, 1)
+    assert registers.active_bank == 0 and registers.rules_dirty
+    registers.perform_rule_write()
+    assert registers.rules_dirty
+    registers.write(model.ADDR_COMMIT, 1)
+    assert not registers.rules_dirty
+
+
+def test_rule_write_takes_the_staging_words_of_its_request():
+    registers = RegisterModel()
+    requested = Rule(src_lo=5, src_hi=9, action=0x42)
+    for word, value in enumerate(requested.words()):
+        registers.write(model.ADDR_RULE_DATA + 4 * word, value)
+    registers.write(model.ADDR_RULE_CMD, 17)
+    for word in range(9):
+        registers.write(model.ADDR_RULE_DATA + 4 * word, 0xFFFFFFFF)
+    registers.perform_rule_write()
+    assert registers.rules[17] == requested
 
 
 # lookup outcome

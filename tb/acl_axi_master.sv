@@ -33,6 +33,7 @@ module acl_axi_master (
   int accesses = 0;
   event write_handshake;
   event read_handshake;
+  longint last_write_handshake = -1;
 
   int writes_open = 0;
   int addresses_open = 0;
@@ -168,6 +169,7 @@ module acl_axi_master (
       end
     end
     handshake = cycle;
+    last_write_handshake = cycle;
     ->write_handshake;
     waited = 0;
     forever begin

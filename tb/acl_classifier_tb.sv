@@ -803,6 +803,76 @@ module acl_classifier_tb;
     send_list(keys, 2);
     wait_results();
     check_status_quiet();
+    neighbour_keys(plan);
+  endtask
+
+  // Classes chosen so that one header's key differs from the base header's key in exactly
+  // one bit, for each of the 35 bits. Each is looked up while the base header's miss is
+  // pending, and must allocate an entry of its own.
+  task automatic neighbour_keys(acl_plan rules_plan);
+    acl_plan plan;
+    header_t base;
+    header_t neighbours[$];
+    plan = new(random);
+    plan.make_universe(9, 9, 4);
+    plan.rules = rules_plan.rules;
+    plan.rule_defined = rules_plan.rule_defined;
+    plan.scan_limit = rules_plan.scan_limit;
+    plan.assign_classes(100);
+    for (int f = 0; f < FIELDS; f++) begin
+      logic [7:0] number;
+      number = random.word()[7:0];
+      plan.set_class(f, 0, number);
+      for (int b = 0; b < 8; b++)
+        plan.set_class(f, b + 1, number ^ 8'(1 << b));
+    end
+    plan.protocol_classes[0] = random.word()[2:0];
+    for (int b = 0; b < 3; b++)
+      plan.protocol_classes[b + 1] = plan.protocol_classes[0] ^ 3'(1 << b);
+    plan.assign_leaves();
+    base = '0;
+    base.src_addr = plan.values[0][0];
+    base.dst_addr = plan.values[1][0];
+    base.src_port = plan.values[2][0][15:0];
+    base.dst_port = plan.values[3][0][15:0];
+    base.protocol = plan.protocols[0];
+    for (int f = 0; f < FIELDS; f++)
+      for (int b = 0; b < 8; b++) begin
+        header_t header;
+        header = base;
+        case (f)
+          0: header.src_addr = plan.values[0][b + 1];
+          1: header.dst_addr = plan.values[1][b + 1];
+          2: header.src_port = plan.values[2][b + 1][15:0];
+          default: header.dst_port = plan.values[3][b + 1][15:0];
+        endcase
+        neighbours.push_back(header);
+      end
+    for (int b = 0; b < 3; b++) begin
+      header_t header;
+      header = base;
+      header.protocol = plan.protocols[b + 1];
+      neighbours.push_back(header);
+    end
+    foreach (neighbours[i])
+      if ($countones(plan.key_of(neighbours[i]) ^ plan.key_of(base)) != 1)
+        board.bench_error($sformatf("neighbour %0d differs from the base key in more than one bit", i));
+    // both banks hold these tables, and a commit before each batch clears the base key
+    load_tables(plan);
+    commit(EXPECT_AUTO);
+    load_tables(plan);
+    for (int first = 0; first < neighbours.size(); first += PENDING_ENTRIES - 4) begin
+      header_t batch[$];
+      drain(8000);
+      idle(2 * COMMIT_TRAVEL + 8);
+      commit(EXPECT_OKAY);
+      batch.push_back(base);
+      for (int i = first; i < first + PENDING_ENTRIES - 4 && i < neighbours.size(); i++)
+        batch.push_back(neighbours[i]);
+      send_list(batch, 2);
+    end
+    drain(8000);
+    check_status_quiet();
   endtask
 
   // each rule matches one source address, so the flows of the set have distinct rules
@@ -935,6 +1005,52 @@ module acl_classifier_tb;
     end
     drain(4000);
     check_status_quiet();
+    // Every set now holds key 11 in way 0 and key 0 in way 1. After a commit to the same
+    // tables, both must miss in every set, even after fills into other sets have set
+    // ways 0 and 1 valid there. The second pass runs backwards, so every set is read after
+    // such fills.
+    load_tables(plan);
+    commit(EXPECT_AUTO);
+    for (int set = 0; set < SETS; set++)
+      send_paced(sweep_header(plan, set, 11));
+    drain(4000);
+    for (int set = SETS - 1; set >= 0; set--)
+      send_paced(sweep_header(plan, set, 0));
+    drain(4000);
+    check_status_quiet();
+  endtask
+
+  // the flow among the first count whose key sits in the way that the newcomer's set pointer names
+  function automatic int victim_of(acl_plan plan, header_t newcomer, int count);
+    logic [7:0] set;
+    int way;
+    set = cache_set(plan.key_of(newcomer));
+    way = board.hypotheses[0].pointer[set];
+    for (int i = 0; i < count; i++)
+      if (board.hypotheses[0].way_valid[set][way]
+          && board.hypotheses[0].way_key[set][way] == plan.key_of(plan.flows[i]))
+        return i;
+    board.bench_error($sformatf("no flow holds way %0d of set %0d", way, set));
+    return 0;
+  endfunction
+
+  // A commit returns the round-robin pointer to way 0. The race set's pointer has moved on,
+  // and after the commit the set is filled again, so the next fill must replace way 0.
+  task automatic pointer_after_commit(acl_plan plan);
+    logic [7:0] set;
+    set = cache_set(plan.key_of(plan.flows[0]));
+    if (board.hypotheses[0].pointer[set] == 0)
+      board.bench_error("the race set's pointer is still at way 0 before the commit");
+    load_tables(plan);
+    commit(EXPECT_AUTO);
+    send_list(plan.flows[0:WAYS - 1], 2);
+    drain(4000);
+    send(with_handle(plan.flows[WAYS]));
+    drain(2000);
+    // flow 0 was in way 0 and must miss; every other flow still hits
+    send_list(plan.flows[0:WAYS], 2);
+    drain(4000);
+    check_status_quiet();
   endtask
 
   task automatic run_races();
@@ -945,12 +1061,14 @@ module acl_classifier_tb;
     start_run(12);
     plan = race_plan(random.word()[7:0], WAYS + 5);
     load_plan(plan, EXPECT_OKAY);
-    // one new key twice, two, four and six cycles apart
+    // one new key twice, two, four and six cycles apart; one ID, one resolution, then a hit
     for (int gap = 2; gap <= 6; gap += 2) begin
       send(with_handle(plan.flows[WAYS + 4 + gap / 2]));
       idle(gap - 1);
       send(with_handle(plan.flows[WAYS + 4 + gap / 2]));
       drain(2000);
+      send(with_handle(plan.flows[WAYS + 4 + gap / 2]));
+      idle(1);
     end
     // fill all ways of the set, then replace them one by one
     for (int i = 0; i < WAYS; i++)
@@ -960,22 +1078,8 @@ module acl_classifier_tb;
     send_list(fill_set, 2);
     for (int round = 0; round < 4; round++) begin
       header_t newcomer;
-      logic [7:0] set;
-      int way;
       newcomer = plan.flows[WAYS + round];
-      // the old key is the one in the way that the set's pointer names
-      set = cache_set(plan.key_of(newcomer));
-      way = board.hypotheses[0].pointer[set];
-      victim = -1;
-      for (int i = 0; i < WAYS + round; i++)
-        if (board.hypotheses[0].way_valid[set][way]
-            && board.hypotheses[0].way_key[set][way] == plan.key_of(plan.flows[i]))
-          victim = i;
-      if (victim < 0) begin
-        board.bench_error($sformatf("race round %0d: no flow holds way %0d of set %0d", round, way,
-                                    set));
-        victim = 0;
-      end
+      victim = victim_of(plan, newcomer, WAYS + round);
       // the way's old key is read at the full rate while the fill replaces it, and the new
       // key arrives at the full rate across its resolution
       send(with_handle(newcomer));
@@ -986,6 +1090,16 @@ module acl_classifier_tb;
       end
       drain(2000);
     end
+    // the victim alone at the full rate, so that the fill rewrites its way in the cycle after
+    // one of its reads, and that read must still report the victim's own rule
+    victim = victim_of(plan, plan.flows[WAYS + 4], WAYS + 4);
+    send(with_handle(plan.flows[WAYS + 4]));
+    idle(1);
+    for (int i = 0; i < 60; i++) begin
+      send(with_handle(plan.flows[victim]));
+      idle(1);
+    end
+    drain(2000);
     send_list(plan.flows[0:WAYS + 4], 2);
     drain(2000);
     // an ID freed and reused while its old key still arrives at the full rate
@@ -997,6 +1111,7 @@ module acl_classifier_tb;
     end
     drain(2000);
     check_status_quiet();
+    pointer_after_commit(plan);
     sweep_sets();
   endtask
 
@@ -1064,6 +1179,227 @@ module acl_classifier_tb;
     stream(slow, 60, 2, 2, 0);
     drain(6000);
     check_status_quiet();
+    reload_under_traffic();
+    commit_cases();
+  endtask
+
+  // Class tables reloaded into the shadow bank under traffic at irregular spacing, so that
+  // table commands meet lookup reads of the same memories. With coarse rules most values
+  // share their class with values under other nodes, so a node that keeps an old word
+  // gives keys that the following traffic shows as wrong hits or misses.
+  task automatic reload_under_traffic();
+    acl_plan plan;
+    acl_plan next;
+    plan = new(random);
+    plan.make_universe(16, 10, 3);
+    plan.coarse_rules(8);
+    plan.assign_classes(0);
+    plan.assign_leaves();
+    load_plan(plan);
+    for (int round = 0; round < 4; round++) begin
+      next = same_rules(plan, 0);
+      fork
+        stream(plan, 400, 2, 5, 100);
+        begin
+          idle(10 + round);
+          load_tables(next);
+          commit();
+        end
+      join
+      plan = next;
+      stream(plan, 300, 2, 3, 100);
+      drain();
+    end
+    check_status_quiet();
+  endtask
+
+  // rule first+i matches source address i alone, and rules before first are invalid, so the
+  // flow of address i is scanned for about first+i cycles
+  function automatic acl_plan commit_plan(int count, int first);
+    acl_plan plan;
+    logic [31:0] empty[8];
+    plan = new(random);
+    plan.make_universe(count, 1, 1);
+    foreach (plan.rule_defined[i])
+      plan.rule_defined[i] = 0;
+    empty = '{1, 0, 1, 0, 1, 0, 1, 0};
+    for (int i = 0; i < first; i++) begin
+      plan.rules[i] = make_rule(empty, 1'b0, 8'h00, 8'h00, 8'h00);
+      plan.rule_defined[i] = 1;
+    end
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] bounds[8];
+      bounds = '{plan.values[0][i], plan.values[0][i], 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, 0,
+                 32'hFFFF_FFFF};
+      plan.rules[first + i] = make_rule(bounds, 1'b1, 8'(i), 8'h00, 8'h00);
+      plan.rule_defined[first + i] = 1;
+    end
+    plan.rules[first + count] = plan.match_all_rule(8'hEE);
+    plan.rule_defined[first + count] = 1;
+    plan.rules[CATCH_ALL] = plan.random_rule(1'b1);
+    plan.rule_defined[CATCH_ALL] = 1;
+    plan.scan_limit = first + count;
+    plan.assign_classes(100);
+    plan.assign_leaves();
+    plan.flows.delete();
+    for (int i = 0; i < count; i++) begin
+      header_t header;
+      header = '0;
+      header.src_addr = plan.values[0][i];
+      header.dst_addr = plan.values[1][0];
+      header.src_port = plan.values[2][0][15:0];
+      header.dst_port = plan.values[3][0][15:0];
+      header.protocol = plan.protocols[0];
+      plan.flows.push_back(header);
+    end
+    return plan;
+  endfunction
+
+  // the same plan with the source address classes of flows a+i and b+i exchanged
+  function automatic acl_plan exchanged(acl_plan base, int a, int b, int count);
+    acl_plan plan;
+    plan = new(random);
+    plan.copy_universe(base);
+    plan.rules = base.rules;
+    plan.rule_defined = base.rule_defined;
+    plan.scan_limit = base.scan_limit;
+    plan.classes = base.classes;
+    plan.protocol_classes = base.protocol_classes;
+    plan.leaves = base.leaves;
+    for (int i = 0; i < count; i++)
+      plan.set_class(0, b + i, base.classes[0][a + i]);
+    return plan;
+  endfunction
+
+  // no miss pending, and the last commit long enough ago that the next one must be taken
+  task automatic quiet();
+    drain(8000);
+    idle(2 * COMMIT_TRAVEL + 8);
+  endtask
+
+  localparam int PAIRS = 6;
+  localparam int SCAN_FIRST = 120;
+
+  task automatic commit_cases();
+    acl_plan plan;
+    acl_plan other;
+    header_t pairs[$];
+    header_t fresh[$];
+    int next_flow;
+    plan = commit_plan(48, SCAN_FIRST);
+    load_plan(plan);
+    // Flows 0 to 5 (L) and 6 to 11 (N) alternate around a commit. The bank that becomes
+    // active gives each N the key that its L had in the old bank, with another first match.
+    // An N right behind the commit must not merge onto its L (C5), an L accepted one or two
+    // cycles before the commit must not fill its old key (T2), and after the resolutions
+    // every N must still miss instead of hitting with the rule of its L (C8).
+    for (int i = 0; i < PAIRS; i++) begin
+      pairs.push_back(plan.flows[i]);
+      pairs.push_back(plan.flows[PAIRS + i]);
+    end
+    other = exchanged(plan, 0, PAIRS, PAIRS);
+    for (int parity = 0; parity < 2; parity++) begin
+      load_tables(parity == 0 ? other : plan);
+      quiet();
+      align(0);
+      fork
+        begin
+          idle(parity);
+          send_list(pairs, 2);
+        end
+        begin
+          idle(6);
+          commit(EXPECT_OKAY);
+        end
+      join
+      drain(8000);
+      send_list(pairs, 2);
+      drain(8000);
+    end
+    check_status_quiet();
+    // both banks alike: a flow allocated before the commit and resolved after it must
+    // miss again in the new period (C8)
+    load_tables(plan);
+    quiet();
+    fresh = plan.flows[2 * PAIRS:3 * PAIRS - 1];
+    align(0);
+    fork
+      send_list(fresh, 2);
+      begin
+        idle(5);
+        commit(EXPECT_OKAY);
+      end
+    join
+    drain(8000);
+    send_list(fresh, 2);
+    drain(8000);
+    next_flow = 3 * PAIRS;
+    fill_meets_commit(plan, next_flow);
+    second_commit_refused(plan, next_flow);
+    check_status_quiet();
+  endtask
+
+  // A fill written in the cycle in which a commit reaches the cache must not survive it
+  // (C9). The commit follows the header by a delay that moves its arrival at the cache
+  // across the end of the flow's scan, one cycle per step. The flow of address i ends its
+  // scan on rule SCAN_FIRST+i, and FILL_MARGIN is the rest of the way from the header to
+  // the fill, less the way from the COMMIT write to stage 9, as measured on this design.
+  localparam int FILL_MARGIN = 8;
+
+  task automatic fill_meets_commit(acl_plan plan, ref int next_flow);
+    for (int step = -4; step <= 4; step++) begin
+      header_t flow;
+      flow = plan.flows[next_flow];
+      next_flow++;
+      quiet();
+      send(with_handle(flow));
+      idle(SCAN_FIRST + next_flow - 1 + FILL_MARGIN + step);
+      commit(EXPECT_OKAY);
+      drain(8000);
+      send(with_handle(flow));
+      drain(8000);
+    end
+  endtask
+
+  // A second commit right behind the first, while misses allocated before the first are
+  // still being scanned, and retried until it is taken (C6). Every attempt that ends while
+  // such a miss is unresolved must be refused.
+  task automatic second_commit_refused(acl_plan plan, ref int next_flow);
+    header_t flows[$];
+    bit taken;
+    for (int i = 0; i < 10; i++)
+      flows.push_back(plan.flows[next_flow + i]);
+    next_flow += 10;
+    quiet();
+    fork
+      send_list(flows, 2);
+      begin
+        idle(7);
+        commit(EXPECT_OKAY);
+      end
+    join
+    taken = 0;
+    for (int attempt = 0; attempt < 400 && !taken; attempt++) begin
+      logic [1:0] response;
+      bit responded;
+      int_queue_t unresolved;
+      axi_write(ADDR_COMMIT, random.word(), 4'hF, response, responded);
+      if (!responded) begin
+        fail($sformatf("cycle %0d: no response to COMMIT", cycle));
+        break;
+      end
+      unresolved = board.old_busy_headers(u_axi.last_write_handshake);
+      idle(RESOLUTION_TRAVEL);
+      wait_board();
+      taken = response === RESP_OKAY;
+      foreach (unresolved[k])
+        if (taken && board.still_busy(unresolved[k]))
+          fail($sformatf("cycle %0d: COMMIT taken while the miss of header %0d from an older bank is unresolved",
+                         cycle, unresolved[k]));
+    end
+    if (!taken)
+      fail($sformatf("cycle %0d: second COMMIT never taken", cycle));
+    drain(8000);
   endtask
 
   // wait until the AXI clock rises with clk (phase 0) or falls (phase 1)
@@ -1265,6 +1601,201 @@ module acl_classifier_tb;
     stream(plan, 60, 2, 2, 10);
     drain();
     check_status_quiet();
+    class_write_cut_by_reset(plan);
+    short_resets();
+  endtask
+
+  // Rules that end every scan within five rules and a class for every value, so that most
+  // headers allocate and resolutions follow each other closely.
+  task automatic short_resets();
+    acl_plan plan;
+    plan = new(random);
+    plan.make_universe(10, 6, 4);
+    plan.coarse_rules(4);
+    plan.assign_classes(100);
+    plan.assign_leaves();
+    plan.make_flows(16);
+    load_plan(plan);
+    load_tables(plan);
+    // one-cycle core resets on both phases of the AXI clock, with a command held on the core
+    // or right after a resolution has left
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int lead = 20; lead <= 50; lead += 30)
+        short_reset_case(plan, phase, lead, -1);
+      for (int delay = 0; delay < 3; delay++)
+        short_reset_case(plan, phase, 20, delay);
+    end
+  endtask
+
+  // A one-cycle core reset in mid-traffic, while misses are being resolved (T1). Either a
+  // protocol command waits on the core behind the commit before it, or the reset follows a
+  // resolution at the port, with the next ones on their way. The command rewrites the class
+  // that both banks already hold, so only its response is judged, and it must be SLVERR.
+  // Nothing from before the reset may leave after it, which the per-cycle checks enforce,
+  // and the header in the first cycle with rst_n high gets its result.
+  bit pulse_requested = 0;
+
+  // after_resolution is -1 for the held command, else the delay after a resolution leaves
+  task automatic short_reset_case(acl_plan plan, int phase, int lead, int after_resolution);
+    logic [1:0] response;
+    bit responded;
+    longint commit_handshake;
+    bit pulsed;
+    pulse_requested = 0;
+    pulsed = 0;
+    align(0);
+    fork
+      begin
+        idle(phase);
+        for (int i = 0; i < lead + 50; i++) begin
+          if (pulse_requested && !pulsed) begin
+            rst_request = 1'b0;
+            @(posedge clk);
+            rst_request = 1'b1;
+            pulsed = 1;
+          end
+          send(with_handle(plan.random_header()));
+          idle(1);
+        end
+      end
+      if (after_resolution >= 0) begin
+        idle(2 * lead);
+        while (mres_valid !== 1'b1)
+          @(posedge clk);
+        idle(after_resolution);
+        pulse_requested = 1;
+      end else begin
+        idle(2 * lead);
+        commit(EXPECT_OKAY);
+        commit_handshake = u_axi.last_write_handshake;
+        fork
+          axi_write(ADDR_PROTO_CMD, {21'h0, plan.protocol_classes[0], plan.protocols[0]}, 4'hF,
+                    response, responded);
+          begin
+            @(u_axi.write_handshake);
+            pulse_requested = 1;
+          end
+        join
+        if (!responded || response !== RESP_SLVERR)
+          fail($sformatf("cycle %0d: protocol command waiting across a one-cycle reset: response %0b, expected SLVERR",
+                         cycle, responded ? response : 2'bxx));
+      end
+    join
+    if (!pulsed || (after_resolution < 0 && reset_started + 1 >= commit_handshake + COMMIT_TRAVEL))
+      board.bench_error($sformatf("the one-cycle reset at cycle %0d did not fall while the command was held",
+                                  reset_started));
+    commit(EXPECT_AUTO);
+    stream(plan, 30, 2, 2, 10);
+    drain();
+    check_status_quiet();
+  endtask
+
+  // A class word command whose write a lookup may defer, met by a core reset from before the
+  // core performs it to a few cycles after (T7). The shadow bank holds a word in which two
+  // values share a class, and the command gives them classes of their own. With OKAY the
+  // new word must be in effect after the next commit, so the second probe header misses
+  // where the old word would make it hit. With SLVERR the word is written again.
+  task automatic class_write_cut_by_reset(acl_plan plan);
+    int field;
+    int node;
+    int first;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    header_t probes[2];
+    field = -1;
+    for (int f = 0; f < FIELDS && field < 0; f++)
+      for (int j = 1; j < plan.values[f].size() && field < 0; j++)
+        if (plan.leaves[f][j] / 8 == plan.leaves[f][j - 1] / 8
+            && plan.classes[f][j] != plan.classes[f][j - 1]) begin
+          field = f;
+          first = j - 1;
+        end
+    if (field < 0) begin
+      board.bench_error("no tree node holds two values of different classes");
+      return;
+    end
+    node = plan.leaves[field][first] / 8;
+    new_word = plan.class_bytes[field][node];
+    old_word = new_word;
+    old_word[8 * (plan.leaves[field][first + 1] % 8) +: 8] = plan.classes[field][first];
+    for (int k = 0; k < 2; k++) begin
+      probes[k] = plan.flows[0];
+      case (field)
+        0: probes[k].src_addr = plan.values[0][first + k];
+        1: probes[k].dst_addr = plan.values[1][first + k];
+        2: probes[k].src_port = plan.values[2][first + k][15:0];
+        default: probes[k].dst_port = plan.values[3][first + k][15:0];
+      endcase
+    end
+    for (int parity = 0; parity < 2; parity++)
+      for (int delay = 1; delay <= 6; delay++)
+        class_write_case(field, node, old_word, new_word, probes, delay, parity, plan);
+  endtask
+
+  task automatic write_class_word(int field, int node, logic [63:0] word);
+    for (int w = 0; w < 2; w++) begin
+      sw_write(ADDR_FIELD_DATA, word[32*w +: 32]);
+      sw_write(ADDR_FIELD_CMD, {18'h0, 2'(field), 2'b00, 3'(OP_STAGING), 1'b0, 6'(w)});
+    end
+    sw_write(ADDR_FIELD_CMD, {18'h0, 2'(field), 2'b00, 3'(OP_CLASS_WORD), 1'b0, 6'(node)});
+  endtask
+
+  task automatic class_write_case(int field, int node, logic [63:0] old_word,
+                                  logic [63:0] new_word, header_t probes[2], int delay,
+                                  int parity, acl_plan plan);
+    logic [31:0] command;
+    logic [1:0] response;
+    bit responded;
+    // bank 1 must be the shadow bank both before and after the reset
+    if (board.bank_now) begin
+      quiet();
+      commit(EXPECT_OKAY);
+    end
+    write_class_word(field, node, old_word);
+    for (int w = 0; w < 2; w++) begin
+      sw_write(ADDR_FIELD_DATA, new_word[32*w +: 32]);
+      sw_write(ADDR_FIELD_CMD, {18'h0, 2'(field), 2'b00, 3'(OP_STAGING), 1'b0, 6'(w)});
+    end
+    idle(COMMIT_TRAVEL + 4);
+    command = {18'h0, 2'(field), 2'b00, 3'(OP_CLASS_WORD), 1'b0, 6'(node)};
+    align(0);
+    fork
+      begin
+        idle(parity);
+        for (int i = 0; i < 12; i++) begin
+          send(with_handle(plan.flows[random.below(plan.flows.size())]));
+          idle(1);
+        end
+      end
+      fork
+        axi_write(ADDR_FIELD_CMD, command, 4'hF, response, responded);
+        begin
+          @(u_axi.write_handshake);
+          idle(delay);
+          rst_request = 1'b0;
+          idle(6);
+          rst_request = 1'b1;
+        end
+      join
+    join
+    if (!responded) begin
+      fail($sformatf("cycle %0d: no response to a field command cut by a core reset", cycle));
+    end else if (response === RESP_OKAY) begin
+      // the staging words were known when the command was sent
+      tables.staging[field][63:0] = new_word;
+      tables.staging_known[field][1:0] = 2'b11;
+      tables.field_command(1'b1, command);
+      tables.core_reset();
+    end else begin
+      write_class_word(field, node, new_word);
+    end
+    commit(EXPECT_AUTO);
+    send(with_handle(probes[0]));
+    drain();
+    send(with_handle(probes[1]));
+    idle(1);
+    send(with_handle(probes[0]));
+    drain();
   endtask
 
   task automatic run_axi();
@@ -1578,6 +2109,9 @@ module acl_classifier_tb;
                      cycle, status));
     // a second command while the first waits is refused and never performed
     write_expect(ADDR_RULE_CMD, 32'd3, 4'hF, RESP_SLVERR);
+    // the waiting write keeps the staging words of its request (T3)
+    for (int w = 0; w < 9; w++)
+      sw_write(16'(ADDR_RULE_DATA + 4 * w), random.word());
     // new keys no longer allocate; the pending key still merges
     for (int i = 0; i < 8; i++)
       fresh.push_back(plan.random_header());
@@ -1616,8 +2150,79 @@ module acl_classifier_tb;
     idle(1);
     stream(next, 120, 2, 2, 10);
     drain(4000);
-    // a rule write with nothing pending is performed at once
-    load_rules(same_rules(next, 0));
+    check_status_quiet();
+    rule_commit_at_once(next, second);
+  endtask
+
+  // A commit right behind a rule write request executes while the write waits, and leaves
+  // rules_dirty set, so no header allocates until a commit after the write (C10, T4). A
+  // request right behind headers of new flows lets those before it allocate, and their
+  // misses are scanned against the rules from before it (C11).
+  task automatic rule_commit_at_once(acl_plan plan, header_t second);
+    acl_plan next;
+    rule_t added;
+    logic [31:0] bounds[8];
+    logic [1:0] response;
+    bit responded;
+    logic [31:0] status;
+    longint handshake;
+    longint completed;
+    header_t flows[$];
+    bounds = '{second.src_addr, second.src_addr, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, 0,
+               32'hFFFF_FFFF};
+    added = make_rule(bounds, 1'b1, 8'h44, 8'h00, 8'h00);
+    for (int w = 0; w < 9; w++)
+      sw_write(16'(ADDR_RULE_DATA + 4 * w), added[w]);
+    quiet();
+    axi_write(ADDR_RULE_CMD, 32'd4, 4'hF, response, responded);
+    if (!responded || response !== RESP_OKAY)
+      fail($sformatf("cycle %0d: RULE_CMD refused with no write waiting", cycle));
+    else
+      apply_write(ADDR_RULE_CMD, 32'd4);
+    commit(EXPECT_OKAY);
+    wait_board();
+    read_status(status, handshake, completed);
+    stream(plan, 40, 2, 2, 50);
+    drain(2000);
+    check_status_quiet();
+    wait_rule_idle();
+    // classes that follow the new rule, then a commit after the write
+    next = same_rules(plan, 0);
+    next.rules[4] = added;
+    next.assign_classes(0);
+    next.assign_leaves();
+    load_tables(next);
+    commit(EXPECT_OKAY);
+    stream(next, 100, 2, 2, 10);
+    drain(4000);
+    check_status_quiet();
+    // a rule that would change the first match of the new flows, requested among them
+    bounds = '{next.values[0][2], next.values[0][2], 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, 0,
+               32'hFFFF_FFFF};
+    added = make_rule(bounds, 1'b1, 8'h33, 8'h00, 8'h00);
+    for (int w = 0; w < 9; w++)
+      sw_write(16'(ADDR_RULE_DATA + 4 * w), added[w]);
+    for (int i = 0; i < 10; i++) begin
+      header_t header;
+      header = next.random_header();
+      header.src_addr = next.values[0][2];
+      flows.push_back(header);
+    end
+    quiet();
+    fork
+      send_list(flows, 2);
+      begin
+        idle(7);
+        axi_write(ADDR_RULE_CMD, 32'd3, 4'hF, response, responded);
+        if (!responded || response !== RESP_OKAY)
+          fail($sformatf("cycle %0d: RULE_CMD refused with no write waiting", cycle));
+        else
+          apply_write(ADDR_RULE_CMD, 32'd3);
+        read_status(status, handshake, completed);
+      end
+    join
+    drain(4000);
+    wait_rule_idle();
     check_status_quiet();
   endtask
 

@@ -147,6 +147,42 @@ package acl_gen_pkg;
       rule_defined[CATCH_ALL] = 1;
     endfunction
 
+    // Each rule bounds one field only, so that most values share their class with values
+    // under other tree nodes, and a wrong class from any node changes a key that other
+    // headers also use.
+    function void coarse_rules(int count);
+      foreach (rule_defined[i])
+        rule_defined[i] = 0;
+      scan_limit = count;
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] bounds[8];
+        logic [31:0] low;
+        logic [31:0] high;
+        int f;
+        f = random.below(FIELDS);
+        for (int k = 0; k < FIELDS; k++) begin
+          bounds[2*k] = 0;
+          bounds[2*k+1] = 32'hFFFF_FFFF;
+        end
+        low = pick(f);
+        high = pick(f);
+        if (low > high) begin
+          logic [31:0] swap;
+          swap = low;
+          low = high;
+          high = swap;
+        end
+        bounds[2*f] = low;
+        bounds[2*f+1] = high;
+        rules[i] = make_rule(bounds, 1'b1, random.word()[7:0], 8'h00, 8'h00);
+        rule_defined[i] = 1;
+      end
+      rules[count] = match_all_rule(random.word()[7:0]);
+      rule_defined[count] = 1;
+      rules[CATCH_ALL] = random_rule(random.chance(50));
+      rule_defined[CATCH_ALL] = 1;
+    endfunction
+
     // rules that each match one flow exactly, so that most flows have a first match of their own
     function void point_rules(int count);
       for (int i = 0; i < count && i < flows.size(); i++) begin
@@ -415,10 +451,15 @@ package acl_gen_pkg;
         logic [255:0] word;
         int nodes1[$];
         int nodes2[$];
+        int_queue_t root_order;
+        root_order = random.permutation(7);
         staging = tables.staging[f];
         staging_known = tables.staging_known[f];
         word = root_word[f];
-        for (int s = 0; s < 7; s++) begin
+        // root boundaries in random order, so that a write also lands after its neighbours
+        foreach (root_order[k]) begin
+          int s;
+          s = root_order[k];
           if (field_data != word[32*s +: 32]) begin
             writes.push_back('{ADDR_FIELD_DATA, word[32*s +: 32]});
             field_data = word[32*s +: 32];

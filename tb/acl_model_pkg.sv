@@ -6,6 +6,12 @@ package acl_model_pkg;
   localparam int FREE_BOUND = 48;
   // a commit reaches the cache within this many cycles after it executes
   localparam int COMMIT_TRAVEL = 16;
+  // a rule write waits at least this many cycles after its request
+  localparam int RULE_WAIT = 20;
+  // a lookup allocates in the cache this many cycles after its header, and a resolution taken
+  // there leaves this many cycles later
+  localparam int ALLOCATE_STAGE = 11;
+  localparam int RESOLUTION_TRAVEL = 4;
   localparam int MAX_HYPOTHESES = 64;
 
   typedef enum int {ENTRY_FREE, ENTRY_BUSY, ENTRY_RESOLVED} entry_state_e;
@@ -36,6 +42,7 @@ package acl_model_pkg;
     longint time_order;
     event_kind_e kind;
     int snapshot;
+    bit keeps_dirty;
   } control_event_t;
 
   typedef enum int {
@@ -143,7 +150,8 @@ package acl_model_pkg;
       if (event_item.kind == EVENT_COMMIT) begin
         bank = !bank;
         live = 1;
-        dirty = 0;
+        if (!event_item.keeps_dirty)
+          dirty = 0;
         generation++;
         snapshot = event_item.snapshot;
         clear_cache();
@@ -438,6 +446,7 @@ package acl_model_pkg;
     longint handshake;
     longint closed;
     int snapshot;
+    bit keeps_dirty;
   } window_t;
 
   class acl_scoreboard;
@@ -455,6 +464,8 @@ package acl_model_pkg;
     bit dirty_now = 0;
     bit bank_known = 1;
     bit rule_write_outstanding = 0;
+    longint rule_requested = -1000;
+    bit rule_request_set_dirty = 0;
     longint last_resolution = -1000;
     longint last_commit = -1000;
     int outcome_counts[8] = '{default: 0};
@@ -527,7 +538,7 @@ package acl_model_pkg;
     endfunction
 
     function int open_window(event_kind_e kind, longint start);
-      windows.push_back('{next_window, kind, WINDOW_OPEN, start, 0, -1});
+      windows.push_back('{next_window, kind, WINDOW_OPEN, start, 0, -1, 0});
       return next_window++;
     endfunction
 
@@ -551,15 +562,26 @@ package acl_model_pkg;
           end
           if (reset_since)
             continue;
+          // a commit that meets a waiting rule write leaves rules_dirty set
+          if (windows[i].kind == EVENT_COMMIT && state != WINDOW_REFUSED && rule_write_outstanding) begin
+            if (rule_write_waits(closed))
+              windows[i].keeps_dirty = 1;
+            else
+              bench_error($sformatf("commit at cycle %0d may or may not meet the rule write requested at cycle %0d",
+                                    closed, rule_requested));
+          end
           if (windows[i].kind == EVENT_COMMIT && state == WINDOW_EXECUTED) begin
             bank_now = !bank_now;
             live_now = 1;
-            dirty_now = 0;
+            if (!windows[i].keeps_dirty)
+              dirty_now = 0;
           end
           if (windows[i].kind == EVENT_COMMIT && state == WINDOW_UNKNOWN)
             bank_known = 0;
           if (windows[i].kind == EVENT_RULE_REQUEST && state != WINDOW_REFUSED) begin
             rule_write_outstanding = 1;
+            rule_requested = windows[i].handshake;
+            rule_request_set_dirty = !dirty_now;
             dirty_now = 1;
           end
         end
@@ -590,7 +612,8 @@ package acl_model_pkg;
         foreach (positions[p]) begin
           acl_model branch_model;
           branch_model = p == positions.size() - 1 ? hypotheses[h] : hypotheses[h].clone();
-          branch_model.insert_event('{positions[p], times[p], window.kind, window.snapshot});
+          branch_model.insert_event('{positions[p], times[p], window.kind, window.snapshot,
+                                      window.keeps_dirty});
           next_hypotheses.push_back(branch_model);
         end
       end
@@ -602,6 +625,56 @@ package acl_model_pkg;
       hypotheses = next_hypotheses;
       if (hypotheses.size() > max_hypotheses)
         max_hypotheses = hypotheses.size();
+    endfunction
+
+    // The requested rule write cannot have been performed by this cycle. The minimum wait
+    // lets headers accepted before the request pass the cache, and is owed only by the
+    // request that set rules_dirty: after an earlier request no header allocates.
+    function bit rule_write_waits(longint cycle);
+      return rule_request_set_dirty && cycle < rule_requested + RULE_WAIT;
+    endfunction
+
+    // headers whose entries are unresolved and of a generation older than the current one in
+    // every explanation, allocated in the cache no later than the given cycle
+    function int_queue_t old_busy_headers(longint cycle);
+      int_queue_t found;
+      foreach (hypotheses[0].entries[e]) begin
+        int seq;
+        bit everywhere;
+        seq = hypotheses[0].entries[e].header_seq;
+        if (hypotheses[0].entries[e].state != ENTRY_BUSY
+            || records[seq].accepted + ALLOCATE_STAGE > cycle)
+          continue;
+        everywhere = 1;
+        foreach (hypotheses[h]) begin
+          bit seen;
+          seen = 0;
+          foreach (hypotheses[h].entries[k])
+            if (hypotheses[h].entries[k].state == ENTRY_BUSY
+                && hypotheses[h].entries[k].header_seq == seq
+                && hypotheses[h].entries[k].generation
+                   != hypotheses[h].generation + hypotheses[h].commits_pending())
+              seen = 1;
+          everywhere &= seen;
+        end
+        if (everywhere)
+          found.push_back(seq);
+      end
+      return found;
+    endfunction
+
+    // the entry that the header allocated is still unresolved in every explanation
+    function bit still_busy(int seq);
+      foreach (hypotheses[h]) begin
+        bit seen;
+        seen = 0;
+        foreach (hypotheses[h].entries[e])
+          if (hypotheses[h].entries[e].state == ENTRY_BUSY && hypotheses[h].entries[e].header_seq == seq)
+            seen = 1;
+        if (!seen)
+          return 0;
+      end
+      return 1;
     endfunction
 
     function bit window_blocks(longint cycle);
@@ -823,6 +896,10 @@ package acl_model_pkg;
     function void check_status_control(logic [31:0] status, longint completed);
       if (status[31:13] !== 0 || status[7:5] !== 0)
         fail($sformatf("cycle %0d: STATUS %08h has reserved bits set", completed, status));
+      if (rule_write_outstanding && rule_write_waits(completed)
+          && status[STATUS_RULE_BUSY] !== 1'b1)
+        fail($sformatf("cycle %0d: STATUS %08h, expected rule_busy within %0d cycles of the rule write request at cycle %0d",
+                       completed, status, RULE_WAIT, rule_requested));
       if (!bank_known || windows.size() > 0)
         return;
       if (status[STATUS_ACTIVE_BANK] !== bank_now || status[STATUS_LIVE] !== live_now
