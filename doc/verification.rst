@@ -483,3 +483,24 @@ Not covered
 built, and a change of the way count needs the same change in
 ``tb/acl_ref_pkg.sv``. A fault that maps every cache set index through the same
 permutation changes nothing at the ports and is not seen.
+
+Mutants
+-------
+
+The sign-off command's mutant step, run on the field partition with the
+current bench (``--only lock,design,bench,mutants``), caught 27 of 30 mutants
+of the ``all`` set. Three survive, and stand here as known weaknesses of the
+bench; none has a test yet.
+
+* ``field_search_command``: the staging word 7 clock gate enabled by every
+  staging command. Word 7 lands only in bits 255:224 of a node, which no
+  lookup reads (see the interface specification, section Field table commands), so
+  no output of the block can show it; a check of the SRAM contents would.
+* ``field_search_command``: the command fields captured on every cycle, not
+  only with ``cfg_valid``. The control holds the command bus between
+  commands, so the captured values do not change at the top; a bench of the
+  partition alone with a changing idle bus would catch it.
+* ``field_search_command``: ``command_valid`` inverted in the write request,
+  which delays each SRAM write by one cycle and repeats it with the same
+  data. Writes go to the shadow bank, which no lookup reads before a commit
+  several cycles later, so the top cannot see the delay.

@@ -1,0 +1,31 @@
+date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,note
+2026-12-22,xp_cache,cts,68.5,0.0,7.5,,,3828.1,die shortened to 220.32 um; east pins at the north-east corner (runs/xp_cache_shortened.rst)
+2026-12-22,xp_cache,cts,62.0,0.0,6.5,,,3819.6,third column leaves its free slot at the gap; east pins at mid height
+2026-12-22,field_search,global route,11.0,0.0,9.2,0,,660.2,SRAMs on an early branch; 980 hold buffers (runs/sram_clocking.rst)
+2026-12-22,field_search,global route,23.7,0.0,10.0,0,,651.0,SRAMs on the register tree; 897 hold buffers; kept
+2026-12-22,xp_cache,global route,60.6,0.0,10.3,105,,3853.6,placement density 0.60 (runs/xp_cache_congestion.rst)
+2026-12-22,xp_cache,global route,62.6,0.0,10.0,53,,3933.8,placement density 0.45
+2026-12-22,xp_cache,global route,47.9,0.0,10.1,25,,3922.4,placement density 0.50
+2026-12-22,xp_cache,global route,30.0,0.0,10.5,28,,3879.9,placement density 0.50 with one site of padding
+2026-12-22,xp_cache,global route,42.9,0.0,10.6,0,,3907.3,placement density 0.55; SRAMs on an early branch; 540 hold buffers; kept
+2026-12-22,xp_cache,global route,35.5,0.0,10.2,0,,3883.2,placement density 0.55; SRAMs on the register tree; 572 hold buffers
+2026-12-22,field_search,routed,30.7,0.0,9.4,0,0,651.0,flow's final report; views written from this database (runs/partitions_routed.rst)
+2026-12-22,xp_cache,routed,51.5,0.0,9.6,0,0,3907.3,flow's final report; views written from this database
+2026-12-22,field_search,sign-off,34.7,0.0,9.3,0,0,651.0,FAIL structure (test_mode unread) and record; listed under allow (runs/field_search_signoff.rst)
+2026-12-22,xp_cache,sign-off,52.9,0.0,9.5,0,0,3907.3,FAIL mutants 73% and record (runs/xp_cache_signoff.rst)
+2026-12-22,field_search,sign-off,34.7,0.0,9.3,0,0,651.0,recorded; FAIL bench races (bench changed during the run) and what follows from it
+2026-12-22,field_search,routed,21.4,0.0,8.5,0,0,641.3,rebuilt for the new RTL (field commands finish through a reset); 661 hold buffers
+2026-12-22,xp_cache,global route,31.6,0.0,10.3,4,,3877.1,rebuilt for the new RTL (pointers cleared at a commit); density 0.55 overflows again (runs/xp_cache_congestion.rst)
+2026-12-22,xp_cache,global route,67.5,0.0,10.7,0,,3893.0,density 0.50; seeds 2 and 3 also without overflow (45.0 and 54.5 ps); kept
+2026-12-22,xp_cache,global route,40.3,0.0,10.5,0,,3869.0,density 0.55 with a 4.32 um row halo in x; tightest area 114%
+2026-12-22,xp_cache,routed,74.4,0.0,6.3,0,0,3893.0,density 0.50; views written from this database
+2026-12-22,field_search,sign-off,24.7,0.0,7.9,0,0,641.3,recorded; FAIL mutants 83.3% (25 of 30); every layout and timing check passes (runs/field_search_signoff.rst)
+2026-12-22,acl_classifier,routed,13.3,0.0,2.0,,0,3915.8,previous partition views; M8 and M9 at 10.8 um; IR 2.12% on VDD and 2.20% on VSS (runs/acl_classifier_ir.rst)
+2026-12-22,acl_classifier,routed,5.1,0.0,7.6,11,0,3935.3,M8 and M9 at 5.4 um; IR 1.45% on VDD and 1.36% on VSS at 200 mW
+2026-12-22,acl_classifier,routed,-47.7,-938.1,8.8,0,0,3997.6,final partition views; AXI tree 155 ps against 365 ps for clk (runs/acl_classifier_timing.rst)
+2026-12-22,acl_classifier,routed,7.7,0.0,6.9,2,0,3800.4,AXI clock delayed to the core registers' mean; sign-off -3.6 ps on rst_n to the east strip
+2026-12-22,acl_classifier,routed,2.7,0.0,6.8,0,0,3818.2,repair with a 15 ps setup margin; dropped
+2026-12-22,acl_classifier,routed,-1.2,-1.2,6.2,0,0,3834.7,reset inverter copied for the east strip
+2026-12-22,acl_classifier,routed,21.4,0.0,8.4,0,0,3843.0,rst_n held to M6 and M7; kept; sign-off timing 16.5 ps setup and 8.9 ps hold
+2026-12-22,xp_cache,sign-off,75.2,0.0,6.1,0,0,3893.0,recorded; only the stale pending row for mutants failed; row removed (runs/xp_cache_signoff.rst)
+2026-12-22,xp_cache,sign-off,75.2,0.0,6.1,0,0,3893.0,make signoff-xp_cache: SIGNOFF PASS (28 passed)
