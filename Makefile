@@ -36,8 +36,9 @@ FINAL_INPUTS = build/$(1)/stamps/$(VARIANT)/route.sum flow/common/final_report.t
 results = build/$(1)/results/asap7/$(1)/$(VARIANT)
 reports = build/$(1)/reports/asap7/$(1)/$(VARIANT)
 
-# the stock flow, run stage by stage; this file decides what is stale
-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the stock flow, run stage by stage and one step at a time, since its
+# steps of one call depend on each other; this file decides what is stale
+flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
