@@ -2,7 +2,7 @@
 
 SIGNOFF ?= signoff
 CI_LEVELS = field_search xp_cache acl_classifier
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_PARALLEL = $(addprefix function-,$(CI_LEVELS))
 CI_SERIAL = model own-checks flow early-field_search early-xp_cache early-acl_classifier
 
