@@ -406,6 +406,18 @@ it, and the header band between them is the remaining 32.40 um, above the
 412.128 x 235.44 um, an aspect ratio of 1.75. Reaching 2:1 would take about
 60 um of empty area, so the outline stays as derived.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 4373275, after every level was routed and gave
+SIGNOFF PASS in one ``make signoff`` from a clean checkout (commit 483e738,
+the run record ``runs/release_signoff.rst``). The outline is fixed with it:
+die 412.128 x 235.44 um and core 407.808 x 231.12 um at the top, dies of
+111.888 x 99.36 um (``field_search``) and 101.952 x 220.32 um (``xp_cache``),
+derived above from the starting utilizations. An RTL change after the freeze
+needs a reason from a report, a review or a failing test, written in its
+commit.
+
 The north-row fields stand as drawn and the south-row fields are mirrored
 about the x axis, so every copy's pins face the band. The header pins and the
 header register sit at the west end of the band. Keys enter the fields'

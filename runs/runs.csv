@@ -29,3 +29,6 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-22,acl_classifier,routed,21.4,0.0,8.4,0,0,3843.0,rst_n held to M6 and M7; kept; sign-off timing 16.5 ps setup and 8.9 ps hold
 2026-12-22,xp_cache,sign-off,75.2,0.0,6.1,0,0,3893.0,recorded; only the stale pending row for mutants failed; row removed (runs/xp_cache_signoff.rst)
 2026-12-22,xp_cache,sign-off,75.2,0.0,6.1,0,0,3893.0,make signoff-xp_cache: SIGNOFF PASS (28 passed)
+2026-12-22,field_search,sign-off,24.7,0.0,7.9,0,0,651.0,make signoff from a clean checkout of 483e738: SIGNOFF PASS (runs/release_signoff.rst)
+2026-12-22,xp_cache,sign-off,75.2,0.0,6.1,0,0,3893.0,make signoff from a clean checkout of 483e738: SIGNOFF PASS (runs/release_signoff.rst)
+2026-12-22,acl_classifier,sign-off,16.5,0.0,8.9,0,0,3843.0,make signoff from a clean checkout of 483e738: SIGNOFF PASS (runs/release_signoff.rst)

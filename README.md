@@ -10,16 +10,16 @@ The droop and temperature sensor is integrated as a black box.
 
 ![Top level after detailed placement](runs/images/acl_classifier_placed.png)
 
-**Status: not signed off.** Every open item stands in `signoff/pending` with
-its figure. See [Targets and results](#targets-and-results).
+**Status: signed off.** `make signoff` from a clean checkout of commit 483e738
+gave SIGNOFF PASS at `field_search`, `xp_cache` and `acl_classifier` in one
+run (`runs/release_signoff.rst`). The RTL is frozen at commit 4373275. The
+pending list is empty. See [Targets and results](#targets-and-results).
 
 ## Targets and results
 
-The figures come from the whole sign-off runs recorded in `runs/signoff.csv`
-and `runs/runs.csv` (RTL of commit 4373275; layout scripts as committed in
-579516a, see `runs/`). `make signoff` from a clean checkout
-has not yet been run to its end on the current commit, so none of the three
-levels is recorded as signed off from one run.
+The figures come from the whole sign-off runs of one `make signoff` from a
+clean checkout of commit 483e738 (RTL of commit 4373275), recorded in
+`runs/signoff.csv`, `runs/runs.csv` and `runs/release_signoff.rst`.
 
 | Target (specification) | Measured | Level, run |
 |---|---|---|
@@ -31,19 +31,17 @@ levels is recorded as signed off from one run.
 | SLVT at most 25% of cells | 0% | own target check |
 | About 110,000 placed cells | 49,668 cells synthesized over all levels (top 15,718, cache 22,032, the rest in the four field instances) | top whole sign-off; see the plan, section Size |
 | Outline about 2:1, long side west to east | 412.128 x 235.44 um (1.75:1) | top floorplan |
-| Starting utilization 54% field, 52% cache | 54.2% and 52.1% | own target check |
+| Starting utilization 54% field, 52% cache | 53.9% and 51.9% at the floorplan | own target check |
 | DRC and LVS | 0 violations, LVS pass at every level | whole sign-off runs |
-| Mutants | top 86.7%, field_search 90% (27 of 30), xp_cache pass | sign-off mutants step |
+| Mutants | top 86.7%, field_search 90.0%, xp_cache 93.3% | sign-off mutants step |
 
 Layout pictures of the routed levels: `runs/images/acl_classifier_routed.png`,
 `runs/images/field_search_routed.png`, `runs/images/xp_cache_routed.png`.
 
-xp_cache gave SIGNOFF PASS in `make signoff-xp_cache`. The top's whole run
-passed every check except `levels`, which read the field partition's earlier
-whole run; that run failed only its mutant score (83.3%), which the current
-bench raises to 90% (`signoff run signoff/field_search.toml --only
-lock,design,bench,mutants`). Three field_search mutants survive (see the
-verification plan, section Mutants).
+All three levels gave SIGNOFF PASS in that run, and the own checks (scan
+flush of every chain, four-state reset check, layout targets) passed in it.
+Three field_search mutants survive (see the verification plan, section
+Mutants).
 
 ## Layout of the repository
 
