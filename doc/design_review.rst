@@ -89,21 +89,23 @@ First review
      - high
      - An east strip of top area holds the output registers and the east
        pins, and results leave the cache's east edge.
-     - Trial floorplan and global route of the top (not yet run)
+     - Routing of the top and its whole sign-off (run record Release sign-off
+       from a clean checkout)
    * - R10
      - With a 22 um band, the east column is too narrow for the two rule
        SRAMs and their logic.
      - high
      - The outline is derived from its contents, with a band of at least
        30 um and an east column of about 50 um.
-     - Floorplan check script and the placed top (not yet run)
+     - Floorplan check of the placed top (``check-acl_classifier``) and the
+       own target check of channels in the release sign-off
    * - R11
      - Hold buffers on SRAM inputs (about five for each input) fall outside
        the cell estimate.
      - medium
      - SRAM clock pins come from an early branch, and the remaining hold
        buffers are counted in each level's cells.
-     - Hold buffer count after clock tree synthesis (not yet run)
+     - Hold buffer counts after the clock tree (run record SRAM clocking of the partitions)
    * - R12
      - Twelve ways in two facing columns need 252 um, more than the die
        height.
@@ -168,7 +170,8 @@ Second review
      - high
      - The cache is shortened to leave a top channel along its south edge for
        clock, reset and scan, with buffer sites, and the outline includes it.
-     - Trial floorplan of the top (not yet run)
+     - Routing of the top and its whole sign-off (run record Release sign-off
+       from a clean checkout)
 
 Third review
 ------------
@@ -192,8 +195,8 @@ only the requirements, the plan and the interface specification.
      - high
      - Already handled: results and resolutions pass the result register
        only from the 13th cycle after ``rst_n`` rises.
-     - Four-state reset check (10-cycle reset); a one-cycle pulse is listed
-       as a bench case still to add
+     - Four-state reset check (10-cycle reset); one-cycle core resets on both
+       AXI phases in bench run ``test=resets``
    * - T2
      - A lookup accepted two cycles before a commit allocates in the cache
        after the commit has advanced the generation, so its fill looks
@@ -240,7 +243,8 @@ only the requirements, the plan and the interface specification.
      - medium
      - Fixed: the field's command state takes the reset one register later,
        so a command already in the partition finishes its write.
-     - Listed as a bench case still to add
+     - Bench run ``test=resets``: a class word command met by a core reset
+       1 to 6 cycles after its handshake
    * - T8
      - The sensor shares VSS, so the supply across it can drop by its own 2%
        plus the top's VSS share.
