@@ -98,3 +98,9 @@ min = 595.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# The outline, fixed at RTL freeze: 412.128 x 235.44 um, derived from the
+# partitions at their starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 97040

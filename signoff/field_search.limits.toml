@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# The partition's outline, fixed at RTL freeze: 111.888 x 99.36 um at the
+# starting utilization of 54%
+[[goal]]
+figure = "die_area_um2"
+max = 11120

@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# The partition's outline, fixed at RTL freeze: 101.952 x 220.32 um at the
+# starting utilization of 52%
+[[goal]]
+figure = "die_area_um2"
+max = 22470
