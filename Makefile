@@ -22,8 +22,8 @@ picture: $(addprefix picture-,$(LEVELS))
 # stage inputs
 RTL_FILES ?= $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
 SETTINGS = flow/common/asap7.mk flow/$(1)/config.mk tools/tools.mk
-SYNTH_INPUTS = $(RTL_FILES) sdc/$(1).sdc tools/synth.tcl $(call SETTINGS,$(1))
-FLOORPLAN_INPUTS = build/$(1)/synth/$(1).v sdc/$(1).sdc $(call SETTINGS,$(1)) \
+SYNTH_INPUTS = $(RTL_FILES) sdc/$(1).sdc sdc/partition_budgets.tcl tools/synth.tcl $(call SETTINGS,$(1))
+FLOORPLAN_INPUTS = build/$(1)/synth/$(1).v sdc/$(1).sdc sdc/partition_budgets.tcl $(call SETTINGS,$(1)) \
 	flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/macros.tcl \
 	flow/common/pins.tcl flow/common/pdn.tcl flow/$(1)/macros.tcl
 PLACE_INPUTS = build/$(1)/stamps/$(VARIANT)/floorplan.sum flow/common/scan_stitch.tcl flow/common/post_place.tcl \
@@ -52,6 +52,8 @@ views_run = $(call flow,$(1)) VIEW_KIND=$(2) VIEW_SDC=$(CURDIR)/build/$(1)/views
 	|| { tail -20 build/$(1)/views/$(2).log; exit 1; }
 
 SIGNOFF ?= signoff
+# more sign-off options, such as --release or --record
+SIGNOFF_FLAGS ?=
 
 # A stamp holds the digest of a stage's inputs, and of the settings given
 # on the command line, and is rewritten only when that changes, so a stage
@@ -79,6 +81,7 @@ $(call results,$(1))/2_floorplan.odb: build/$(1)/stamps/$(VARIANT)/floorplan.sum
 	@mkdir -p $(call results,$(1))
 	cp build/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
 	cp sdc/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+	cp sdc/partition_budgets.tcl $(call results,$(1))/
 	$$(call flow,$(1)) do-1_synth do-floorplan
 
 build/$(1)/stamps/$(VARIANT)/place.sum: FORCE | $(call results,$(1))/2_floorplan.odb
@@ -126,8 +129,9 @@ build/$(1)/final/$(1).png: build/$(1)/final/$(1).gds
 		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final run > build/$(1)/final/picture.log 2>&1
 
 # views from the routed block once it exists, else from the clock tree
-build/$(1)/views/$(1).sdc: sdc/$(1).sdc
+build/$(1)/views/$(1).sdc: sdc/$(1).sdc sdc/partition_budgets.tcl
 	@mkdir -p $$(@D)
+	cp sdc/partition_budgets.tcl $$(@D)/
 	sed '/^set_driving_cell/d' $$< > $$@
 
 build/$(1)/views/$(1).lef: $(call results,$(1))/4_cts.odb $(wildcard $(call results,$(1))/6_final.odb) \
@@ -171,7 +175,7 @@ picture-$(1): build/$(1)/placed.png
 # the level from its sources to GDS and views, then the whole sign-off
 signoff-$(1): route-$(1)
 	$(MAKE) --no-print-directory views-$(1)
-	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1)
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 
 check-$(1): build/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/config.mk --limits signoff/$(1).limits.toml \
