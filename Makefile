@@ -186,8 +186,9 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Every level from its sources to GDS and views, then each level's whole
-# sign-off and the own checks. The partitions run side by side; the top
-# reads their views and their sign-off reports, so it comes after them.
+# sign-off, flat timing across the levels and the own checks. The
+# partitions run side by side; the top reads their views and their sign-off
+# reports, so it comes after them.
 # Every step runs even when one before it fails, and the target fails if
 # any did.
 .PHONY: signoff
@@ -195,6 +196,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-field_search signoff-xp_cache || status=1; \
 	$(MAKE) --no-print-directory signoff-acl_classifier || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	for level in field_search xp_cache acl_classifier; do \
 		$(PYTHON) -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \

@@ -40,10 +40,11 @@ ci:
 ci-model:
 	$(PYTHON) -m pytest -q model
 
-# the own checks on their bad inputs, and the four-state reset check on the RTL
+# the own checks and the flat step on their bad inputs, and the four-state
+# reset check on the RTL
 .PHONY: ci-own-checks
 ci-own-checks:
-	$(MAKE) --no-print-directory test-checks check-four-state-rtl
+	$(MAKE) --no-print-directory test-checks test-flat-timing check-four-state-rtl
 
 # specification checks, bench and mutants at each level
 .PHONY: $(addprefix ci-function-,$(CI_LEVELS))

@@ -23,25 +23,33 @@ early-acl_classifier: build/acl_classifier/placed.def
 	signoff run signoff/acl_classifier.toml --early $< --out build/signoff/acl_classifier.early
 
 
-# Flat timing across the levels, both modes at both corners, once every
-# level is routed. The scan and SRAM cells of each level are listed so that
-# their views are read.
-FLAT_LEVELS = {acl_classifier acl_classifier} \
-	{field_search u_field_src_addr u_field_dst_addr u_field_src_port u_field_dst_port} {xp_cache u_xp_cache}
-FLAT_MACROS = fakeram7_64x256 fakeram7_128x64 fakeram_256x64 fakeram_256x128 fakeram7_256x32
+# Flat timing across the levels, after the three sign-off runs: each
+# partition instance as its signed-off netlist and parasitics, both modes,
+# setup at SS and hold at SS and FF, and the partitions' port delays against
+# the plan's budget table.
+FLAT_TIMING = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/flat_timing.py --tool "$(PNR_EXE) -threads $(THREADS) -exit"
 
-.PHONY: flat-timing
+.PHONY: flat-timing test-flat-timing
 flat-timing:
-	@for level in acl_classifier field_search xp_cache; do \
-		test -f $(call results,$$level)/6_final.spef || { echo "$$level is not routed"; exit 1; }; \
+	@rm -rf build/flat
+	$(FLAT_TIMING) --config flow/acl_classifier/flat.json --out build/flat > build/flat.log 2>&1; \
+		status=$$?; grep -v "^  unconstrained" build/flat.log | tail -60; exit $$status
+
+# the flat step on a small two-level design: passes as given, and reports
+# each fault of the cut and mismatch cases
+test-flat-timing:
+	@rm -rf build/flat_small*
+	@$(FLAT_TIMING) --config tests/cases/flat_small/flat.json --out build/flat_small > build/flat_small.log 2>&1 || \
+		{ cat build/flat_small.log; echo "the flat step failed the good case"; exit 1; }
+	@for case in cut mismatch; do \
+		if $(FLAT_TIMING) --config tests/cases/flat_small/flat.json --case tests/cases/flat_small/$$case.json \
+			--out build/flat_small_$$case > build/flat_small_$$case.log 2>&1; then \
+			echo "the flat step passed the $$case case"; exit 1; fi; \
+		grep "^FAULT" build/flat_small_$$case.log | sed "s/^/$$case: /" >> build/flat_small_faults.txt; \
 	done
-	@for mode in func shift; do \
-		FLAT_MODE=$$mode FLAT_LEVELS='$(FLAT_LEVELS)' FLAT_MACROS='$(FLAT_MACROS)' FLAT_VT=LVT \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(PNR_EXE) -threads $(THREADS) -exit scripts/flat_timing.tcl > build/acl_classifier/flat_timing_$$mode.log 2>&1 \
-		|| { tail -20 build/acl_classifier/flat_timing_$$mode.log; exit 1; }; \
-		tail -22 build/acl_classifier/flat_timing_$$mode.log; \
-	done
+	@missing=$$(grep -v -x -F -f build/flat_small_faults.txt tests/cases/flat_small/expected.txt); \
+		if [ -n "$$missing" ]; then echo "not reported:"; echo "$$missing"; exit 1; fi
+	@echo "flat timing: the good case passes; $$(wc -l < build/flat_small_faults.txt) faults reported on the cut and mismatch cases"
 
 # The floorplan check on a top with known faults, each of which it must
 # report. The partition mirrored about the x axis is not one of them.
