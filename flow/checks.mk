@@ -83,3 +83,15 @@ test-checks:
 	@missing=$$(grep -v -x -F -f build/checks/test/targets.log tests/cases/targets_bad/expected.txt); \
 		if [ -n "$$missing" ]; then cat build/checks/test/targets.log; echo "not reported:"; echo "$$missing"; exit 1; fi
 	@echo "targets: $$(grep -c '^FAIL' build/checks/test/targets.log) faults reported on tests/cases/targets_bad"
+
+# hold buffers by the class of path each one delays, on each routed level
+# at the fast corner
+.PHONY: hold-classes $(addprefix hold-classes-,$(CHECK_LEVELS))
+hold-classes: $(addprefix hold-classes-,$(CHECK_LEVELS))
+
+$(addprefix hold-classes-,$(CHECK_LEVELS)): hold-classes-%:
+	@mkdir -p build/hold/$*
+	$(call flow,$*) HOLD_CLASSES=$(CURDIR)/build/hold/$*/paths.txt \
+		RUN_SCRIPT=$(CURDIR)/flow/common/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes run \
+		> build/hold/$*/run.log 2>&1 || { tail -20 build/hold/$*/run.log; exit 1; }
+	$(PYTHON) scripts/hold_classes.py --level $* --paths build/hold/$*/paths.txt --out build/hold/$*/classes.txt
