@@ -85,13 +85,15 @@ test-checks:
 	@echo "targets: $$(grep -c '^FAIL' build/checks/test/targets.log) faults reported on tests/cases/targets_bad"
 
 # hold buffers by the class of path each one delays, on each routed level
-# at the fast corner
+# at the fast corner, or at the one HOLD_CORNER names
+HOLD_CORNER ?= fast
 .PHONY: hold-classes $(addprefix hold-classes-,$(CHECK_LEVELS))
 hold-classes: $(addprefix hold-classes-,$(CHECK_LEVELS))
 
 $(addprefix hold-classes-,$(CHECK_LEVELS)): hold-classes-%:
-	@mkdir -p build/hold/$*
-	$(call flow,$*) HOLD_CLASSES=$(CURDIR)/build/hold/$*/paths.txt \
-		RUN_SCRIPT=$(CURDIR)/flow/common/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes run \
-		> build/hold/$*/run.log 2>&1 || { tail -20 build/hold/$*/run.log; exit 1; }
-	$(PYTHON) scripts/hold_classes.py --level $* --paths build/hold/$*/paths.txt --out build/hold/$*/classes.txt
+	@mkdir -p build/hold/$*/$(HOLD_CORNER)
+	$(call flow,$*) HOLD_CORNER=$(HOLD_CORNER) HOLD_CLASSES=$(CURDIR)/build/hold/$*/$(HOLD_CORNER)/paths.txt \
+		RUN_SCRIPT=$(CURDIR)/flow/common/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes_$(HOLD_CORNER) run \
+		> build/hold/$*/$(HOLD_CORNER)/run.log 2>&1 || { tail -20 build/hold/$*/$(HOLD_CORNER)/run.log; exit 1; }
+	$(PYTHON) scripts/hold_classes.py --level $* --paths build/hold/$*/$(HOLD_CORNER)/paths.txt \
+		--out build/hold/$*/$(HOLD_CORNER)/classes.txt

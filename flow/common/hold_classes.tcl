@@ -1,9 +1,10 @@
 # Hold buffers of a routed level by the class of the path that each one
-# delays, at the fast corner with the flow's own constraints (scan enable
+# delays, at the fast corner unless HOLD_CORNER names the slow one with the flow's own constraints (scan enable
 # free, so shift paths count too). Writes one line per buffer for
 # scripts/hold_classes.py.
 set results $::env(RESULTS_DIR)
-foreach library $::env(FAST_LIB_FILES) {
+set corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast"}]
+foreach library [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {
   read_liberty $library
 }
 read_db $results/6_final.odb
