@@ -43,6 +43,19 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is on the port list so that both partitions and the top share one test interface; the clock gates take their test enable from scan_en, so nothing in the partition reads it"
 
+# the partition at its own ports, with probes on the macro pins
+[[extra_bench]]
+top = "field_search_tb"
+files = [
+  "tb/models/fakeram7_64x256.sv",
+  "tb/models/fakeram7_128x64.sv",
+  "tb/models/ICGx1_ASAP7_75t_L.sv",
+  "tb/field_search_pkg.sv",
+  "tb/field_ram_probe.sv",
+  "tb/field_search_tb.sv",
+]
+plusargs = ["+test=tables +seed=1", "+test=tables +seed=2", "+test=rate", "+test=resets +seed=1", "+test=resets +seed=2"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
