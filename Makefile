@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = build/$(1)/synth/$(1).v sdc/$(1).sdc sdc/partition_budgets.tc
 PLACE_INPUTS = build/$(1)/stamps/$(VARIANT)/floorplan.sum flow/common/scan_stitch.tcl flow/common/post_place.tcl \
 	flow/common/reports.tcl
 CTS_INPUTS = build/$(1)/stamps/$(VARIANT)/place.sum flow/common/pre_cts.tcl flow/common/post_cts.tcl \
-	flow/common/sram_clock.tcl
+	flow/common/sram_clock.tcl flow/common/scan_reorder.tcl
 ROUTE_INPUTS = build/$(1)/stamps/$(VARIANT)/cts.sum flow/common/post_grt.tcl
 FINAL_INPUTS = build/$(1)/stamps/$(VARIANT)/route.sum flow/common/final_report.tcl
 

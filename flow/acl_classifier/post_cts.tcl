@@ -89,6 +89,10 @@ while {$lag > $::env(AXI_CLOCK_TOLERANCE) && $stages < 32} {
 }
 utl::info FLW 993 [format "AXI clock delayed by %d buffers, %.1f ps behind the core registers' mean." $stages $lag]
 
+# scan chains by clock leaf, ahead of hold repair
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+reorder_chains_by_leaf $::env(REPORTS_DIR)/scan_chains.txt
+
 # Port budgets count from the registers' mean clock arrival, which only
 # the built tree gives, so the constraints are read again before repair.
 set ::clock_tree_built 1

@@ -6,6 +6,10 @@ detailed_placement
 estimate_parasitics -placement
 report_sram_clocks
 
+# scan chains by clock leaf, ahead of hold repair
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+reorder_chains_by_leaf $::env(REPORTS_DIR)/scan_chains.txt
+
 # Port budgets count from the registers' mean clock arrival, which only
 # the built tree gives, so the constraints are read again before repair.
 set ::clock_tree_built 1
