@@ -228,3 +228,5 @@ include ci.mk
 -include flow/checks.mk
 
 FORCE:
+-include flow/handoff.mk
+-include flow/handoff_views.mk

@@ -1,0 +1,1 @@
+source partition_budgets.tcl
