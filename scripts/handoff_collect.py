@@ -1,0 +1,621 @@
+#!/usr/bin/env python3
+"""Collect the hand-off folder of every level from its build and its sign-off run."""
+
+import argparse
+import csv
+import datetime
+import glob
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import handoff_picture  # noqa: E402
+
+TOP = "acl_classifier"
+PARTITIONS = ("field_search", "xp_cache")
+LEVELS = PARTITIONS + (TOP,)
+SUPPLIES = {"field_search": ("VDD", "VSS"), "xp_cache": ("VDD", "VSS"), TOP: ("VDD", "VSS", "VDD_SNS")}
+MODES = ("func", "shift")
+TIMING_REPORTS = (("SS", "setup"), ("SS", "hold"), ("FF", "hold"))
+SPEF_CORNERS = ("SS", "TT", "FF")
+LIBRARY_CORNERS = ("ss", "tt", "ff")
+SENSOR = "droop_temp_sensor"
+SENSOR_FILES = ("droop_temp_sensor.lef", "droop_temp_sensor_ss.lib", "droop_temp_sensor_tt.lib",
+                "droop_temp_sensor_ff.lib", "droop_temp_sensor_stub.v")
+BUDGETS = "sdc/partition_budgets.tcl"
+BENCH = "tb/"
+SECTIONS = ("slack", "parasitics", "corners", "power", "ir")
+FIGURES = ("setup_slack_ns", "hold_slack_ns", "power_mw", "ir_drop_pct")
+PICTURE_BOXES = ("field_search", "xp_cache", SENSOR, "fakeram")
+
+faults = []
+
+
+def fault(message):
+    faults.append(message)
+    print(f"FAULT {message}")
+
+
+def utc(seconds):
+    return datetime.datetime.fromtimestamp(seconds, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S UTC")
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+class Collection:
+    def __init__(self, root, staging):
+        self.root = root
+        self.staging = staging
+        self.rows = []
+
+    def source(self, path):
+        return os.path.join(self.root, path)
+
+    def need(self, path):
+        full = self.source(path)
+        if not os.path.isfile(full):
+            fault(f"missing {path}")
+            return None
+        if os.path.getsize(full) == 0:
+            fault(f"empty {path}")
+            return None
+        return full
+
+    def copy(self, path, destination, made_by):
+        """Copy one input and hash it on the way."""
+        full = self.need(path)
+        if full is None:
+            return None
+        target = os.path.join(self.staging, destination)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        hasher = hashlib.sha256()
+        with open(full, "rb") as reader, open(target, "wb") as writer:
+            for block in iter(lambda: reader.read(1 << 20), b""):
+                hasher.update(block)
+                writer.write(block)
+        self.rows.append((destination, hasher.hexdigest(), os.path.getsize(target), made_by, path))
+        return target
+
+    def write(self, destination, text, made_by, sources):
+        target = os.path.join(self.staging, destination)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        with open(target, "w") as stream:
+            stream.write(text)
+        self.added(destination, made_by, sources)
+        return target
+
+    def added(self, destination, made_by, sources):
+        target = os.path.join(self.staging, destination)
+        self.rows.append((destination, digest(target), os.path.getsize(target), made_by, sources))
+
+
+# sign-off reports
+
+def read_report(collection, level, signoff_dir):
+    path = f"{signoff_dir}/{level}/report.json"
+    full = collection.need(path)
+    if full is None:
+        return None
+    try:
+        report = json.load(open(full))
+    except (OSError, ValueError) as error:
+        fault(f"{path}: unreadable ({error})")
+        return None
+    for key in ("name", "verdict", "checks", "figures", "inputs"):
+        if key not in report:
+            fault(f"{path}: no section {key}")
+            return None
+    if report["name"] != level:
+        fault(f"{path}: the run is of {report['name']}, not {level}")
+    if report["verdict"] != "PASS":
+        fault(f"{level}: sign-off verdict {report['verdict']}, not PASS")
+    for name in SECTIONS:
+        check = report["checks"].get(name)
+        if not isinstance(check, dict):
+            fault(f"{path}: no section checks.{name}")
+        elif check.get("status") != "pass":
+            fault(f"{path}: checks.{name} is {check.get('status')}, not pass")
+    for name in FIGURES:
+        if not isinstance(report["figures"].get(name), (int, float)):
+            fault(f"{path}: no figure {name}")
+
+    marker = collection.source(f"{signoff_dir}/{level}/.signoff")
+    report["start"] = os.path.getmtime(marker) if os.path.isfile(marker) else None
+    if report["start"] is None:
+        fault(f"{signoff_dir}/{level}: no run marker, so the run's start is unknown")
+    report["end"] = os.path.getmtime(full)
+    report["digest"] = digest(full)
+    report["path"] = path
+    return report
+
+
+def run_name(level, report):
+    start = utc(report["start"]) if report.get("start") else "unknown start"
+    return (f"signoff/{level}.toml, {start} to {utc(report['end'])}, "
+            f"verdict {report['verdict']}, report.json sha256 {report['digest'][:16]}")
+
+
+def check_inputs(collection, level, report, notes):
+    """Every input that the run hashed must be unchanged now.
+
+    A bench file is only noted, since no handed-off file is made from it.
+    """
+    changed = 0
+    for path, recorded in sorted(report["inputs"].items()):
+        full = path if os.path.isabs(path) else collection.source(path)
+        if os.path.isfile(full) and digest(full) == recorded:
+            continue
+        changed += 1
+        state = "is gone" if not os.path.isfile(full) else "has changed"
+        if path.startswith(BENCH):
+            notes.append(f"{level}: bench input {path} {state} since the sign-off run")
+            print(f"NOTE {notes[-1]}")
+        else:
+            fault(f"{level}: input {path} of the sign-off run {state}")
+    return len(report["inputs"]) - changed
+
+
+def not_after(collection, path, seconds, level):
+    full = collection.source(path)
+    if seconds and os.path.isfile(full) and os.path.getmtime(full) > seconds:
+        fault(f"{path} was written after the sign-off run of {level} started, so that run may not have judged it")
+
+
+# timing
+
+SLACK = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack\s+\((MET|VIOLATED)\)", re.M)
+ENDPOINT = re.compile(r"^Endpoint:\s+(\S+)", re.M)
+
+
+def worst_slack(path):
+    text = open(path, errors="replace").read()
+    slacks = [float(value) for value, _ in SLACK.findall(text)]
+    endpoints = ENDPOINT.findall(text)
+    if not slacks:
+        return None, None
+    index = slacks.index(min(slacks))
+    return min(slacks), endpoints[index] if index < len(endpoints) else "?"
+
+
+def timing(collection, level, report, signoff_dir, made_by):
+    lines = [f"{'mode':6} {'corner':6} {'check':6} {'report (ps)':>11} {'sign-off (ps)':>13}  endpoint"]
+    for mode in MODES:
+        for corner, check in TIMING_REPORTS:
+            source = f"{signoff_dir}/{level}/timing/{mode}/{corner}/{check}.rpt"
+            target = collection.copy(source, f"{level}/timing/{level}.{mode}.{corner}.{check}.rpt", made_by)
+            if target is None:
+                continue
+            slack, endpoint = worst_slack(target)
+            if slack is None:
+                fault(f"{source}: no slack in the report")
+                continue
+            if slack < 0:
+                fault(f"{source}: slack {slack * 1000:.1f} ps")
+            figure = report["figures"].get(f"{check}_slack_{mode}_{corner}_ns")
+            if not isinstance(figure, (int, float)):
+                fault(f"{signoff_dir}/{level}/report.json: no figure {check}_slack_{mode}_{corner}_ns")
+                figure = float("nan")
+            lines.append(f"{mode:6} {corner:6} {check:6} {slack * 1000:11.1f} {figure * 1000:13.1f}  {endpoint}")
+    figures = report["figures"]
+    lines.append("")
+    lines.append("sign-off figures over every mode and corner: setup %.1f ps, hold %.1f ps" % (
+        figures.get("setup_slack_ns", float("nan")) * 1000, figures.get("hold_slack_ns", float("nan")) * 1000))
+    return lines
+
+
+def flat_timing(collection, flat_dir, flat_log, signoff_dir):
+    """Reports of the flat run across the levels, which must postdate every sign-off run."""
+    made_by = "make flat-timing"
+    log = collection.copy(flat_log, f"{TOP}/timing/flat/flat.log", made_by)
+    if log is not None:
+        verdicts = re.findall(r"^FLAT TIMING (PASS|FAIL)\b.*$", open(log, errors="replace").read(), re.M)
+        if not verdicts:
+            fault(f"{flat_log}: no verdict of the flat run")
+        elif verdicts[-1] != "PASS":
+            fault(f"{flat_log}: the flat run ends in FAIL")
+    summary = collection.copy(f"{flat_dir}/summary.txt", f"{TOP}/timing/flat/summary.txt", made_by)
+    if summary is None:
+        return []
+    stamp = os.path.getmtime(collection.source(f"{flat_dir}/summary.txt"))
+    for level in LEVELS:
+        for name in ["layout/final.v"] + [f"parasitics/{corner}.spef" for corner in SPEF_CORNERS]:
+            path = collection.source(f"{signoff_dir}/{level}/{name}")
+            if os.path.isfile(path) and os.path.getmtime(path) > stamp:
+                fault(f"{flat_dir}/summary.txt is older than {signoff_dir}/{level}/{name}, so the flat run timed another layout")
+    text = open(summary, errors="replace").read()
+    lines = ["flat timing across the levels", f"{'mode':6} {'corner':6} {'check':6} {'worst (ps)':>11}"]
+    for mode in MODES:
+        for corner, check in TIMING_REPORTS:
+            session = f"{mode}.{corner}"
+            for kind in ("paths", "end"):
+                collection.copy(f"{flat_dir}/{session}/{check}.{kind}.txt",
+                                f"{TOP}/timing/flat/{session}.{check}.{kind}.txt", made_by)
+            match = re.search(r"^%s: %s worst (-?[\d.]+) ps" % (re.escape(session), check), text, re.M)
+            if not match:
+                fault(f"{flat_dir}/summary.txt: no worst {check} slack of {session}")
+                continue
+            if float(match.group(1)) < 0:
+                fault(f"flat timing {session} {check}: slack {match.group(1)} ps")
+            lines.append(f"{mode:6} {corner:6} {check:6} {float(match.group(1)):11.1f}")
+    return lines
+
+
+# static drop
+
+def read_ir_log(path):
+    text = open(path, errors="replace").read()
+    values = {}
+    for key, label in (("supply", "Supply voltage"), ("worst_voltage", "Worstcase voltage"),
+                       ("worst_drop", "Worstcase IR drop"), ("percent", "Percentage drop"),
+                       ("power", "Total power")):
+        match = re.search(r"^%s\s*:\s*(\S+)" % label, text, re.M)
+        if match:
+            values[key] = float(match.group(1))
+    block = re.search(r"^#+ IR report #+$.*?^#+$", text, re.M | re.S)
+    values["block"] = block.group(0) if block else ""
+    return values
+
+
+def ir_net(collection, level, net, signoff_dir, supply, made_by, report):
+    items = {item.get("name"): item for item in report["checks"].get("ir", {}).get("items", [])}
+    item = items.get(f"drop/{net}")
+    if item is None:
+        fault(f"{signoff_dir}/{level}/report.json: no item drop/{net} in checks.ir")
+    log = collection.copy(f"{signoff_dir}/{level}/ir/{net}.log", f"{level}/ir/{level}.{net}.log", made_by)
+    table = collection.copy(f"{signoff_dir}/{level}/ir/{net}.voltage.csv",
+                            f"{level}/ir/{level}.{net}.voltage.csv", made_by)
+    if log is None or table is None:
+        return None
+    values = read_ir_log(log)
+    for key in ("supply", "worst_drop", "percent"):
+        if key not in values:
+            fault(f"{signoff_dir}/{level}/ir/{net}.log: no {key.replace('_', ' ')} in the IR report")
+            return None
+    if not values["block"]:
+        fault(f"{signoff_dir}/{level}/ir/{net}.log: no IR report block")
+        return None
+    ground = values["supply"] == 0.0
+    nominal = supply if ground else values["supply"]
+    pins = []
+    with open(table, newline="") as stream:
+        reader = csv.DictReader(stream)
+        try:
+            for row in reader:
+                voltage = float(row["Voltage"])
+                drop = voltage if ground else values["supply"] - voltage
+                pins.append((drop, row["Instance"], row["Terminal"], row["Layer"],
+                             float(row["X location"]), float(row["Y location"])))
+        except (KeyError, ValueError) as error:
+            fault(f"{signoff_dir}/{level}/ir/{net}.voltage.csv: unreadable row ({error})")
+            return None
+    if not pins:
+        fault(f"{signoff_dir}/{level}/ir/{net}.voltage.csv: no pins")
+        return None
+    pins.sort(reverse=True)
+    worst = pins[0]
+
+    # the worst pin must agree with the report's worst node to its three figures
+    if abs(worst[0] - values["worst_drop"]) > 0.01 * values["worst_drop"] + 1e-5:
+        fault(f"{level} {net}: worst pin drop {worst[0] * 1000:.3f} mV, "
+              f"the IR report's worst {values['worst_drop'] * 1000:.3f} mV")
+
+    lines = [f"{level} {net} static drop, from the sign-off run's IR analysis", ""]
+    if item:
+        lines += [f"sign-off: {item.get('status')} drop/{net}: {item.get('text')}", ""]
+    lines.append(values["block"])
+    lines.append("")
+    lines.append(f"worst drop {worst[0] * 1000:.2f} mV ({100 * worst[0] / nominal:.2f}% of {nominal:.2f} V) "
+                 f"at ({worst[4]:.3f}, {worst[5]:.3f}) um, {worst[3]}, pin {worst[1]}/{worst[2]}")
+    lines.append("")
+    lines.append(f"{'drop (mV)':>10}  {'x (um)':>9}  {'y (um)':>9}  layer  pin")
+    for drop, instance, terminal, layer, x, y in pins[:20]:
+        lines.append(f"{drop * 1000:10.3f}  {x:9.3f}  {y:9.3f}  {layer:5}  {instance}/{terminal}")
+    collection.write(f"{level}/ir/{level}.{net}.txt", "\n".join(lines) + "\n", "make handoff",
+                     f"{signoff_dir}/{level}/ir/{net}.log, {net}.voltage.csv")
+    return {"net": net, "pins": pins, "worst": worst, "percent": 100 * worst[0] / nominal, "nominal": nominal}
+
+
+def read_outline(def_path, lef_paths):
+    """Die area and the placed macros of the top's DEF, in um."""
+    sizes = {}
+    for path in lef_paths:
+        text = open(path, errors="replace").read()
+        for name, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    units = 1000.0
+    die = None
+    text = []
+    with open(def_path, errors="replace") as stream:
+        inside = False
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(value) / units for value in re.findall(r"-?\d+", line)]
+                die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                text.append(line)
+    boxes = []
+    for name, master, body in re.findall(r"-\s+(\S+)\s+(\S+)([^;]*);", "".join(text)):
+        if not master.startswith(PICTURE_BOXES) or master not in sizes:
+            continue
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", body)
+        if not place:
+            continue
+        x, y = float(place.group(1)) / units, float(place.group(2)) / units
+        width, height = sizes[master]
+        if place.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        label = name.split(".")[-2] if master.startswith("fakeram") and "." in name else name
+        boxes.append((label, x, y, x + width, y + height))
+    return die, boxes
+
+
+def drop_picture(collection, result, def_path, lef_paths):
+    die, boxes = read_outline(collection.source(def_path), [collection.source(path) for path in lef_paths])
+    if die is None:
+        fault(f"{def_path}: no die area")
+        return
+    net = result["net"]
+    worst = result["worst"]
+    points = [(x, y, drop * 1000) for drop, _, _, _, x, y in result["pins"]]
+    destination = f"{TOP}/ir/{TOP}.{net}.drop.png"
+    target = os.path.join(collection.staging, destination)
+    os.makedirs(os.path.dirname(target), exist_ok=True)
+    title = [f"{TOP} {net} static drop at the pins",
+             f"worst {worst[0] * 1000:.2f} mV ({result['percent']:.2f}%) at ({worst[4]:.1f}, {worst[5]:.1f}) um"]
+    handoff_picture.drop_map(target, title, die, points, (worst[4], worst[5], worst[0] * 1000), boxes)
+    collection.added(destination, "make handoff", f"{net}.voltage.csv, {def_path}")
+
+
+# power
+
+def power(collection, level, report, signoff_dir, made_by):
+    check = report["checks"].get("power", {})
+    figures = check.get("figures", {}) if isinstance(check, dict) else {}
+    lines = [f"{level} power, from the sign-off run's workload on the final netlist with its parasitics", ""]
+    if not figures:
+        fault(f"{signoff_dir}/{level}/report.json: the power section has no figures")
+    lines.append(f"{'figure':32} value")
+    for name, entry in sorted(figures.items()):
+        value = entry.get("value") if isinstance(entry, dict) else entry
+        lines.append(f"{name:32} {value:.3f}" if isinstance(value, float) else f"{name:32} {value}")
+    lines.append("")
+    for item in check.get("items", []) if isinstance(check, dict) else []:
+        lines.append(f"{item.get('status', '?'):5} {item.get('name', '?')}: {item.get('text', '')}")
+    for note in check.get("notes", []) if isinstance(check, dict) else []:
+        lines.append(f"note: {note}")
+
+    table = collection.copy(f"{signoff_dir}/{level}/power/instances.tsv",
+                            f"{level}/power/{level}.instances.tsv", made_by)
+    if table is not None:
+        rows = []
+        with open(table, newline="") as stream:
+            try:
+                for row in csv.DictReader(stream, delimiter="\t"):
+                    rows.append((float(row["total_w"]), row["instance"], row["cell"]))
+            except (KeyError, ValueError) as error:
+                fault(f"{signoff_dir}/{level}/power/instances.tsv: unreadable row ({error})")
+        if not rows:
+            fault(f"{signoff_dir}/{level}/power/instances.tsv: no instances")
+        rows.sort(reverse=True)
+        lines.append("")
+        lines.append(f"{'power (mW)':>10}  instance (cell)")
+        for total, instance, cell in rows[:20]:
+            lines.append(f"{total * 1000:10.3f}  {instance} ({cell})")
+    collection.write(f"{level}/power/{level}.power.txt", "\n".join(lines) + "\n", "make handoff",
+                     f"{signoff_dir}/{level}/report.json, power/instances.tsv")
+    return figures
+
+
+# constraints and views of the hand-off views step
+
+def handoff_views(collection, level, views_dir, checks_dir):
+    made_by = "make handoff-views"
+    for mode in MODES:
+        for corner in LIBRARY_CORNERS:
+            name = f"{level}.{mode}.{corner}.sdc"
+            collection.copy(f"{views_dir}/{level}/{name}", f"{level}/constraints/{name}", made_by)
+            collection.copy(f"{checks_dir}/{name}.log", f"checks/{name}.log", made_by)
+    views = [f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in LIBRARY_CORNERS]
+    for name in views:
+        if level == TOP:
+            collection.copy(f"{views_dir}/{level}/{name}", f"{level}/{name}", made_by)
+        else:
+            same_file(collection, f"{views_dir}/{level}/{name}", f"build/{level}/views/{name}")
+
+
+def same_file(collection, copy, original):
+    """A view that the read-backs checked must be the one handed off."""
+    if collection.need(copy) and collection.need(original):
+        if digest(collection.source(copy)) != digest(collection.source(original)):
+            fault(f"{copy} differs from {original}, so the read-backs checked another view")
+
+
+def view_checks(collection, views_dir, checks_dir):
+    made_by = "make handoff-views"
+    for name in ["views.log"] + [f"liberty_{corner}.log" for corner in LIBRARY_CORNERS]:
+        collection.copy(f"{checks_dir}/{name}", f"checks/{name}", made_by)
+    for name in SENSOR_FILES:
+        if name.endswith((".lef", ".lib")):
+            same_file(collection, f"{views_dir}/{SENSOR}/{name}", f"views/{name}")
+
+
+# commit
+
+def git(repository, *arguments):
+    try:
+        result = subprocess.run(["git", "-C", repository] + list(arguments), capture_output=True, text=True,
+                                timeout=120)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fault(f"git {' '.join(arguments)}: {error}")
+        return None
+    if result.returncode != 0:
+        fault(f"git {' '.join(arguments)}: {result.stderr.strip()}")
+        return None
+    return result.stdout.strip()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", default=".", help="the project's root, from which every input is read")
+    parser.add_argument("--repository", default=".", help="the checkout whose commit is recorded")
+    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--flat", default="build/flat")
+    parser.add_argument("--flat-log", default="build/flat.log")
+    parser.add_argument("--views", default="build/handoff_views")
+    parser.add_argument("--view-checks", default="build/handoff_checks/checks")
+    parser.add_argument("--staging", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--target", default="make handoff")
+    parser.add_argument("--no-picture", action="store_true")
+    args = parser.parse_args()
+
+    if os.path.isdir(args.out):
+        shutil.rmtree(args.out)
+    if os.path.isdir(args.staging):
+        shutil.rmtree(args.staging)
+    os.makedirs(args.staging)
+    collection = Collection(args.root, args.staging)
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+
+    # commit of the checkout
+    describe = git(args.repository, "describe", "--always", "--tags", "--dirty")
+    revision = git(args.repository, "rev-parse", "HEAD")
+    changes = git(args.repository, "status", "--porcelain", "--untracked-files=no")
+    modified = len(changes.splitlines()) if changes is not None else None
+
+    # sign-off runs
+    reports = {level: read_report(collection, level, args.signoff) for level in LEVELS}
+    runs = {}
+    notes = []
+    for level, report in reports.items():
+        if report is None:
+            continue
+        runs[level] = run_name(level, report)
+        unchanged = check_inputs(collection, level, report, notes)
+        print(f"{level}: {report['verdict']}, {unchanged} of {len(report['inputs'])} inputs of the run unchanged")
+    if any(report is None for report in reports.values()):
+        fault("without every sign-off report nothing is handed off")
+    summary = []
+    ir_results = {}
+    for level in LEVELS:
+        report = reports[level]
+        if report is None:
+            continue
+        signed = f"signoff run {level}"
+        start = report.get("start")
+        results = f"build/{level}/results/asap7/{level}/base"
+
+        # layout, abstract and timing models
+        for path, destination, made_by in (
+                (f"build/{level}/final/{level}.gds", f"{level}/{level}.gds", f"make route-{level}"),
+                (f"build/{level}/final/{level}.def", f"{level}/{level}.def", f"make route-{level}"),
+                (f"{args.signoff}/{level}/layout/final.v", f"{level}/{level}.v", signed),
+                (f"{args.signoff}/{level}/layout/final.pg.v", f"{level}/{level}.pg.v", signed)):
+            collection.copy(path, destination, made_by)
+        not_after(collection, f"build/{level}/final/{level}.gds", start, level)
+        not_after(collection, f"{results}/6_final.odb", start, level)
+        # a partition's views are judged by the top's run, which reads them
+        if level in PARTITIONS:
+            top_start = reports[TOP].get("start") if reports.get(TOP) else None
+            for name in [f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in LIBRARY_CORNERS]:
+                collection.copy(f"build/{level}/views/{name}", f"{level}/{name}", f"make views-{level}")
+                not_after(collection, f"build/{level}/views/{name}", top_start, TOP)
+        handoff_views(collection, level, args.views, args.view_checks)
+
+        # parasitics at each extraction corner
+        for corner in SPEF_CORNERS:
+            collection.copy(f"{args.signoff}/{level}/parasitics/{corner}.spef",
+                            f"{level}/spef/{level}.{corner}.spef", signed)
+
+        # timing, drop and power
+        lines = timing(collection, level, report, args.signoff, signed)
+        if level == TOP:
+            lines += [""] + flat_timing(collection, args.flat, args.flat_log, args.signoff)
+        collection.write(f"{level}/timing/{level}.timing.txt", "\n".join(lines) + "\n", "make handoff",
+                         f"{args.signoff}/{level}/timing, {args.flat}")
+        # a ground net's drop is given as a share of the level's supply
+        vdd = collection.source(f"{args.signoff}/{level}/ir/VDD.log")
+        supply = read_ir_log(vdd).get("supply", float("nan")) if os.path.isfile(vdd) else float("nan")
+        for net in SUPPLIES[level]:
+            result = ir_net(collection, level, net, args.signoff, supply, signed, report)
+            if result:
+                ir_results[(level, net)] = result
+                summary.append(f"{level} {net}: worst drop {result['worst'][0] * 1000:.2f} mV "
+                               f"({result['percent']:.2f}%) at ({result['worst'][4]:.1f}, {result['worst'][5]:.1f}) um")
+        figures = power(collection, level, report, args.signoff, signed)
+        if "power_mw" in figures:
+            value = figures["power_mw"]
+            value = value.get("value") if isinstance(value, dict) else value
+            summary.append(f"{level}: power {value:.2f} mW")
+        collection.copy(report["path"], f"{level}/signoff/report.json", signed)
+
+    # picture of the top's drop
+    if not args.no_picture and reports.get(TOP):
+        lefs = [f"build/{level}/views/{level}.lef" for level in PARTITIONS] + [f"views/{SENSOR}.lef"]
+        lefs += sorted(glob.glob(os.path.join(flow_home, "platforms/asap7/lef/fakeram*.lef")))
+        for net in SUPPLIES[TOP]:
+            if (TOP, net) in ir_results:
+                drop_picture(collection, ir_results[(TOP, net)], f"build/{TOP}/final/{TOP}.def", lefs)
+
+    # read-backs of the views
+    view_checks(collection, args.views, args.view_checks)
+
+    # sensor views and the budgets
+    committed = [(f"views/{name}", f"{SENSOR}/{name}") for name in SENSOR_FILES]
+    committed.append((BUDGETS, os.path.basename(BUDGETS)))
+    for path, destination in committed:
+        state = git(args.repository, "status", "--porcelain", "--", path)
+        made_by = f"repository at {revision[:12] if revision else '?'}"
+        if state:
+            made_by += f", changed in the work tree ({state.split()[0]})"
+        collection.copy(path, destination, made_by)
+
+    # manifest
+    header = [
+        f"commit\t{describe}",
+        f"revision\t{revision}",
+        f"tree\t{'unknown' if modified is None else 'dirty, %d tracked files changed' % modified if modified else 'clean'}",
+        f"collected\t{utc(datetime.datetime.now().timestamp())} by {args.target}",
+    ]
+    for level in LEVELS:
+        if level in runs:
+            header.append(f"signoff run {level}\t{runs[level]}")
+    flat_summary = collection.source(f"{args.flat}/summary.txt")
+    if os.path.isfile(flat_summary):
+        header.append(f"make flat-timing\t{args.flat}/summary.txt written {utc(os.path.getmtime(flat_summary))}")
+    header += [f"note\t{note}" for note in notes]
+    rows = ["\t".join(("path", "sha256", "bytes", "made by", "source"))]
+    for destination, sha, size, made_by, source in sorted(collection.rows):
+        rows.append("\t".join((destination, sha, str(size), made_by, source)))
+    with open(os.path.join(args.staging, "MANIFEST.txt"), "w") as stream:
+        stream.write("\n".join(header) + "\n\n" + "\n".join(rows) + "\n")
+
+    print("\n".join(summary))
+    if faults:
+        print(f"HANDOFF FAIL: {len(faults)} faults; the files are left in {args.staging}")
+        return 1
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    os.rename(args.staging, args.out)
+    print(f"HANDOFF PASS: {len(collection.rows)} files in {args.out}, listed in MANIFEST.txt")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
