@@ -61,7 +61,7 @@ SIGNOFF_FLAGS ?=
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
-	@echo "$(filter-out THREADS=% VARIANT=%,$(MAKEOVERRIDES))" >> $@.new
+	@echo "$(filter-out THREADS=% VARIANT=% SIGNOFF_FLAGS=%,$(MAKEOVERRIDES))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
