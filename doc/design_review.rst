@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-and a second time later, by reviewers who had no part in it. Each finding was
-worked through as a concrete case. The tables give the failing case, its
-severity, the fix that the plan or the specification now holds, and the test
-or run that covers it. Bench runs are named by their plusargs (see the
-verification plan).
+The findings below come from reading the plan against the requirements
+before design work started, and again after later changes to the plan. Each
+finding was worked through as a concrete case that fails under the plan as it
+then stood. The tables give the failing case, its severity, the fix that the
+plan or the specification now holds, and the test or run that covers it.
+Bench runs are named by their plusargs (see the verification plan).
 
 First review
 ------------
@@ -82,7 +82,7 @@ First review
      - Every request and completion crosses as a held level (four-phase
        handshake).
      - Bench run ``test=commit``, with accesses at both phases of the AXI
-       clock
+       clock and protocol commands held behind a commit
    * - R9
      - The east-edge pins can only be reached across the full-height cache,
        and the top has no horizontal layer over a partition.
@@ -176,8 +176,8 @@ Second review
 Third review
 ------------
 
-The plan was reviewed again after the trial floorplan, by a reviewer who read
-only the requirements, the plan and the interface specification.
+After the trial floorplan, the plan and the interface specification were
+read once more against the requirements.
 
 .. list-table::
    :header-rows: 1

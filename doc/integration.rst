@@ -8,16 +8,21 @@ the port. This chapter gives what the chip needs to place, supply, clock and
 connect the block. What the ports carry is specified in *Interface of the
 ACL classifier*.
 
+Figures are taken from the run records named with them. The release sign-off
+is the run record *Release sign-off from a clean checkout*, in which every
+level gave SIGNOFF PASS. Positions of instances and pins are read from the
+top's routed DEF, rebuilt from the sources of the release sign-off. Power, IR
+drop and the timing of paths through the SRAMs rest on the SRAMs'
+typical-only views, so they are estimates.
+
 Outline and placement
 ---------------------
 
 The outline is a rectangle of 412.128 x 235.44 um, long side west to east,
-with its origin at the lower left corner. It is meant to be placed as drawn
-(R0) or mirrored about the y axis, so that the west edge faces the parser
-and the east edge faces the action block. The core lies 2.16 um inside the
-outline on every side.
-
-The outline follows from its contents on the 0.432 x 2.16 um macro grid:
+with its origin at the lower left corner. The core lies 2.16 um inside the
+outline on every side. The aspect ratio is 1.75 against the specification's
+about 2:1, because the outline is derived from its contents on the
+0.432 x 2.16 um macro grid, and 2:1 would take about 60 um of empty width:
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +44,45 @@ The outline follows from its contents on the 0.432 x 2.16 um macro grid:
 
 The band height is what remains between the field rows once the cache and
 its channel fix the core height, and it is above the 30 um that the band's
-wiring around the sensor needs. The aspect ratio is 1.75.
+wiring around the sensor needs.
+
+The block may be placed in any orientation that keeps its rows horizontal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - DEF
+     - Header pins face
+     - AXI4-Lite pins face
+   * - R0
+     - N
+     - west
+     - north
+   * - MY (mirrored about the y axis)
+     - FN
+     - east
+     - north
+   * - MX (mirrored about the x axis)
+     - FS
+     - west
+     - south
+   * - R180
+     - S
+     - east
+     - south
+
+The rotations by 90 degrees are not allowed, because they would turn the
+block's horizontal layers vertical. The abstract carries no ``SYMMETRY``
+statement, so the chip's placer must be told that the four orientations
+above are legal. The bump array is centred on the outline, so every one of
+them maps the bump sites onto themselves with the same supply on each (see
+`Supplies`_). The sensor stays within 0.56 um of the centre in each. The
+header pins should face the parser and the
+result pins the action block of the copy's own direction.
+
+Inside the block the partitions, the rule SRAMs and the sensor stand as
+below:
 
 .. list-table::
    :header-rows: 1
@@ -85,100 +128,319 @@ wiring around the sensor needs. The aspect ratio is 1.75.
      - 196.992, 110.160
      - R0
 
-The sensor's centre is 0.56 um from the centre of the outline. Its 4 um halo
-is free of cells, and M1 to M4 are blocked over the sensor and the halo. The
-chip must not route M1 to M4 over that box either (192.992, 106.160 to
-218.992, 128.160), and must leave the block's M8 and M9 to its own grid.
+The block routes signals on M2 to M7 and carries its supply on M8 and M9,
+the kit's top layers, so the chip routes no signal over the block. Inside
+the block, no signal is routed on M1 to M4 over the sensor and its 4 um
+halo, the box from (192.992, 106.160) to (218.992, 128.160).
 
-Edges and pins
---------------
+Pins
+----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. The top routes signals on M2 to M7 and its grid takes M8 and M9,
-the kit's top layers, so the chip does not route over the block.
+south edges. Each pin is 0.024 um wide and reaches 0.084 um in from the edge,
+centred on a track of its layer (0.048 um apart). Each edge's pins stand in
+one stretch, in the order of the table and each bus by ascending bit, spread
+as evenly as the tracks allow.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
-     - Stretch (um along the edge)
+     - Layer
+     - Ports, in order
+     - Centres (um along the edge)
      - Pitch (um)
    * - West
-     - ``scan_in``, ``scan_out``, ``clk``, ``scan_en``, ``test_mode``,
-       ``hdr_data[0]`` to ``hdr_data[119]`` and ``hdr_valid``, in that order
-       from south to north
-     - 102.52 to 132.92 (the header band)
-     - 0.217
+     - M4
+     - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``, ``clk``,
+       ``scan_en``, ``test_mode``, ``hdr_data[0]`` to ``[119]``,
+       ``hdr_valid``, from south to north (140 pins)
+     - 102.636 to 132.828, in the header band
+     - 0.192 and 0.240, 0.217 on average
    * - North
-     - ``alarm``, then the AXI4-Lite ports, from west to east
-     - 229.10 to 283.69 (over the east column)
-     - 0.463
+     - M5
+     - ``alarm[0]``, ``alarm[1]``, then the AXI4-Lite ports in alphabetical
+       order from ``s_axi_aclk`` to ``s_axi_wvalid``, from west to east
+       (118 pins)
+     - 229.308 to 283.452, over the east column
+     - 0.432 and 0.480, 0.463 on average
    * - East
-     - ``res_data``, ``res_valid``, ``mres_data``, ``mres_valid``, from
-       south to north
-     - 103.15 to 185.04 (level with the cache's result pins)
-     - 1.388
+     - M4
+     - ``res_data[0]`` to ``[36]``, ``res_valid``, ``mres_data[0]`` to
+       ``[19]``, ``mres_valid``, from south to north (59 pins)
+     - 103.836 to 184.332, level with the cache's result pins
+     - 1.344 and 1.392, 1.388 on average
    * - South
+     - M5
      - ``rst_n``
-     - 255.31 (the foot of the east column)
+     - 255.324, at the foot of the east column
      -
+
+The supply pins are straps on M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Shapes (um)
+   * - ``VDD``
+     - Straps 1.6 wide with their west edges at x = 3.36 + 5.4 k, from
+       y = 2.151 to 233.289, cut back between y = 105.16 and 129.16 where
+       they cross the sensor's grid
+   * - ``VSS``
+     - The same with their west edges at x = 6.06 + 5.4 k
+   * - ``VDD_SNS``
+     - Three straps 1.6 wide with their west edges at x = 197.192, 203.592
+       and 209.992, from y = 110.36 to 124.76
 
 ``rst_n`` enters on the south edge below the east column, not on the west
 edge with the other test and clock ports. The header register at the west
 end of the band and the output valid registers in the east strip both take
-``rst_n`` directly, so that no header is taken and no result leaves in the
-cycle after ``rst_n`` is first low. From the west edge the path to the east
-strip runs round the cache through its channel, about 600 um, which does not
-fit the 420 ps that the port budget leaves. From the foot of the east
-column the west fields and the east strip are both about 330 um away, by
-the band and by the channel below the cache. The net and its repeaters are
-held to M6 and M7, and the strip takes ``rst_n`` through an inverter of its
-own, so that its branch runs along the channel rather than round the north
-of the cache.
+``rst_n`` directly, and from the foot of the east column both are about
+330 um away, where a west pin would leave about 600 um round the cache to the
+strip.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Period
-     - Requirement at the port
+     - Requirement at the block's pin
    * - ``clk``
      - 840 ps
-     - The chip's core clock. The block's registers see it 339 ps after the
-       port on average at the slow corner (255 ps typical, 208 ps fast), and
-       the budgets of the other ports count from that mean arrival.
+     - The chip's core clock
    * - ``s_axi_aclk``
      - 1,680 ps
-     - Divided from ``clk`` outside the block, with its rising edges on every
-       other rising edge of ``clk`` at the ports. Both clocks are timed
-       together, so the chip must keep their edges aligned at the block's
-       pins within the 25 ps of setup uncertainty. Inside the block the AXI
-       clock is delayed by buffers at its port, so that its registers see
-       it at the core registers' mean arrival (346 ps at the slow corner,
-       203 ps fast).
+     - ``clk`` divided by two outside the block, high for 840 ps, with every
+       rising edge on a rising edge of ``clk``
+
+Either phase of the divider may be used. The AXI clock is declared with its
+rising edges at the rising edges of ``clk``, so every path between the two
+clocks is timed at the tightest pair of edges (840 ps), whichever phase the
+chip chooses. ``sensor_clk`` is made inside the block from ``clk`` and has no
+pin.
+
+The constraints declare ``clk`` and ``s_axi_aclk`` on their ports with
+aligned waveforms, no source latency and no uncertainty between the two
+beyond the 25 ps of setup and 8 ps of hold that apply to every path. The
+sign-off therefore assumed that the two clocks rise at the same time at the
+block's pins, with no skew between them. The paths that cross between the
+two clocks are inside the block and do not appear in its timing model, so
+the chip cannot check them. Skew that the chip leaves between the two pins
+comes out of those paths' slack, in setup one way and in hold the other. The
+release sign-off left at least 16.5 ps of setup slack at the slow corner and
+8.9 ps of hold slack at the fast corner on every path of the top, so the chip
+must hold the skew between the two pins to 8.9 ps either way, at every
+corner.
+
+Inside the block the AXI clock is delayed at its port by buffers, so that
+both clocks reach their registers at nearly the same time (run record
+*Top-level timing on the partitions' final views*, on the layout that the
+release sign-off reproduced):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival at the registers (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 339.2
+     - 255.2
+     - 207.9
+   * - ``s_axi_aclk``
+     - 346.4
+     - 255.6
+     - 202.7
+
+The clock skew inside the block is 23.3 ps, and the port registers lie within
+9.8 ps of their clock's mean arrival (same run). The block's Liberty views
+give each clock pin's insertion delay, from its earliest to its latest
+register, and the port budgets below count from the mean arrival.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Active
+     - Edge
    * - ``rst_n``
-     -
-     - Synchronous to ``clk``, active low, valid 420 ps after the clock edge
+     - ``clk``
+     - low
+     - south
    * - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - low
+     - north
+
+Both resets are synchronous and are timed as inputs on their own clocks
+(see `Port timing`_). The clock must run while its reset is low, because no
+register of the block is reset without a clock edge. One edge that samples
+the reset low is enough.
+
+No order is required between the two resets. Either may be asserted and
+released alone while the other domain runs, as *Interface of the ACL
+classifier* (section Resets) specifies. Inside the block each reset is
+released in pipeline order, so a header or an AXI access in the first cycle
+after its reset ends is accepted. After a core reset the tables hold
+whatever the memories powered up with, so every header is reported as a miss
+without an ID until software has loaded the tables over AXI4-Lite and
+committed them. An AXI access to a core register completes with SLVERR
+until the second ``clk`` edge after ``rst_n`` is sampled high. For start-up
+the chip therefore starts both clocks, holds both resets low for at least
+one edge of each clock, and releases them in either order.
+
+Scan
+----
+
+The block has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]``.
+The lengths are those of the release sign-off's scan shift check. Every scan
+flop drives only its inverted output, so a chain of odd length inverts the
+shifted data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+     - Flops
+     - Inverts
+   * - 0
+     - Top core and sensor domain registers
+     - 5,341
+     - yes
+   * - 1
+     - Top ``s_axi_aclk`` domain registers
+     - 417
+     - yes
+   * - 2 to 5
+     - One field instance each (source address, destination address, source
+       port, destination port), its two chains in series
+     - 846
+     - no
+   * - 6
+     - Cache chains 0 and 1 in series
+     - 2,659
+     - yes
+   * - 7
+     - Cache chains 2 and 3 in series
+     - 2,660
+     - no
+
+The chains shift at 200 MHz (5 ns) on every clock. A full load of the
+longest chain takes 5,341 cycles, 26.7 us. The shift mode holds ``scan_en``
+and ``test_mode`` at 1 and the functional mode holds both at 0, each by
+case analysis. Neither mode times a change of the two, so the chip's test
+controller must change them only while the clocks are stopped. Every clock
+gate of the block passes the clock while ``scan_en`` is high. No logic of the
+block reads ``test_mode``. The port is kept so that the top and both
+partitions share one test interface.
+
+In shift mode every clock, ``s_axi_aclk`` included, runs at 5 ns with its
+edges aligned to those of ``clk``, as the shift constraints declare. Every
+input and output then takes 2.5 ns outside the block, half of the period,
+with a minimum of 0.
+
+Port timing
+-----------
+
+The block is timed against these budgets outside its ports. Each is counted
+from the mean clock arrival at the block's registers (see `Clocks`_), so the
+chip's register at the other end of a port must be clocked at that same
+arrival. Every minimum delay is 0. The sign-off assumed that a
+``BUFx4_ASAP7_75t_L`` drives each input and that each output drives 10 fF,
+so the chip's drivers must be at least that strong and its loads at most
+that large.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Functional mode (ps)
+     - Shift mode (ns)
+   * - ``hdr_valid``, ``hdr_data``
+     - west
+     - ``clk``
+     - input 340
+     - 2.5
+   * - ``res_valid``, ``res_data``, ``mres_valid``, ``mres_data``
+     - east
+     - ``clk``
+     - output 420
+     - 2.5
+   * - ``s_axi_*`` but ``s_axi_aclk``, ``s_axi_aresetn`` included
+     - north
+     - ``s_axi_aclk``
+     - input and output 760 of 1,680
+     - 2.5
+   * - ``alarm``
+     - north
+     - ``clk``
+     - output 460
+     - 2.5
+   * - ``rst_n``
+     - south
+     - ``clk``
+     - input 420
+     - 2.5
+   * - ``scan_in``, ``scan_out``
+     - west
+     - ``clk``
+     - input and output 420
+     - 2.5
+   * - ``scan_en``, ``test_mode``
+     - west
      -
-     - Synchronous to ``s_axi_aclk``, active low, valid 760 ps after the edge
+     - constant 0
+     - constant 1
 
-Input delays and output delays are those of the sign-off constraints
-(``sdc/acl_classifier.func.sdc`` and ``sdc/acl_classifier.shift.sdc``), each
-counted from the mean clock arrival at the block's registers. The inputs
-are driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. In
-shift mode every clock runs at 5 ns with 2.5 ns on either side of each port.
+The release sign-off met these budgets. Its worst slack over both modes was
+16.5 ps of setup at the slow corner and 8.9 ps of hold at the fast corner.
 
-Power
------
+Paths between levels inside the block are shared out by the partition
+budgets, which are frozen with the outline:
 
-The block has three supplies. ``VDD`` and ``VSS`` are the core supply,
-``VDD_SNS`` is the sensor's own supply from a bump of its own, and the
-sensor shares ``VSS``, which is joined in metal inside the block.
+.. list-table::
+   :header-rows: 1
+
+   * - Share of a path across a partition port
+     - Fraction
+     - At 840 ps
+   * - Inside the driving partition (clock to output pin)
+     - 30%
+     - 252 ps
+   * - Top wire and repeaters
+     - 40%
+     - 336 ps
+   * - Inside the receiving partition (input pin to setup)
+     - 30%
+     - 252 ps
+
+Each partition's constraints therefore give every input and output 588 ps
+outside the partition, counted from the mean clock arrival at the
+partition's registers, with a minimum of 0. In shift mode the same shares of
+5 ns give 3.5 ns outside. These budgets concern only the inside of the
+block. The real paths across the boundaries are timed flat, and flat timing across
+both levels gave 21.2 ps of setup slack at the slow corner and 8.4 ps of hold
+slack at the fast corner in the functional mode (run record *Top-level
+timing on the partitions' final views*).
+
+Supplies
+--------
+
+The block has three supplies. ``VDD`` and ``VSS`` are the core supply.
+``VDD_SNS`` is the sensor's own supply from a bump of its own. The sensor
+shares ``VSS``, which is joined in metal inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +464,7 @@ sensor shares ``VSS``, which is joined in metal inside the block.
      - 0.544, 5.4
    * - M8, M9
      - horizontal, vertical
-     - Straps from the bumps; the M9 straps are the block's supply pins
+     - Straps from the bumps. The M9 straps are the block's supply pins.
      - 1.6, 5.4
    * - M6 to M9
      -
@@ -211,10 +473,11 @@ sensor shares ``VSS``, which is joined in metal inside the block.
      - 0.288 to 1.6
 
 The block assumes micro-bumps on a 40 um square pitch, each with a 16 um
-octagonal pad on the M9 straps. The array is aligned so that one site lies
-on the sensor, at (206.06, 117.72), and that site carries ``VDD_SNS``. The
-other sites carry ``VDD`` and ``VSS`` in a checkerboard, so bumps of one rail
-are 56.6 um apart and each ``VDD`` bump has ``VSS`` bumps 40 um away.
+octagonal pad on the M9 straps. The array is centred on the outline, so
+that one site lies on the sensor, at (206.06, 117.72), and that site
+carries ``VDD_SNS``. The other sites carry ``VDD`` and ``VSS`` in a
+checkerboard, so bumps of one rail are 56.6 um apart and each ``VDD`` bump has
+``VSS`` bumps 40 um away.
 
 .. list-table::
    :header-rows: 1
@@ -233,57 +496,134 @@ are 56.6 um apart and each ``VDD`` bump has ``VSS`` bumps 40 um away.
      - The same grid with i + j odd
      - 22
 
-The static drop allowed inside the block is 2% of the supply on ``VDD`` and
-``VSS`` and 2% on ``VDD_SNS``. The partitions hold their own share of 1%
-below their M6 pins.
+The sign-off fed each supply at these sites, held at the nominal voltage,
+so the figures below count from the bumps. Drop in the chip's package and
+bumps is not in them.
 
-The figures below are sign-off's, from the testbench's sustained workload
-on the routed top at the typical corner (0.7 V, 25 C). Each partition counts
-with the power of its own sign-off run, each SRAM with 2.5 mW over its
-Liberty figure, as the requirements set, and the sensor at its stated
-0.4 mA. The SRAM views are typical only, so all of them are estimates.
+The release sign-off measured 200.1 mW over the testbench's sustained
+workload at the typical corner (0.7 V, 25 C), with each SRAM counted at
+2.5 mW above its Liberty figure, as the requirements set, and the sensor at
+its stated 0.4 mA. Of this, 199.8 mW is drawn from ``VDD``, about 285 mA or
+13 mA for each ``VDD`` bump on average. ``VSS`` returns that current and the
+sensor's.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power (mW)
-   * - Registers, logic and clock network of the top
-     - 8.0
-   * - Three rule SRAMs
-     - 17.5
+     - Run
    * - Four ``field_search`` partitions, 24.3 each
      - 97.2
+     - ``field_search`` sign-off in the release sign-off
    * - ``xp_cache`` partition
      - 76.8
-   * - Total on ``VDD``
-     - 200.1 (about 286 mA)
-   * - Sensor on ``VDD_SNS``
+     - ``xp_cache`` sign-off in the release sign-off
+   * - Top's own cells and its three rule SRAMs
+     - about 26
+     - The remainder of the top's figure
+   * - Sensor, on ``VDD_SNS``
      - 0.28
+     - The stated 0.4 mA at 0.7 V
+   * - Total
+     - 200.1
+     - Top sign-off in the release sign-off
 
-Fed at the bump sites above, this gives a static drop of 1.45% on ``VDD``,
-1.36% on ``VSS`` and 0.08% on ``VDD_SNS``, the worst over the cache.
-
-Views
------
+The requirements allow a static drop of 3% on ``VDD`` and ``VSS`` and 2% on
+``VDD_SNS``. Because the drops of the two levels add, the 3% is shared out as
+1% inside each partition, below its M6 supply pins, and 2% in the top. The
+sensor rail has no partition, so the top holds all of its 2%.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
+   * - Rail
+     - Limit
+     - Top, share and drop
+     - Partition, share and drop
+     - Used at the worst point
+   * - ``VDD``
+     - 3%
+     - 2%, 1.45%
+     - 1%, 0.78% (cache), 0.62% (field)
+     - 2.23% (over the cache)
+   * - ``VSS``
+     - 3%
+     - 2%, 1.36%
+     - 1%, 0.78% (cache), 0.62% (field)
+     - 2.14% (over the cache)
+   * - ``VDD_SNS``
+     - 2%
+     - 2%, 0.08%
+     -
+     - 0.08%
+
+The top's ``VDD`` drop and the partitions' drops are those of the release
+sign-off, which gives each level the worst of its rails, so the top's
+``VSS`` and ``VDD_SNS`` drops were at most 1.45% there. The run record
+*Top-level IR drop at the bumps* gives them apart, on the same grid at
+199.8 mW, where ``VDD`` read the same 1.45%, and the table takes them from it.
+The column on the right adds the top's drop and the worse partition's, which
+is an upper bound.
+
+Sensor
+------
+
+The droop and temperature sensor ``u_sensor`` is an 18 x 14 um black box. Its
+centre is at (205.99, 117.16), 0.56 um from the centre of the outline, within
+the 20 um that the requirements allow around the point where the chip's
+thermal model puts the hotspot (release sign-off, sensor position check).
+Every allowed orientation keeps the sensor there. The position is fixed with the
+outline, so it holds only while the chip's thermal model keeps the hotspot
+within 20 um of the block's centre.
+
+The sensor takes ``VDD_SNS`` from the bump over it, on straps of its own, and
+draws 0.4 mA. It shares ``VSS`` with the core. Its pins connect only to the
+block's own sensor controller on ``sensor_clk``, so the chip sees no sensor
+timing. The codes are read over AXI4-Lite, and ``alarm`` leaves on the north
+edge from core-clock registers. The layout of the sensor comes from the
+analog team and is merged at chip level, since the block's GDS holds an
+empty cell for it. The halo and the M1 to M4 blockage over it are described
+under `Outline and placement`_.
+
+Hand-off
+--------
+
+``make handoff`` collects the hand-off of each level (``field_search``,
+``xp_cache`` and ``acl_classifier``) in ``build/handoff/<level>/``, from that
+level's build and its sign-off run. The chip needs the top's set and the
+sensor views. The partitions' sets are needed to rebuild the top or to time
+it flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Contents
    * - Layout
-     - ``build/acl_classifier/final/acl_classifier.gds``, with the
-       partitions' GDS merged in; the sensor's cell is empty and comes from
-       the analog team, and the fakeram cells have no layout in the PDK
-   * - Routed database as DEF
-     - ``build/acl_classifier/final/acl_classifier.def``
-   * - Abstract and timing models for the chip
-     - ``build/acl_classifier/views/acl_classifier.lef`` and
-       ``acl_classifier_ss.lib``, ``_tt.lib``, ``_ff.lib`` beside it
-   * - Netlist and parasitics
-     - ``6_final.v`` and ``6_final.spef`` of the top and of each partition
+     - GDS. The top's holds the partitions' layout. The sensor's cell is
+       empty, and the fakeram cells have no layout in the PDK.
+   * - Abstract
+     - LEF with the outline, the pins and an obstruction over the whole
+       block on M1 to M9
+   * - Timing models
+     - Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), written from the routed block with its parasitics
+   * - Netlist
+     - The routed netlist, with and without supply connections
+   * - Parasitics
+     - SPEF, one for each extraction corner (SS, TT, FF)
    * - Constraints
-     - ``sdc/acl_classifier.func.sdc``, ``sdc/acl_classifier.shift.sdc``
+     - One SDC for each mode (functional and shift), which reads no other
+       file and gives the port budgets above as numbers
+   * - Budgets
+     - The partition budgets, the shares of the period on a path across a
+       partition port and the least delay outside a port
+   * - Reports
+     - Setup at the slow corner and hold at the slow and fast corners, in
+       both modes, static IR drop of every supply with its voltage map, and
+       power at the workload by instance
    * - Sensor views
-     - ``views/droop_temp_sensor.lef`` and its Liberty files
+     - The sensor's LEF, its Liberty at the three corners and its port stub
+   * - Manifest
+     - Every file of the set with its digest and the run that made it

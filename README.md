@@ -35,6 +35,23 @@ clean checkout of commit 483e738 (RTL of commit 4373275), recorded in
 | DRC and LVS | 0 violations, LVS pass at every level | whole sign-off runs |
 | Mutants | top 86.7%, field_search 90.0%, xp_cache 93.3% | sign-off mutants step |
 
+The block is smaller than the specification's estimate. It places 66,976
+cells over all levels against about 110,000 (the top's own 26,018, the
+cache's 25,010 and four field instances of 3,987 each, in the release
+sign-off from a clean checkout), because the field partition keeps its
+search state in its memories and nothing was added to reach a size. It holds
+30 SRAM macros against 27, since the cache has 11 ways where the estimate
+assumed 8. Eleven ways brought the cache nearest its planned 22,000 cells at
+trial synthesis. Both are explained in *ACL classifier: design plan*,
+section Size.
+
+The outline's aspect ratio of 1.75 deviates from the specification's about
+2:1. The outline is derived from its contents. The cache and the channel
+below it set the height, and the field columns, east column, cache and east
+strip set the width. Reaching 2:1 would add about 60 um of empty width, so
+the outline stays as derived (*ACL classifier: design plan*, section
+Floorplan).
+
 Layout pictures of the routed levels: `runs/images/acl_classifier_routed.png`,
 `runs/images/field_search_routed.png`, `runs/images/xp_cache_routed.png`.
 
