@@ -127,3 +127,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# design-review faults planted back into the top
+[[fault]]
+patch = "tests/faults/r2_resolution_bypass.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/faults/r6_reset_two_stage.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r7_sensor_reset_short.patch"
+fails = "bench:run/test=sensor"
+
+[[fault]]
+patch = "tests/faults/r8_acknowledge_pulse.patch"
+fails = "bench:run/test=commit"
+
+[[fault]]
+patch = "tests/faults/s1_rule_write_early.patch"
+fails = "bench:run/test=rules"
+
+[[fault]]
+patch = "tests/faults/s4_commit_ignores_old_pending.patch"
+fails = "bench:run/test=commit"

@@ -46,3 +46,8 @@ reason = "test_mode is on the port list so that both partitions and the top shar
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# design-review faults planted back into the cache
+[[fault]]
+patch = "tests/faults/r1_pending_compare_early.patch"
+fails = "bench:run/test=races"

@@ -1018,6 +1018,19 @@ module acl_classifier_tb;
       send_paced(sweep_header(plan, set, 0));
     drain(4000);
     check_status_quiet();
+    // After one more commit every way still holds a key of its set. The 12 keys of set 255
+    // go first, and then all 12 keys of each set in rising order, so every set is read after
+    // fills into other sets have written each of its ways, and each key must miss.
+    load_tables(plan);
+    commit(EXPECT_AUTO);
+    for (int j = 0; j < 12; j++)
+      send_paced(sweep_header(plan, SETS - 1, j));
+    drain(4000);
+    for (int set = 0; set < SETS; set++)
+      for (int j = 0; j < 12; j++)
+        send_paced(sweep_header(plan, set, j));
+    drain(4000);
+    check_status_quiet();
   endtask
 
   // the flow among the first count whose key sits in the way that the newcomer's set pointer names
@@ -1179,8 +1192,33 @@ module acl_classifier_tb;
     stream(slow, 60, 2, 2, 0);
     drain(6000);
     check_status_quiet();
+    held_protocol_commands(slow);
     reload_under_traffic();
     commit_cases();
+  endtask
+
+  // Protocol commands sent right behind a commit, one cycle later on each round. The core
+  // holds those that arrive within 16 cycles of the commit and performs them when the guard
+  // has passed, on either phase of the AXI clock. Each round renumbers the protocol classes
+  // and writes them to both banks, each bank right behind its own commit, and traffic after
+  // every commit reads the bank written in the one before.
+  task automatic held_protocol_commands(acl_plan plan);
+    for (int spacing = 0; spacing < 8; spacing++) begin
+      int_queue_t numbers;
+      write_t writes[$];
+      numbers = random.permutation(8);
+      foreach (plan.protocols[j])
+        writes.push_back('{ADDR_PROTO_CMD, {21'h0, 3'(numbers[plan.protocol_classes[j]]),
+                                           plan.protocols[j]}});
+      for (int bank = 0; bank < 2; bank++) begin
+        commit(EXPECT_AUTO);
+        idle(spacing);
+        write_list(writes);
+        stream(plan, 30, 2, 2, 5);
+        drain(6000);
+      end
+    end
+    check_status_quiet();
   endtask
 
   // Class tables reloaded into the shadow bank under traffic at irregular spacing, so that
@@ -2226,6 +2264,61 @@ module acl_classifier_tb;
     check_status_quiet();
   endtask
 
+  // Every protocol value, in a plan where the three low protocol bits pick the rule and so the
+  // class. A wrong class read for any value gives the key of another class, which a header of
+  // that class has already filled with its own rule.
+  function automatic acl_plan protocol_plan();
+    acl_plan plan;
+    int_queue_t order;
+    plan = new(random);
+    plan.make_universe(1, 1, 0);
+    order = random.permutation(8);
+    for (int high = 0; high < 32; high++)
+      foreach (order[k])
+        plan.protocols.push_back(8'(high * 8 + order[k]));
+    foreach (plan.rule_defined[i])
+      plan.rule_defined[i] = 0;
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] bounds[8];
+      bounds = '{0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF};
+      plan.rules[k] = make_rule(bounds, 1'b1, 8'(8'h60 + k), 8'h07, 8'(k));
+      plan.rule_defined[k] = 1;
+    end
+    plan.rules[CATCH_ALL] = plan.random_rule(1'b1);
+    plan.rule_defined[CATCH_ALL] = 1;
+    plan.scan_limit = 8;
+    plan.assign_classes(0);
+    plan.assign_leaves();
+    plan.flows.delete();
+    foreach (plan.protocols[j]) begin
+      header_t header;
+      header = '0;
+      header.src_addr = plan.values[0][0];
+      header.dst_addr = plan.values[1][0];
+      header.src_port = plan.values[2][0][15:0];
+      header.dst_port = plan.values[3][0][15:0];
+      header.protocol = plan.protocols[j];
+      plan.flows.push_back(header);
+    end
+    return plan;
+  endfunction
+
+  // the protocol table of each bank in turn, with new class numbers for the second
+  task automatic protocol_sweep();
+    acl_plan plan;
+    plan = protocol_plan();
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0)
+        plan.assign_classes(0);
+      load_plan(plan, EXPECT_AUTO);
+      send_list(plan.flows, 2);
+      drain(4000);
+      send_list(plan.flows, 2);
+      drain(4000);
+    end
+    check_status_quiet();
+  endtask
+
   task automatic run_directed();
     logic [31:0] vectors[0:6*8192-1];
     int index;
@@ -2268,6 +2361,7 @@ module acl_classifier_tb;
       fail("vector file tests/cases/acl_directed.hex is empty or missing");
     drain(8000);
     check_status_quiet();
+    protocol_sweep();
   endtask
 
   initial begin
