@@ -29,6 +29,14 @@ with worked examples and generates the directed vectors that one run replays.
    * - ``tb/acl_model_pkg.sv``
      - Model of the cache, the pending-miss table and the control state, and the
        scoreboard that holds it to every result and resolution
+   * - ``tb/field_search_tb.sv``
+     - Bench of one ``field_search`` at its own ports (see `Field partition
+       bench`_)
+   * - ``tb/field_search_pkg.sv``
+     - Memory numbers, the probes' pin reports and memory copies, and the
+       random generator of that bench
+   * - ``tb/field_ram_probe.sv``
+     - Probe that the bench binds into each SRAM model of the partition
    * - ``model/acl_model.py``
      - Python reference model
    * - ``model/test_acl_model.py``
@@ -305,6 +313,101 @@ Runs are selected with ``+test=NAME``, and random runs take ``+seed=N``.
 Every run also sends headers before its first commit, which must all be misses
 without ID (R13), and holds ``alarm`` to its expected value.
 
+Field partition bench
+---------------------
+
+``field_search_tb`` tests one ``field_search`` at its own ports, from the
+partition ports and field table commands of *Interface of the ACL classifier*
+and the cycle tables of *Field search partition*. The partition's sign-off
+configuration lists it as an extra bench, which counts toward coverage and
+mutants. The top bench stays the partition's own bench and gives its power.
+
+Inputs change on the falling edge of ``clk`` and checks sample on the rising
+edge, as in the top bench. Lookups are at least two cycles apart and commands
+at least four. While ``key_valid`` or ``cfg_valid`` is low, its bus takes a new
+random value in every cycle, and ``scan_in`` is random throughout. A command
+with op 1 to 4 waits until no lookup of its bank is in flight, and a lookup
+waits three cycles after a command to its bank, because the interface makes a
+command to the bank of a lookup in flight the top's error. Level-1 and class word
+commands are often placed so that a lookup of the other bank reads their memory
+in the cycle after the command, which delays the write.
+
+Boundaries are drawn from a pool of 40 random words for each bank, with 0 and
+0xFFFFFFFF added, and keys are pool words plus -1, 0 or +1, so that keys equal
+to a boundary occur at every level of the tree. Staging words are written in
+random order, some are kept from the previous command, and word 7 gets a value
+of its own. The bank bit of op 0, unused index bits, the data of ops 2 to 4,
+commands with ops 5 to 7 and writes of root boundary 7 are random.
+
+A probe is bound into every instance of the two SRAM models. It finds its
+memory by the instance names given in *Field search partition*, section
+Memories, reports the macro pins at every rising edge, and copies the memory on
+request. The bench reaches the design through its ports and these pins alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``class_data``
+     - In every cycle from the first class on, the class of the latest
+       completed lookup. It appears seven cycles after the key and is held
+       until the next class.
+   * - Memory write
+     - For a command of op 2, 3 or 4 with ``cfg_valid`` at the port in cycle c,
+       exactly one write in cycle c+1, or in c+2 when a lookup reads the same
+       memory in c+1. The address is that of the partition's memory table and
+       the data the whole staging register, bits 255:224 included (bits 63:0
+       for class words).
+   * - Memory enable
+     - Chip enable is high only in a cycle with a lookup read (level 1 in the
+       lookup's cycle 2, level 2 of its bank in cycle 4, class words in cycle 6)
+       or a command write, and a read never writes.
+   * - Memory contents
+     - After every phase, each word that a command wrote holds the bench's copy.
+   * - Reset
+     - With ``rst_n`` low in cycles F to R-1, lookups sent from cycle F-4 on
+       give no class and ``class_data`` holds its value. Lookups from F+1 and
+       commands from F+2 up to R leave no trace. Commands sent before F
+       complete, also when their write falls into the reset. Staging words,
+       root boundaries and memories are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``test=tables +seed=N`` (1 and 2)
+     - Bank 0 is loaded alone and bank 1 under lookups of bank 0. Six phases
+       each rewrite 20 random entries of one bank under lookups of the other,
+       in 30 to 90% of the cycles, with 0 to 3 extra cycles between commands.
+       Last, lookups and commands on both banks.
+   * - ``test=rate``
+     - The same loads and rewrites under a lookup every other cycle, then
+       staging and no-effect commands under full-rate lookups of both banks
+   * - ``test=resets +seed=N`` (1 and 2)
+     - 36 core resets of 1 to 6 cycles: one to three cycles after a level-1 or
+       class word command, whose write may be delayed into the reset, among
+       full-rate lookups of both banks with staging words used after the
+       reset, and with commands waiting, so that a lookup comes in cycle R+1
+       and a command in R+2. Random lookups and commands are sent during each
+       reset.
+
+Each run is about 10,000 cycles and takes under a second. A run also fails
+when no write was delayed, when fewer than 1,000 classes were checked, or, in
+the reset run, when no lookup was lost or no transfer sent during a reset. All
+five runs also pass in four-state simulation.
+
+The interface places a write "at most one cycle after it arrives". The bench
+counts the arrival from the cycle after ``cfg_valid`` is at the port, as the
+table commands of *Field search partition* do. That document also says that
+commands are accepted from the second cycle with ``rst_n`` high and that the
+command valid bit is cleared with the lookup valid bits. At the ports, the
+design still performs a command sent in cycle F+1 and drops one sent in cycle
+R+1. The bench sends no command in cycles F, F+1 and R+1, and checks one in
+R+2. The scan ports, shift mode and the read addresses at the macro pins are
+not checked, and the read addresses are seen only through the class.
+
 Review and protocol cases
 -------------------------
 
@@ -487,20 +590,207 @@ permutation changes nothing at the ports and is not seen.
 Mutants
 -------
 
-The sign-off command's mutant step, run on the field partition with the
-current bench (``--only lock,design,bench,mutants``), caught 27 of 30 mutants
-of the ``all`` set. Three survive, and stand here as known weaknesses of the
-bench; none has a test yet.
+The sign-off command's mutant step on the field partition, with the top bench
+and ``field_search_tb``, caught all 30 mutants of the ``all`` set and 19 of the
+20 of the ``control`` set::
 
-* ``field_search_command``: the staging word 7 clock gate enabled by every
-  staging command. Word 7 lands only in bits 255:224 of a node, which no
-  lookup reads (see the interface specification, section Field table commands), so
-  no output of the block can show it; a check of the SRAM contents would.
-* ``field_search_command``: the command fields captured on every cycle, not
-  only with ``cfg_valid``. The control holds the command bus between
-  commands, so the captured values do not change at the top; a bench of the
-  partition alone with a changing idle bus would catch it.
-* ``field_search_command``: ``command_valid`` inverted in the write request,
-  which delays each SRAM write by one cycle and repeats it with the same
-  data. Writes go to the shadow bank, which no lookup reads before a commit
-  several cycles later, so the top cannot see the delay.
+   signoff run signoff/field_search.toml --only lock,design,bench,coverage,mutants -j 3
+
+The top bench alone, which is what counts at a release, catches 27 and 18.
+``field_search_tb`` catches the other four, all in ``field_search_command``:
+
+* The staging word 7 clock gate enabled by every staging command. The next node
+  write carries the last staging word in bits 255:224.
+* The command fields captured in every cycle, not only with ``cfg_valid``. A
+  delayed write then takes its op and address from the random bus.
+* ``command_valid`` inverted, or stuck at 1, in the write request. The write
+  then repeats in the cycles after the command, and with the inversion the
+  first one comes a cycle late.
+
+One control mutant survives: ``index0`` in ``field_search`` loaded in every
+cycle without a level-1 read, instead of with it. It then takes the root branch
+a cycle later, from the same key and bank, in time for the level-2 address.
+The two differ only when the root of the lookup's bank is written while the
+lookup is in flight, which the interface does not allow.
+
+Cache and top mutants
+---------------------
+
+The mutant step was run on the cache partition and on the top with the top
+bench (``signoff run signoff/xp_cache.toml --only lock,design,bench,mutants
+-j 3``, and the same for ``acl_classifier``). The cache partition is tested
+through the top, so its mutants are caught at the top's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Caught before
+     - Caught now
+   * - ``xp_cache``
+     - all
+     - 28 of 30
+     - 29 of 30
+   * - ``xp_cache``
+     - control
+     - 18 of 20
+     - 19 of 20
+   * - ``acl_classifier``
+     - all
+     - 26 of 30
+     - 27 of 30
+   * - ``acl_classifier``
+     - control
+     - 18 of 20
+     - 18 of 20
+
+Every run passes with no mutant on. The survivors of the first runs, by the
+mutant numbers of the step, were answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 41 41
+
+   * - Level
+     - No.
+     - Mutant
+     - Test, or why no port shows it
+   * - ``xp_cache``
+     - 23
+     - ``xp_cache_valid``: the row compare of the valid-bit write stuck at 1
+       for set 78, so every fill also sets its victim way there.
+     - ``test=races``: after a last commit, the 12 keys of set 255 and then
+       the 12 keys of every set in rising order. Each set is read after fills
+       into other sets have used every way number, and every first lookup of
+       a key must miss.
+   * - ``xp_cache``
+     - 109
+     - The same compare inverted for set 205.
+     - As mutant 23.
+   * - ``xp_cache``
+     - 29
+     - ``xp_cache_valid``: the core reset of the valid bits of one set lost.
+     - None. After a core reset every header is a miss without ID until a
+       commit has executed, and that commit clears every valid bit in the cache
+       before the first header that may hit.
+   * - ``xp_cache``
+     - 106
+     - ``xp_cache_pending``: bit 1 of pending entry 5 inverted while it waits
+       in the resolved state, which frees it without its fill.
+     - None. An entry is resolved for one cycle only. The write register is
+       free again at most four cycles after a resolution is taken, and the
+       engine delivers resolutions at least six cycles apart, because each one
+       needs a queue pop, a tuple load and a rule read.
+   * - ``acl_classifier``
+     - 15
+     - ``acl_proto_table``: bit 2 of the class read for protocols whose low
+       four bits are 0xB inverted.
+     - ``test=directed``: after the vector file, every protocol value in both
+       banks, with rules that match the three low protocol bits, so that the
+       eight groups of values have their own rule and class. Each value is
+       sent twice and must get its group's rule.
+   * - ``acl_classifier``
+     - 4
+     - ``xp_cache``: bit 5 of one rotated class in the set hash inverted.
+     - None. It maps every set index through the same permutation, for lookups
+       and fills alike (see `Not covered`_).
+   * - ``acl_classifier``
+     - 25
+     - Bit 26 of the rule staging data stuck at 1 at the protocol rule memory.
+     - None. Bits 31:25 of ``RULE_DATA8`` are not part of a rule and the engine
+       does not read them.
+   * - ``acl_classifier``
+     - 11
+     - ``field_search_command``: the level-2 case of the busy select never
+       taken, so a level-2 write waits for the class memory instead.
+     - None at the top. Table commands write the shadow bank, whose level-2
+       memory no lookup reads, so the write is at most one cycle late.
+   * - ``acl_classifier``
+     - 106
+     - ``field_search_command``: the level-2 write of bank 1 enabled in every
+       free cycle after a level-2 command of bank 1, without a new command.
+     - None. The repeated write puts the same staging register into the same
+       node. The next command to the instance replaces the command register
+       before it can change the staging register.
+   * - ``acl_classifier``
+     - 111
+     - ``acl_control_core``: the protocol command's bank loaded while the
+       command is not being performed, instead of when it is.
+     - None. The AXI side sets the command's decode an AXI cycle before it
+       raises the request, and no commit can execute while the command is
+       served, so the register already holds the shadow bank when the command
+       is performed.
+
+Fault patches
+-------------
+
+Each high-severity finding of the first review that the RTL holds (R1, R2, R6,
+R7) and R8, and cases S1 and S4 of the second review, has a patch in
+``tests/faults`` that puts the fault back into the RTL. R9 and R10 concern the
+floorplan and have no RTL fault. Each patch is listed as a fault in the
+sign-off configuration of the level whose RTL it changes, with the bench run
+that the review names, and that run must fail with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 16 32
+
+   * - Finding
+     - Patch
+     - Level
+     - Run
+     - First error with the patch
+   * - R1
+     - ``r1_pending_compare_early.patch``
+     - ``xp_cache``
+     - ``test=races``
+     - A new key two cycles behind itself gets miss ID 1, not a merge onto ID 0
+   * - R2
+     - ``r2_resolution_bypass.patch``
+     - ``acl_classifier``
+     - ``test=races``
+     - Result and resolution in the same cycle
+   * - R6
+     - ``r6_reset_two_stage.patch``
+     - ``acl_classifier``
+     - ``test=resets``
+     - No result for the header in the first cycle out of reset
+   * - R7
+     - ``r7_sensor_reset_short.patch``
+     - ``acl_classifier``
+     - ``test=sensor``
+     - ``alarm[0]`` high before its channel has a code since the core reset
+   * - R8
+     - ``r8_acknowledge_pulse.patch``
+     - ``acl_classifier``
+     - ``test=commit``
+     - No response to a ``PROTO_CMD`` write held behind a commit
+   * - S1
+     - ``s1_rule_write_early.patch``
+     - ``acl_classifier``
+     - ``test=rules``
+     - A second rule write request taken while the first should still wait
+   * - S4
+     - ``s4_commit_ignores_old_pending.patch``
+     - ``acl_classifier``
+     - ``test=commit``
+     - After two commits, headers merge onto pending misses of the period
+       before them
+
+Each patch was applied with ``patch -p1`` to a copy of the RTL and bench, the
+bench was built by the simulator, and the named run was started from the copy's
+root. Every named run fails with its patch and passes on the clean tree.
+The sign-off command's fault step agrees: ``signoff run signoff/xp_cache.toml
+--only faults -j 3`` passed its one item and ``signoff run
+signoff/acl_classifier.toml --only faults -j 3`` its six, each fault caught by
+its named run with the first error given above.
+
+The R8 patch, an acknowledge that is high for one core cycle, first passed
+every run. A command that the core performs at once meets the next AXI edge
+with its acknowledge, so nothing showed. The commit run now sends protocol
+commands right behind a commit, one cycle later in each of eight rounds. The
+core holds them until the commit guard has passed and performs them a cycle
+off the AXI edge, where the patch loses the acknowledge and the write never
+completes. Traffic after each commit reads the classes written behind the one
+before.
