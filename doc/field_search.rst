@@ -146,13 +146,15 @@ Reset
 -----
 
 ``rst_n`` is registered once on entry, and that copy resets the lookup valid
-bits, the command valid bit and the waiting SRAM write. With ``rst_n`` low in
-cycle F, the valid bits are clear from cycle F+2. Lookups in flight are lost,
-and ``class_data`` keeps its last value. Lookups and commands are accepted
-from the second cycle with ``rst_n`` high, which is the first cycle in which
-the top can send them. The root
-boundaries, the staging register and the SRAM contents have no reset and are
-kept through a reset.
+bits, the command valid bit and the waiting SRAM write. With ``rst_n`` low from
+cycle F and high again from cycle R, the valid bits are clear from cycle F+2.
+Lookups in flight are lost, and ``class_data`` keeps its last value. A command
+sent in cycle F+1 is still performed. Lookups are accepted from cycle R+1 and
+commands from cycle R+2. A command in cycle R+1 is dropped, but the top cannot
+send one then, because its command valid is a register reset by the control's
+own registered copy of ``rst_n`` and is low in R+1. The root boundaries, the
+staging register and the SRAM contents have no reset and are kept through a
+reset.
 
 Timing
 ------

@@ -400,12 +400,14 @@ five runs also pass in four-state simulation.
 
 The interface places a write "at most one cycle after it arrives". The bench
 counts the arrival from the cycle after ``cfg_valid`` is at the port, as the
-table commands of *Field search partition* do. That document also says that
-commands are accepted from the second cycle with ``rst_n`` high and that the
-command valid bit is cleared with the lookup valid bits. At the ports, the
-design still performs a command sent in cycle F+1 and drops one sent in cycle
-R+1. The bench sends no command in cycles F, F+1 and R+1, and checks one in
-R+2. The scan ports, shift mode and the read addresses at the macro pins are
+table commands of *Field search partition* do. The bench first found that the
+design performs a command sent in cycle F+1 and drops one sent in cycle R+1,
+where that document then said that commands were accepted from R+1. The top's
+command valid is low in R+1 (it is reset by the control's registered copy of
+``rst_n``), so the document now gives R+2, and the bench sends no command in
+cycles F, F+1 and R+1 and checks one in R+2. No run sends a command in R+1 to
+show the drop; the claim that the top never does rests on reading the
+control's reset, not on a proof. The scan ports, shift mode and the read addresses at the macro pins are
 not checked, and the read addresses are seen only through the class.
 
 Review and protocol cases
