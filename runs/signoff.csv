@@ -1,43 +1,43 @@
 name,figure,value
 acl_classifier,bench_lookup_mlps,595.2
 acl_classifier,bench_max_latency_cycles,15
-acl_classifier,cell_area_um2,3843.04
+acl_classifier,cell_area_um2,3650.35
 acl_classifier,core_area_um2,94252.6
 acl_classifier,die_area_um2,97031.4
 acl_classifier,excepted_endpoints,0
 acl_classifier,exceptions,4
-acl_classifier,hold_slack_ns,0.008868
+acl_classifier,hold_slack_ns,0.010012
 acl_classifier,period_ns,0.84
-acl_classifier,power_mw,200.109
-acl_classifier,setup_slack_ns,0.016471
-acl_classifier,synth_cells,15718
+acl_classifier,power_mw,200.061
+acl_classifier,setup_slack_ns,0.030145
+acl_classifier,synth_cells,15655
 acl_classifier,timed_endpoints,24688
-acl_classifier,wire_length_um,189643
+acl_classifier,wire_length_um,189502
 field_search,bench_lookup_mlps,595.2
 field_search,bench_max_latency_cycles,15
-field_search,cell_area_um2,641.272
+field_search,cell_area_um2,632.859
 field_search,core_area_um2,6856.57
 field_search,die_area_um2,11117.2
 field_search,excepted_endpoints,0
 field_search,exceptions,4
-field_search,hold_slack_ns,0.00788
+field_search,hold_slack_ns,0.007804
 field_search,period_ns,0.84
-field_search,power_mw,24.3014
-field_search,setup_slack_ns,0.024698
+field_search,power_mw,24.3181
+field_search,setup_slack_ns,0.02292
 field_search,synth_cells,2985
 field_search,timed_endpoints,5174
-field_search,wire_length_um,66725.7
+field_search,wire_length_um,63174.2
 xp_cache,bench_lookup_mlps,595.2
 xp_cache,bench_max_latency_cycles,15
-xp_cache,cell_area_um2,3893.01
+xp_cache,cell_area_um2,3851.9
 xp_cache,core_area_um2,21088.5
 xp_cache,die_area_um2,22462.1
 xp_cache,excepted_endpoints,0
 xp_cache,exceptions,4
-xp_cache,hold_slack_ns,0.006088
+xp_cache,hold_slack_ns,0.010511
 xp_cache,period_ns,0.84
-xp_cache,power_mw,76.7849
-xp_cache,setup_slack_ns,0.075206
+xp_cache,power_mw,76.7703
+xp_cache,setup_slack_ns,0.072258
 xp_cache,synth_cells,22032
 xp_cache,timed_endpoints,22774
-xp_cache,wire_length_um,245166
+xp_cache,wire_length_um,239646
