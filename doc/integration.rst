@@ -231,15 +231,14 @@ block's pins, with no skew between them. The paths that cross between the
 two clocks are inside the block and do not appear in its timing model, so
 the chip cannot check them. Skew that the chip leaves between the two pins
 comes out of those paths' slack, in setup one way and in hold the other. The
-release sign-off left at least 16.5 ps of setup slack at the slow corner and
-8.9 ps of hold slack at the fast corner on every path of the top, so the chip
-must hold the skew between the two pins to 8.9 ps either way, at every
+release sign-off left at least 30.1 ps of setup slack at the slow corner and
+10.0 ps of hold slack at the fast corner on every path of the top, so the chip
+must hold the skew between the two pins to 10 ps either way, at every
 corner.
 
 Inside the block the AXI clock is delayed at its port by buffers, so that
-both clocks reach their registers at nearly the same time (run record
-*Top-level timing on the partitions' final views*, on the layout that the
-release sign-off reproduced):
+both clocks reach their registers at nearly the same time (top sign-off in the
+release sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -249,16 +248,16 @@ release sign-off reproduced):
      - TT
      - FF
    * - ``clk``
-     - 339.2
-     - 255.2
-     - 207.9
+     - 325.7
+     - 245.8
+     - 200.6
    * - ``s_axi_aclk``
-     - 346.4
-     - 255.6
-     - 202.7
+     - 339.7
+     - 255.9
+     - 206.5
 
-The clock skew inside the block is 23.3 ps, and the port registers lie within
-9.8 ps of their clock's mean arrival (same run). The block's Liberty views
+The clock skew inside the block is 30.2 ps, and the port registers lie within
+14.2 ps of their clock's mean arrival (same run). The block's Liberty views
 give each clock pin's insertion delay, from its earliest to its latest
 register, and the port budgets below count from the mean arrival.
 
@@ -405,7 +404,7 @@ that large.
      - constant 1
 
 The release sign-off met these budgets. Its worst slack over both modes was
-16.5 ps of setup at the slow corner and 8.9 ps of hold at the fast corner.
+30.1 ps of setup at the slow corner and 10.0 ps of hold at the fast corner.
 
 Paths between levels inside the block are shared out by the partition
 budgets, which are frozen with the outline:
@@ -604,18 +603,23 @@ it flat.
      - GDS. The top's holds the partitions' layout. The sensor's cell is
        empty, and the fakeram cells have no layout in the PDK.
    * - Abstract
-     - LEF with the outline, the pins and an obstruction over the whole
-       block on M1 to M9
+     - LEF with the outline and the signal pins. The top's blocks M1 to M8
+       over the whole block and M9 along its straps, and gives the VDD, VSS
+       and VDD_SNS pins on the M9 straps under the bump pads.
    * - Timing models
      - Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-       0 C), written from the routed block with its parasitics
+       0 C), written from the routed block with its parasitics, one corner
+       to a session. The top's model holds no derates, so the chip must
+       apply its own on-chip variation to the block's arcs, with 10% on the
+       typical-only rule SRAMs.
    * - Netlist
      - The routed netlist, with and without supply connections
    * - Parasitics
      - SPEF, one for each extraction corner (SS, TT, FF)
    * - Constraints
-     - One SDC for each mode (functional and shift), which reads no other
-       file and gives the port budgets above as numbers
+     - One SDC for each mode (functional and shift) and corner, which reads
+       no other file and gives the port budgets above as numbers, counted
+       from the routed tree's mean clock arrival at that corner
    * - Budgets
      - The partition budgets, the shares of the period on a path across a
        partition port and the least delay outside a port

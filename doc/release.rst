@@ -1,0 +1,119 @@
+Release 1.0
+===========
+
+Release 1.0 of the ACL classifier is the state of commit eed43c5, with the
+RTL frozen at commit 4373275. It was built and signed off in one
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
+``build/``, followed by ``make handoff`` (see *Release sign-off*).
+
+Contents
+--------
+
+The hand-off folder that ``make handoff`` writes holds, for each of
+``field_search``, ``xp_cache`` and ``acl_classifier``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Files
+   * - Layout
+     - GDS and DEF
+   * - Abstract
+     - LEF. The top's has its pins on their edges and layers, M1 to M7
+       blocked, and the VDD, VSS and VDD_SNS pins on the M9 straps under the
+       bump pads.
+   * - Timing views
+     - Liberty at SS, TT and FF, each written in a session of its own corner
+   * - Netlist and parasitics
+     - the signed-off netlist, SPEF at SS, TT and FF
+   * - Constraints
+     - one stand-alone file per mode (func, shift) and corner, with port
+       delays as numbers counted from the routed tree's mean clock arrival
+   * - Reports
+     - setup at SS and hold at SS and FF in both modes, IR drop of each supply
+       (worst drop and where), the power report
+
+and once for the block: the partition budgets file, the flat timing reports,
+a drop map of the top, the sensor's views (abstract, Liberty at three
+corners, port stub), the read-back logs and a manifest with each file's
+digest, the commit and the run that made it. The integration notes give what
+the chip needs to place, supply, clock and connect the block.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict (release bars)
+     - Setup, SS
+     - Hold, FF
+     - IR drop
+     - Placed cells
+     - Power
+   * - ``field_search``
+     - PASS
+     - +22.9 ps
+     - +7.8 ps
+     - 0.62%
+     - 3,870 (four instances)
+     - 24.3 mW each
+   * - ``xp_cache``
+     - PASS
+     - +72.3 ps
+     - +10.5 ps
+     - 0.78%
+     - 24,656
+     - 76.8 mW
+   * - ``acl_classifier``
+     - PASS
+     - +30.1 ps
+     - +10.0 ps
+     - 1.45% (VDD)
+     - 22,990 own, 63,126 over all levels
+     - 200.1 mW
+
+Flat timing across the levels passed in both modes: setup +32.9 ps at SS and
+hold +7.8 ps at FF, with the partitions' port delays equal to the budget
+table. The workload runs at 595.2 M lookups per second with at most 15 cycles
+from header to result. The own checks passed: scan flush of all 14 chains,
+the four-state reset check on the RTL and the netlist, and the layout targets.
+Each design review fault patch failed its bench run. The figures come from
+the release sign-off at commit eed43c5.
+
+Known weaknesses
+----------------
+
+* Mutants: at the release bars only the top's testbench counts, so
+  ``field_search`` shows 27 of 30 there. The partition's own bench, an extra
+  bench, catches all 30 in the recorded run and in CI. Survivors that no
+  port shows are listed with their reasons in the verification plan, section
+  Mutants. Those reasons are reading of the RTL; the sign-off's proofs did
+  not decide them in time.
+* Hold buffers: the top still carries 2,739. About 1,100 sit on AXI to core
+  crossings that keep over 50 ps of hold slack at FF, a surplus of the
+  global-route repair (see the run record *Hold buffers by class*).
+* The worst setup path of every level is an input port whose capturing
+  register is clocked 27 to 50 ps before the level's mean arrival (see the
+  run record *Closure: the limiting paths*).
+* SRAM timing rests on typical-only views with a 10% derate and is an
+  estimate.
+* The block places 63,126 cells against about 110,000 and holds 30 SRAM
+  macros against 27, and the outline is 1.75:1 against about 2:1 (see the
+  plan, sections Size and Floorplan).
+* The field partition drops a command sent in the second cycle after reset;
+  that the top never sends one then rests on reading the control's reset.
+* The top's Liberty view has no derates in it. The chip must apply its own
+  on-chip variation to the block's arcs, 10% on the rule SRAMs included.
+* The hand-off's check of the top's Liberty against its routed timing uses
+  the same constraints and libraries as the model writer, at one table
+  point per arc.
+
+Open
+----
+
+Nothing is on the pending list. Not part of 1.0: a scan test pattern set
+(the project flushes every chain, but writes no ATPG patterns), metal fill,
+and the hold repair change above.

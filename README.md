@@ -8,42 +8,55 @@ and ports to equivalence classes, an 11-way cross-product cache maps the
 classes to a rule, and a fallback engine scans the 256-rule table on a miss.
 The droop and temperature sensor is integrated as a black box.
 
-![Top level after detailed placement](runs/images/acl_classifier_placed.png)
+![Top level, routed](runs/images/acl_classifier_routed.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit 483e738
-gave SIGNOFF PASS at `field_search`, `xp_cache` and `acl_classifier` in one
-run (`runs/release_signoff.rst`). The RTL is frozen at commit 4373275. The
-pending list is empty. See [Targets and results](#targets-and-results).
+**Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit eed43c5 gave SIGNOFF PASS at `field_search`,
+`xp_cache` and `acl_classifier` under the release bars in one run; flat timing
+across the levels and the own checks passed in the same run, and
+`make handoff` built and read back the hand-off (`runs/release_signoff.rst`,
+`doc/release.rst`). The RTL is frozen at commit 4373275. The pending list is
+empty. See [Targets and results](#targets-and-results).
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of one `make signoff` from a
-clean checkout of commit 483e738 (RTL of commit 4373275), recorded in
-`runs/signoff.csv`, `runs/runs.csv` and `runs/release_signoff.rst`.
+The figures come from that release run (commit eed43c5), whose figures
+also stand in `runs/signoff.csv` from the recorded run at commit 1cd0d07 with
+the same layouts, and in `runs/runs.csv`.
 
 | Target (specification) | Measured | Level, run |
 |---|---|---|
-| 840 ps at SS, setup uncertainty 25 ps | setup slack +16.5 ps (top), +24.7 ps (field_search), +75.2 ps (xp_cache) | each level's whole sign-off |
-| Hold at FF, 8 ps uncertainty | +8.9 ps (top), +7.9 ps (field_search), +6.1 ps (xp_cache) | the same |
+| 840 ps at SS, setup uncertainty 25 ps | setup slack +30.1 ps (top), +22.9 ps (field_search), +72.3 ps (xp_cache) | each level's whole sign-off |
+| Hold at FF, 8 ps uncertainty | +10.0 ps (top), +7.8 ps (field_search), +10.5 ps (xp_cache) | the same |
+| Flat timing across the levels, both modes | setup +32.9 ps at SS, hold +7.8 ps at FF, budgets as planned | `make flat-timing` in the release run |
 | 595 M lookups per second | 595.2 Mlps | bench `test=workload` |
 | At most 18 cycles header to result | 15 cycles | bench, every result checked |
-| IR drop VDD and VSS within 3%, sensor rail within 2% | 1.45% VDD, 0.08% VDD_SNS at the top | top whole sign-off, bumps as sources |
+| IR drop VDD and VSS within 3%, sensor rail within 2% | 1.45% VDD at the top, 0.62% and 0.78% in the partitions | whole sign-offs, bumps as sources at the top |
 | SLVT at most 25% of cells | 0% | own target check |
-| About 110,000 placed cells | 49,668 cells synthesized over all levels (top 15,718, cache 22,032, the rest in the four field instances) | top whole sign-off; see the plan, section Size |
-| Outline about 2:1, long side west to east | 412.128 x 235.44 um (1.75:1) | top floorplan |
+| About 110,000 placed cells | 63,126 placed over all levels (top 22,990, cache 24,656, four field instances of 3,870) | whole sign-offs; see the plan, section Size |
+| Outline about 2:1, long side west to east | 412.128 x 235.44 um (1.75:1), within the locked 97,040 um2 | top floorplan; `die_area_um2` goal |
 | Starting utilization 54% field, 52% cache | 53.9% and 51.9% at the floorplan | own target check |
 | DRC and LVS | 0 violations, LVS pass at every level | whole sign-off runs |
-| Mutants | top 86.7%, field_search 90.0%, xp_cache 93.3% | sign-off mutants step |
+| Mutants (release bars, the top's bench) | top 90.0%, field_search 90.0%, xp_cache 96.7% | sign-off mutants step; the field partition's own bench catches 30 of 30 outside the release bars |
+| Review findings R1, R2, R6, R7, R8, cases 1 and 4 | each planted fault fails its named bench run | sign-off faults step |
 
-The block is smaller than the specification's estimate. It places 66,976
-cells over all levels against about 110,000 (the top's own 26,018, the
-cache's 25,010 and four field instances of 3,987 each, in the release
-sign-off from a clean checkout), because the field partition keeps its
-search state in its memories and nothing was added to reach a size. It holds
-30 SRAM macros against 27, since the cache has 11 ways where the estimate
-assumed 8. Eleven ways brought the cache nearest its planned 22,000 cells at
-trial synthesis. Both are explained in *ACL classifier: design plan*,
-section Size.
+The limiting paths are input ports at every level: `rst_n` into
+`u_result.held_mres_valid` at the top, `lookup_key[9]` into `in_key[9]` in the
+cache and `cfg_valid` into `u_command.op[1]` in the field partition, each
+captured by a register clocked 27 to 50 ps before the level's mean arrival.
+The hold limits are a shift step between two proto table leaves at the top,
+`lookup_bank` into the cache, and a staging word into a field SRAM against its
+50 ps hold. `runs/closure.rst` gives each path and what would widen it.
+The top carries 2,739 hold buffers, half of its earlier count since the scan
+chains follow the clock leaves (`runs/hold_buffers.rst`).
+
+The block is smaller than the specification's estimate. It places 63,126
+cells over all levels against about 110,000, because the field partition keeps
+its search state in its memories and nothing was added to reach a size. It
+holds 30 SRAM macros against 27, since the cache has 11 ways where the
+estimate assumed 8. Eleven ways brought the cache nearest its planned 22,000
+cells at trial synthesis. Both are explained in *ACL classifier: design
+plan*, section Size.
 
 The outline's aspect ratio of 1.75 deviates from the specification's about
 2:1. The outline is derived from its contents. The cache and the channel
@@ -52,13 +65,11 @@ strip set the width. Reaching 2:1 would add about 60 um of empty width, so
 the outline stays as derived (*ACL classifier: design plan*, section
 Floorplan).
 
-Layout pictures of the routed levels: `runs/images/acl_classifier_routed.png`,
-`runs/images/field_search_routed.png`, `runs/images/xp_cache_routed.png`.
+Layout pictures of the routed levels from the release run:
+`runs/images/acl_classifier_routed.png`, `runs/images/field_search_routed.png`,
+`runs/images/xp_cache_routed.png`.
 
-All three levels gave SIGNOFF PASS in that run, and the own checks (scan
-flush of every chain, four-state reset check, layout targets) passed in it.
-Three field_search mutants survive (see the verification plan, section
-Mutants).
+Known weaknesses and open items are listed in `doc/release.rst`.
 
 ## Layout of the repository
 
@@ -72,7 +83,7 @@ Mutants).
 | `flow/` | Floorplan, macro and pin placement, power grid, scan, clock tree and repair hooks, per level |
 | `views/` | The sensor's abstract, timing views and port stub |
 | `signoff/` | Sign-off configurations, the locked limits, and the pending list |
-| `scripts/` | The project's own checks: scan flush, four-state reset check, floorplan and layout targets, flat timing |
+| `scripts/` | The project's own checks: scan flush, four-state reset check, floorplan and layout targets, flat timing, hold classes, the hand-off's collection and read-backs |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `tests/cases/` | Test inputs written by the project, with bad inputs for each own check |
@@ -80,7 +91,8 @@ Mutants).
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the own
-checks on their bad inputs and the four-state reset check, the sign-off
+checks and the flat timing step on their bad inputs and the four-state reset
+check, the sign-off
 command's specification, bench and mutant checks at every level, the main
 partition through global placement with its equivalence proof, and the
 sign-off command's early constraint checks at every level. It ends with a
@@ -95,7 +107,10 @@ Other targets:
 | `make views-LEVEL` | A partition's LEF and Liberty views for the top |
 | `make check-own` | Scan flush, four-state reset check and layout targets on the current builds |
 | `make model` | The cache's protocol models (outside CI) |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command at each level, flat timing across the levels and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make flat-timing` | Flat timing of the top with the partitions' signed-off netlists and parasitics |
+| `make handoff` | The hand-off folder `build/handoff/` after `make signoff`, with its read-backs |
+| `make hold-classes-LEVEL` | Hold buffers of a routed level by the class of path they delay |
 
 `build/` holds every output and is never committed.
 
