@@ -69,7 +69,28 @@ Layout pictures of the routed levels from the release run:
 `runs/images/acl_classifier_routed.png`, `runs/images/field_search_routed.png`,
 `runs/images/xp_cache_routed.png`.
 
-Known weaknesses and open items are listed in `doc/release.rst`.
+Mutants that survive at the release bars, each with a test elsewhere or a
+reason that no port shows it (the verification plan, section Mutants):
+
+- `field_search`: the four `field_search_command` mutants (staging word 7
+  gate, command fields captured every cycle, `command_valid` inverted or
+  stuck at 1 in the write request) are caught by the partition's own bench, which counts outside the
+  release bars; `valid[2]` inverted at the root needs a root write during a
+  lookup of its bank, which the interface forbids.
+- `xp_cache`: a lost reset of one set's valid bits (the first commit clears
+  them before any hit) and a pending entry freed early (no resolution stays
+  two cycles).
+- `acl_classifier`: set-hash bit 5 (every set moves alike for lookups and
+  fills), bit 26 of a rule's protocol word (unused by the format), two field
+  command mutants seen from the top (a write a cycle late, or the same data
+  written again) and the protocol command bank register (it already holds
+  the shadow bank).
+
+Still open: the global-route hold repair leaves about 1,100 surplus buffers
+on the AXI to core crossings, the limiting setup paths lose 27 to 50 ps to
+early-clocked input registers, and the reset claim for field commands in the
+second cycle after reset rests on reading. These and the other known
+weaknesses are listed in `doc/release.rst`.
 
 ## Layout of the repository
 
