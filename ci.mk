@@ -1,10 +1,10 @@
 # continuous integration: every step runs, then one closing line counts them
 
 SIGNOFF ?= signoff
-CI_LEVELS = field_search xp_cache acl_classifier
+CI_LEVELS = field_search xp_cache acl_classifier acl_classifier_eco1
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_PARALLEL = $(addprefix function-,$(CI_LEVELS))
-CI_SERIAL = model own-checks flow early-field_search early-xp_cache early-acl_classifier
+CI_SERIAL = model own-checks flow early-field_search early-xp_cache early-acl_classifier early-acl_classifier_eco1
 
 # The three levels' bench and mutant runs take minutes each and start
 # first, side by side; the other steps run one after another meanwhile.
@@ -49,6 +49,7 @@ ci-own-checks:
 # specification checks, bench and mutants at each level
 .PHONY: $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
+	$(if $(filter acl_classifier_eco1,$*),$(MAKE) --no-print-directory eco1-sources)
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION) --out build/ci/signoff-$*
 
 # constraints of each level: the placed partition, the others as synthesized;
@@ -65,6 +66,13 @@ ci-early-acl_classifier:
 	$(MAKE) --no-print-directory views-field_search views-xp_cache
 	$(MAKE) --no-print-directory synth-acl_classifier
 	$(SIGNOFF) run signoff/acl_classifier.toml --early build/acl_classifier/synth/acl_classifier.v --out build/ci/early-acl_classifier
+
+# the release 1.1 top, synthesized from its patched sources
+.PHONY: ci-early-acl_classifier_eco1
+ci-early-acl_classifier_eco1:
+	$(MAKE) --no-print-directory synth-acl_classifier_eco1
+	$(SIGNOFF) run signoff/acl_classifier_eco1.toml --early build/acl_classifier_eco1/synth/acl_classifier.v \
+		--out build/ci/early-acl_classifier_eco1
 
 # protocol models of the cache, run outside CI
 .PHONY: model
