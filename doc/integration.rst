@@ -589,10 +589,12 @@ Hand-off
 --------
 
 ``make handoff`` collects the hand-off of each level (``field_search``,
-``xp_cache`` and ``acl_classifier``) in ``build/handoff/<level>/``, from that
-level's build and its sign-off run. The chip needs the top's set and the
-sensor views. The partitions' sets are needed to rebuild the top or to time
-it flat.
+``xp_cache`` and ``acl_classifier``) in ``build/handoff/<release>/<level>/``,
+from that level's build and its sign-off run. The default is release 1.1, the
+top with the alarm hysteresis ECO and the 1.0 partitions, and
+``make handoff HANDOFF_RELEASE=1.0`` builds the 1.0 set. The chip needs the
+top's set and the sensor views. The partitions' sets are needed to rebuild the
+top or to time it flat.
 
 .. list-table::
    :header-rows: 1
@@ -630,4 +632,5 @@ it flat.
    * - Sensor views
      - The sensor's LEF, its Liberty at the three corners and its port stub
    * - Manifest
-     - Every file of the set with its digest and the run that made it
+     - The release and commit, and every file of the set with its digest and
+       the run that made it

@@ -9,8 +9,9 @@ RTL frozen at commit 4373275. It was built and signed off in one
 Contents
 --------
 
-The hand-off folder that ``make handoff`` writes holds, for each of
-``field_search``, ``xp_cache`` and ``acl_classifier``:
+The default ``make handoff`` builds release 1.1. The 1.0 set is rebuilt in
+``build/handoff/1.0/`` by ``make handoff HANDOFF_RELEASE=1.0``, and holds, for
+each of ``field_search``, ``xp_cache`` and ``acl_classifier``:
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 # hand-off views and their read-backs
 
-HANDOFF_DIR = build/handoff_views
-HANDOFF_WORK = build/handoff_checks
+HANDOFF_DIR = build/handoff_views/$(HANDOFF_RELEASE)
+HANDOFF_WORK = build/handoff_checks/$(HANDOFF_RELEASE)
 HANDOFF_SCRIPTS = scripts/handoff
 HANDOFF_TOP = acl_classifier
 HANDOFF_PARTITIONS = field_search xp_cache
@@ -24,7 +24,7 @@ HANDOFF_BUMPS = --pitch 40 --pad 16 --sensor-site 206.06 117.72 --columns 4 --ro
 HANDOFF_ARC_LIMIT = 2
 HANDOFF_PORT_LOAD = 10
 
-handoff_results = $(call results,$(1))
+handoff_results = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_RESULTS),$(call results,$(1)))
 handoff_routed = $(foreach suffix,odb spef v,$(call handoff_results,$(1))/6_final.$(suffix))
 handoff_view = $(HANDOFF_DIR)/$(1)/$(1)
 handoff_blocks = $(if $(filter $(HANDOFF_TOP),$(1)),$(foreach block,$(HANDOFF_PARTITIONS) $(HANDOFF_SENSOR),$(CURDIR)/$(call handoff_view,$(block))))
@@ -86,7 +86,7 @@ HANDOFF_BLOCK_VIEWS = $(foreach block,$(HANDOFF_PARTITIONS) $(HANDOFF_SENSOR),$(
 
 # top abstract: signal pins at the edges, M1 to M7 closed, supply pins on the
 # M9 straps under the bumps
-$(call handoff_view,$(HANDOFF_TOP)).lef: $(call handoff_stamp,$(HANDOFF_TOP)) signoff/$(HANDOFF_TOP).toml \
+$(call handoff_view,$(HANDOFF_TOP)).lef: $(call handoff_stamp,$(HANDOFF_TOP)) signoff/$(HANDOFF_TOP_RUN).toml \
 		$(call handoff_scripts,top_lef.tcl top_lef.py)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/$(HANDOFF_TOP)
 	$(call handoff_run,$(HANDOFF_TOP),top_lef,handoff_lef) \
@@ -94,7 +94,7 @@ $(call handoff_view,$(HANDOFF_TOP)).lef: $(call handoff_stamp,$(HANDOFF_TOP)) si
 		HANDOFF_STRAPS=$(CURDIR)/$(HANDOFF_WORK)/$(HANDOFF_TOP)/straps.txt HANDOFF_STRAP_LAYERS='M8 M9' \
 		> $(HANDOFF_WORK)/$(HANDOFF_TOP)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(HANDOFF_TOP)/lef.log; exit 1; }
 	$(PYTHON) $(HANDOFF_SCRIPTS)/top_lef.py --raw $(HANDOFF_WORK)/$(HANDOFF_TOP)/abstract.lef \
-		--straps $(HANDOFF_WORK)/$(HANDOFF_TOP)/straps.txt --signoff signoff/$(HANDOFF_TOP).toml \
+		--straps $(HANDOFF_WORK)/$(HANDOFF_TOP)/straps.txt --signoff signoff/$(HANDOFF_TOP_RUN).toml \
 		$(HANDOFF_BUMPS) --out $@.new
 	mv $@.new $@
 

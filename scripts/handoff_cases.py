@@ -61,9 +61,12 @@ def main():
     parser.add_argument("--cases", required=True, help="pattern of the case folders")
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--root", default=".")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="replaces ${NAME} in every case")
     parser.add_argument("inputs", nargs=argparse.REMAINDER, help="the collector's input options, after --")
     args = parser.parse_args()
     inputs = [option for option in args.inputs if option != "--"]
+    defines = dict(definition.split("=", 1) for definition in args.define)
 
     folders = sorted(glob.glob(args.cases))
     if not folders:
@@ -74,7 +77,10 @@ def main():
     failures = 0
     for folder in folders:
         name = os.path.basename(folder.rstrip("/"))
-        case = json.load(open(os.path.join(folder, "case.json")))
+        text = open(os.path.join(folder, "case.json")).read()
+        for key, value in defines.items():
+            text = text.replace("${%s}" % key, value)
+        case = json.loads(text)
         work = os.path.join(args.scratch, name)
         copy = os.path.join(work, "root")
         build(case, args.root, copy)

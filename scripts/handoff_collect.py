@@ -28,7 +28,7 @@ SENSOR = "droop_temp_sensor"
 SENSOR_FILES = ("droop_temp_sensor.lef", "droop_temp_sensor_ss.lib", "droop_temp_sensor_tt.lib",
                 "droop_temp_sensor_ff.lib", "droop_temp_sensor_stub.v")
 BUDGETS = "sdc/partition_budgets.tcl"
-BENCH = "tb/"
+BENCH = ("tb/",)
 SECTIONS = ("slack", "parasitics", "corners", "power", "ir")
 FIGURES = ("setup_slack_ns", "hold_slack_ns", "power_mw", "ir_drop_pct")
 PICTURE_BOXES = ("field_search", "xp_cache", SENSOR, "fakeram")
@@ -102,8 +102,8 @@ class Collection:
 
 # sign-off reports
 
-def read_report(collection, level, signoff_dir):
-    path = f"{signoff_dir}/{level}/report.json"
+def read_report(collection, level, run_dir):
+    path = f"{run_dir}/report.json"
     full = collection.need(path)
     if full is None:
         return None
@@ -116,8 +116,8 @@ def read_report(collection, level, signoff_dir):
         if key not in report:
             fault(f"{path}: no section {key}")
             return None
-    if report["name"] != level:
-        fault(f"{path}: the run is of {report['name']}, not {level}")
+    if report["name"] != os.path.basename(run_dir):
+        fault(f"{path}: the run is of {report['name']}, not {os.path.basename(run_dir)}")
     if report["verdict"] != "PASS":
         fault(f"{level}: sign-off verdict {report['verdict']}, not PASS")
     for name in SECTIONS:
@@ -130,23 +130,23 @@ def read_report(collection, level, signoff_dir):
         if not isinstance(report["figures"].get(name), (int, float)):
             fault(f"{path}: no figure {name}")
 
-    marker = collection.source(f"{signoff_dir}/{level}/.signoff")
+    marker = collection.source(f"{run_dir}/.signoff")
     report["start"] = os.path.getmtime(marker) if os.path.isfile(marker) else None
     if report["start"] is None:
-        fault(f"{signoff_dir}/{level}: no run marker, so the run's start is unknown")
+        fault(f"{run_dir}: no run marker, so the run's start is unknown")
     report["end"] = os.path.getmtime(full)
     report["digest"] = digest(full)
     report["path"] = path
     return report
 
 
-def run_name(level, report):
+def run_name(report):
     start = utc(report["start"]) if report.get("start") else "unknown start"
-    return (f"signoff/{level}.toml, {start} to {utc(report['end'])}, "
+    return (f"signoff/{report['name']}.toml, {start} to {utc(report['end'])}, "
             f"verdict {report['verdict']}, report.json sha256 {report['digest'][:16]}")
 
 
-def check_inputs(collection, level, report, notes):
+def check_inputs(collection, level, report, notes, bench):
     """Every input that the run hashed must be unchanged now.
 
     A bench file is only noted, since no handed-off file is made from it.
@@ -158,7 +158,7 @@ def check_inputs(collection, level, report, notes):
             continue
         changed += 1
         state = "is gone" if not os.path.isfile(full) else "has changed"
-        if path.startswith(BENCH):
+        if path.startswith(bench):
             notes.append(f"{level}: bench input {path} {state} since the sign-off run")
             print(f"NOTE {notes[-1]}")
         else:
@@ -188,11 +188,11 @@ def worst_slack(path):
     return min(slacks), endpoints[index] if index < len(endpoints) else "?"
 
 
-def timing(collection, level, report, signoff_dir, made_by):
+def timing(collection, level, report, run_dir, made_by):
     lines = [f"{'mode':6} {'corner':6} {'check':6} {'report (ps)':>11} {'sign-off (ps)':>13}  endpoint"]
     for mode in MODES:
         for corner, check in TIMING_REPORTS:
-            source = f"{signoff_dir}/{level}/timing/{mode}/{corner}/{check}.rpt"
+            source = f"{run_dir}/timing/{mode}/{corner}/{check}.rpt"
             target = collection.copy(source, f"{level}/timing/{level}.{mode}.{corner}.{check}.rpt", made_by)
             if target is None:
                 continue
@@ -204,7 +204,7 @@ def timing(collection, level, report, signoff_dir, made_by):
                 fault(f"{source}: slack {slack * 1000:.1f} ps")
             figure = report["figures"].get(f"{check}_slack_{mode}_{corner}_ns")
             if not isinstance(figure, (int, float)):
-                fault(f"{signoff_dir}/{level}/report.json: no figure {check}_slack_{mode}_{corner}_ns")
+                fault(f"{run_dir}/report.json: no figure {check}_slack_{mode}_{corner}_ns")
                 figure = float("nan")
             lines.append(f"{mode:6} {corner:6} {check:6} {slack * 1000:11.1f} {figure * 1000:13.1f}  {endpoint}")
     figures = report["figures"]
@@ -214,9 +214,8 @@ def timing(collection, level, report, signoff_dir, made_by):
     return lines
 
 
-def flat_timing(collection, flat_dir, flat_log, signoff_dir):
+def flat_timing(collection, flat_dir, flat_log, run_dirs, made_by):
     """Reports of the flat run across the levels, which must postdate every sign-off run."""
-    made_by = "make flat-timing"
     log = collection.copy(flat_log, f"{TOP}/timing/flat/flat.log", made_by)
     if log is not None:
         verdicts = re.findall(r"^FLAT TIMING (PASS|FAIL)\b.*$", open(log, errors="replace").read(), re.M)
@@ -230,9 +229,9 @@ def flat_timing(collection, flat_dir, flat_log, signoff_dir):
     stamp = os.path.getmtime(collection.source(f"{flat_dir}/summary.txt"))
     for level in LEVELS:
         for name in ["layout/final.v"] + [f"parasitics/{corner}.spef" for corner in SPEF_CORNERS]:
-            path = collection.source(f"{signoff_dir}/{level}/{name}")
+            path = collection.source(f"{run_dirs[level]}/{name}")
             if os.path.isfile(path) and os.path.getmtime(path) > stamp:
-                fault(f"{flat_dir}/summary.txt is older than {signoff_dir}/{level}/{name}, so the flat run timed another layout")
+                fault(f"{flat_dir}/summary.txt is older than {run_dirs[level]}/{name}, so the flat run timed another layout")
     text = open(summary, errors="replace").read()
     lines = ["flat timing across the levels", f"{'mode':6} {'corner':6} {'check':6} {'worst (ps)':>11}"]
     for mode in MODES:
@@ -267,23 +266,23 @@ def read_ir_log(path):
     return values
 
 
-def ir_net(collection, level, net, signoff_dir, supply, made_by, report):
+def ir_net(collection, level, net, run_dir, supply, made_by, report):
     items = {item.get("name"): item for item in report["checks"].get("ir", {}).get("items", [])}
     item = items.get(f"drop/{net}")
     if item is None:
-        fault(f"{signoff_dir}/{level}/report.json: no item drop/{net} in checks.ir")
-    log = collection.copy(f"{signoff_dir}/{level}/ir/{net}.log", f"{level}/ir/{level}.{net}.log", made_by)
-    table = collection.copy(f"{signoff_dir}/{level}/ir/{net}.voltage.csv",
+        fault(f"{run_dir}/report.json: no item drop/{net} in checks.ir")
+    log = collection.copy(f"{run_dir}/ir/{net}.log", f"{level}/ir/{level}.{net}.log", made_by)
+    table = collection.copy(f"{run_dir}/ir/{net}.voltage.csv",
                             f"{level}/ir/{level}.{net}.voltage.csv", made_by)
     if log is None or table is None:
         return None
     values = read_ir_log(log)
     for key in ("supply", "worst_drop", "percent"):
         if key not in values:
-            fault(f"{signoff_dir}/{level}/ir/{net}.log: no {key.replace('_', ' ')} in the IR report")
+            fault(f"{run_dir}/ir/{net}.log: no {key.replace('_', ' ')} in the IR report")
             return None
     if not values["block"]:
-        fault(f"{signoff_dir}/{level}/ir/{net}.log: no IR report block")
+        fault(f"{run_dir}/ir/{net}.log: no IR report block")
         return None
     ground = values["supply"] == 0.0
     nominal = supply if ground else values["supply"]
@@ -297,10 +296,10 @@ def ir_net(collection, level, net, signoff_dir, supply, made_by, report):
                 pins.append((drop, row["Instance"], row["Terminal"], row["Layer"],
                              float(row["X location"]), float(row["Y location"])))
         except (KeyError, ValueError) as error:
-            fault(f"{signoff_dir}/{level}/ir/{net}.voltage.csv: unreadable row ({error})")
+            fault(f"{run_dir}/ir/{net}.voltage.csv: unreadable row ({error})")
             return None
     if not pins:
-        fault(f"{signoff_dir}/{level}/ir/{net}.voltage.csv: no pins")
+        fault(f"{run_dir}/ir/{net}.voltage.csv: no pins")
         return None
     pins.sort(reverse=True)
     worst = pins[0]
@@ -322,7 +321,7 @@ def ir_net(collection, level, net, signoff_dir, supply, made_by, report):
     for drop, instance, terminal, layer, x, y in pins[:20]:
         lines.append(f"{drop * 1000:10.3f}  {x:9.3f}  {y:9.3f}  {layer:5}  {instance}/{terminal}")
     collection.write(f"{level}/ir/{level}.{net}.txt", "\n".join(lines) + "\n", "make handoff",
-                     f"{signoff_dir}/{level}/ir/{net}.log, {net}.voltage.csv")
+                     f"{run_dir}/ir/{net}.log, {net}.voltage.csv")
     return {"net": net, "pins": pins, "worst": worst, "percent": 100 * worst[0] / nominal, "nominal": nominal}
 
 
@@ -385,12 +384,12 @@ def drop_picture(collection, result, def_path, lef_paths):
 
 # power
 
-def power(collection, level, report, signoff_dir, made_by):
+def power(collection, level, report, run_dir, made_by):
     check = report["checks"].get("power", {})
     figures = check.get("figures", {}) if isinstance(check, dict) else {}
     lines = [f"{level} power, from the sign-off run's workload on the final netlist with its parasitics", ""]
     if not figures:
-        fault(f"{signoff_dir}/{level}/report.json: the power section has no figures")
+        fault(f"{run_dir}/report.json: the power section has no figures")
     lines.append(f"{'figure':32} value")
     for name, entry in sorted(figures.items()):
         value = entry.get("value") if isinstance(entry, dict) else entry
@@ -401,7 +400,7 @@ def power(collection, level, report, signoff_dir, made_by):
     for note in check.get("notes", []) if isinstance(check, dict) else []:
         lines.append(f"note: {note}")
 
-    table = collection.copy(f"{signoff_dir}/{level}/power/instances.tsv",
+    table = collection.copy(f"{run_dir}/power/instances.tsv",
                             f"{level}/power/{level}.instances.tsv", made_by)
     if table is not None:
         rows = []
@@ -410,16 +409,16 @@ def power(collection, level, report, signoff_dir, made_by):
                 for row in csv.DictReader(stream, delimiter="\t"):
                     rows.append((float(row["total_w"]), row["instance"], row["cell"]))
             except (KeyError, ValueError) as error:
-                fault(f"{signoff_dir}/{level}/power/instances.tsv: unreadable row ({error})")
+                fault(f"{run_dir}/power/instances.tsv: unreadable row ({error})")
         if not rows:
-            fault(f"{signoff_dir}/{level}/power/instances.tsv: no instances")
+            fault(f"{run_dir}/power/instances.tsv: no instances")
         rows.sort(reverse=True)
         lines.append("")
         lines.append(f"{'power (mW)':>10}  instance (cell)")
         for total, instance, cell in rows[:20]:
             lines.append(f"{total * 1000:10.3f}  {instance} ({cell})")
     collection.write(f"{level}/power/{level}.power.txt", "\n".join(lines) + "\n", "make handoff",
-                     f"{signoff_dir}/{level}/report.json, power/instances.tsv")
+                     f"{run_dir}/report.json, power/instances.tsv")
     return figures
 
 
@@ -475,9 +474,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".", help="the project's root, from which every input is read")
     parser.add_argument("--repository", default=".", help="the checkout whose commit is recorded")
+    parser.add_argument("--release", default="1.0", help="the release that the set is handed off as")
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--top-run", default=TOP,
+                        help="the top's build folder, sign-off configuration and sign-off run, by name")
     parser.add_argument("--flat", default="build/flat")
     parser.add_argument("--flat-log", default="build/flat.log")
+    parser.add_argument("--flat-target", default="make flat-timing", help="what wrote the flat run")
     parser.add_argument("--views", default="build/handoff_views")
     parser.add_argument("--view-checks", default="build/handoff_checks/checks")
     parser.add_argument("--staging", required=True)
@@ -500,15 +503,20 @@ def main():
     changes = git(args.repository, "status", "--porcelain", "--untracked-files=no")
     modified = len(changes.splitlines()) if changes is not None else None
 
-    # sign-off runs
-    reports = {level: read_report(collection, level, args.signoff) for level in LEVELS}
+    # sign-off runs, and the builds that they judged
+    names = {level: args.top_run if level == TOP else level for level in LEVELS}
+    run_dirs = {level: f"{args.signoff}/{names[level]}" for level in LEVELS}
+    builds = {level: f"build/{names[level]}" for level in LEVELS}
+    # a patched top's run reads the bench from the copy under its build
+    bench = BENCH + (f"{builds[TOP]}/src/tb/",)
+    reports = {level: read_report(collection, level, run_dirs[level]) for level in LEVELS}
     runs = {}
     notes = []
     for level, report in reports.items():
         if report is None:
             continue
-        runs[level] = run_name(level, report)
-        unchanged = check_inputs(collection, level, report, notes)
+        runs[level] = run_name(report)
+        unchanged = check_inputs(collection, level, report, notes, bench)
         print(f"{level}: {report['verdict']}, {unchanged} of {len(report['inputs'])} inputs of the run unchanged")
     if any(report is None for report in reports.values()):
         fault("without every sign-off report nothing is handed off")
@@ -518,18 +526,20 @@ def main():
         report = reports[level]
         if report is None:
             continue
-        signed = f"signoff run {level}"
+        signed = f"signoff run {names[level]}"
         start = report.get("start")
-        results = f"build/{level}/results/asap7/{level}/base"
+        run_dir = run_dirs[level]
+        build = builds[level]
+        results = f"{build}/results/asap7/{level}/base"
 
         # layout, abstract and timing models
         for path, destination, made_by in (
-                (f"build/{level}/final/{level}.gds", f"{level}/{level}.gds", f"make route-{level}"),
-                (f"build/{level}/final/{level}.def", f"{level}/{level}.def", f"make route-{level}"),
-                (f"{args.signoff}/{level}/layout/final.v", f"{level}/{level}.v", signed),
-                (f"{args.signoff}/{level}/layout/final.pg.v", f"{level}/{level}.pg.v", signed)):
+                (f"{build}/final/{level}.gds", f"{level}/{level}.gds", f"make route-{names[level]}"),
+                (f"{build}/final/{level}.def", f"{level}/{level}.def", f"make route-{names[level]}"),
+                (f"{run_dir}/layout/final.v", f"{level}/{level}.v", signed),
+                (f"{run_dir}/layout/final.pg.v", f"{level}/{level}.pg.v", signed)):
             collection.copy(path, destination, made_by)
-        not_after(collection, f"build/{level}/final/{level}.gds", start, level)
+        not_after(collection, f"{build}/final/{level}.gds", start, level)
         not_after(collection, f"{results}/6_final.odb", start, level)
         # a partition's views are judged by the top's run, which reads them
         if level in PARTITIONS:
@@ -541,25 +551,25 @@ def main():
 
         # parasitics at each extraction corner
         for corner in SPEF_CORNERS:
-            collection.copy(f"{args.signoff}/{level}/parasitics/{corner}.spef",
+            collection.copy(f"{run_dir}/parasitics/{corner}.spef",
                             f"{level}/spef/{level}.{corner}.spef", signed)
 
         # timing, drop and power
-        lines = timing(collection, level, report, args.signoff, signed)
+        lines = timing(collection, level, report, run_dir, signed)
         if level == TOP:
-            lines += [""] + flat_timing(collection, args.flat, args.flat_log, args.signoff)
+            lines += [""] + flat_timing(collection, args.flat, args.flat_log, run_dirs, args.flat_target)
         collection.write(f"{level}/timing/{level}.timing.txt", "\n".join(lines) + "\n", "make handoff",
-                         f"{args.signoff}/{level}/timing, {args.flat}")
+                         f"{run_dir}/timing, {args.flat}")
         # a ground net's drop is given as a share of the level's supply
-        vdd = collection.source(f"{args.signoff}/{level}/ir/VDD.log")
+        vdd = collection.source(f"{run_dir}/ir/VDD.log")
         supply = read_ir_log(vdd).get("supply", float("nan")) if os.path.isfile(vdd) else float("nan")
         for net in SUPPLIES[level]:
-            result = ir_net(collection, level, net, args.signoff, supply, signed, report)
+            result = ir_net(collection, level, net, run_dir, supply, signed, report)
             if result:
                 ir_results[(level, net)] = result
                 summary.append(f"{level} {net}: worst drop {result['worst'][0] * 1000:.2f} mV "
                                f"({result['percent']:.2f}%) at ({result['worst'][4]:.1f}, {result['worst'][5]:.1f}) um")
-        figures = power(collection, level, report, args.signoff, signed)
+        figures = power(collection, level, report, run_dir, signed)
         if "power_mw" in figures:
             value = figures["power_mw"]
             value = value.get("value") if isinstance(value, dict) else value
@@ -572,7 +582,7 @@ def main():
         lefs += sorted(glob.glob(os.path.join(flow_home, "platforms/asap7/lef/fakeram*.lef")))
         for net in SUPPLIES[TOP]:
             if (TOP, net) in ir_results:
-                drop_picture(collection, ir_results[(TOP, net)], f"build/{TOP}/final/{TOP}.def", lefs)
+                drop_picture(collection, ir_results[(TOP, net)], f"{builds[TOP]}/final/{TOP}.def", lefs)
 
     # read-backs of the views
     view_checks(collection, args.views, args.view_checks)
@@ -589,6 +599,7 @@ def main():
 
     # manifest
     header = [
+        f"release\t{args.release}, with the top of {builds[TOP]}",
         f"commit\t{describe}",
         f"revision\t{revision}",
         f"tree\t{'unknown' if modified is None else 'dirty, %d tracked files changed' % modified if modified else 'clean'}",
@@ -596,10 +607,10 @@ def main():
     ]
     for level in LEVELS:
         if level in runs:
-            header.append(f"signoff run {level}\t{runs[level]}")
+            header.append(f"signoff run {names[level]}\t{runs[level]}")
     flat_summary = collection.source(f"{args.flat}/summary.txt")
     if os.path.isfile(flat_summary):
-        header.append(f"make flat-timing\t{args.flat}/summary.txt written {utc(os.path.getmtime(flat_summary))}")
+        header.append(f"{args.flat_target}\t{args.flat}/summary.txt written {utc(os.path.getmtime(flat_summary))}")
     header += [f"note\t{note}" for note in notes]
     rows = ["\t".join(("path", "sha256", "bytes", "made by", "source"))]
     for destination, sha, size, made_by, source in sorted(collection.rows):
@@ -613,7 +624,7 @@ def main():
         return 1
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     os.rename(args.staging, args.out)
-    print(f"HANDOFF PASS: {len(collection.rows)} files in {args.out}, listed in MANIFEST.txt")
+    print(f"HANDOFF PASS: release {args.release}, {len(collection.rows)} files in {args.out}, listed in MANIFEST.txt")
     return 0
 
 

@@ -199,3 +199,4 @@ picture-acl_classifier_eco1: $(ECO1_DIR)/final/acl_classifier_eco1.png $(ECO1_DI
 HANDOFF_TOP_RUN.1.1 = acl_classifier_eco1
 HANDOFF_TOP_RESULTS.1.1 = $(ECO1_RESULTS)
 HANDOFF_FLAT.1.1 = build/flat_eco1
+HANDOFF_FLAT_TARGET.1.1 = flat-timing-eco1
