@@ -390,13 +390,13 @@ s_axi_aclk`_). Registers marked "AXI" are held in the ``s_axi_aclk`` domain.
      - RW
      - core
      - 0
-     - Bits 9:0. ``alarm[0]`` is high while the channel 0 code is below it
+     - Bits 9:0. Threshold of ``alarm[0]``, see `Alarm`_
    * - 0x0084
      - ``TEMP_THRESHOLD``
      - RW
      - core
      - 0x3FF
-     - Bits 9:0. ``alarm[1]`` is high while the channel 1 code is above it
+     - Bits 9:0. Threshold of ``alarm[1]``, see `Alarm`_
 
 STATUS fields
 ~~~~~~~~~~~~~
@@ -545,8 +545,8 @@ AXI reset (``s_axi_aresetn`` low)
     started, never repeated. An AXI access in the first cycle with
     ``s_axi_aresetn`` high is accepted.
 
-Sensor
-------
+Sensor and alarm
+----------------
 
 The droop and temperature sensor ``u_sensor`` has four channels (0 core
 supply droop, 1 temperature, 2 and 3 spare). A sequencer in the
@@ -559,16 +559,57 @@ every 320 ``clk`` cycles. After a core reset, the first code of channel k
 arrives in cycle n+147+80k, where n is the first cycle with ``rst_n`` high.
 
 The codes are copied into core registers, readable as ``SENSOR_CODE0`` to
-``SENSOR_CODE3``. ``alarm[0]`` is high while the channel 0 code is below
-``DROOP_THRESHOLD``, and ``alarm[1]`` while the channel 1 code is above
-``TEMP_THRESHOLD``. Each alarm bit stays low until its channel has produced a
-code since the last core reset. The ``sensor_clk`` gate is enabled when the
+``SENSOR_CODE3``. The ``sensor_clk`` gate is enabled when the
 divider has reached 15, and the divider is held at zero while the core is in
 reset, so ``sensor_clk`` has no edge during a core reset. The sensor domain is
 held in reset until two ``sensor_clk`` edges have passed after that, and the
 core copies of the codes, their arrival bits and the alarm compares are held
 cleared while it is. No path runs directly between the
 ``sensor_clk`` and ``s_axi_aclk`` domains.
+
+Alarm
+~~~~~
+
+Each bit of ``alarm`` is a register that is updated in every ``clk`` cycle
+from a compare of its channel's code (channel 0 for ``alarm[0]``, channel 1
+for ``alarm[1]``) with its threshold register. A threshold write takes effect
+at the next compare. A bit stays low until its channel has produced a code
+since the last core reset, and a core reset clears it.
+
+In release 1.0 each bit follows its compare alone. Release 1.1 adds a
+hysteresis of 8 codes. Once a bit is set, it holds while its code stays
+within 8 codes of the threshold and clears on the first code beyond them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Release
+     - Set on a code
+     - Cleared on a code
+   * - ``alarm[0]``
+     - 1.0
+     - below ``DROOP_THRESHOLD``
+     - at or above ``DROOP_THRESHOLD``
+   * - ``alarm[0]``
+     - 1.1
+     - below ``DROOP_THRESHOLD``
+     - at or above ``DROOP_THRESHOLD`` + 8
+   * - ``alarm[1]``
+     - 1.0
+     - above ``TEMP_THRESHOLD``
+     - at or below ``TEMP_THRESHOLD``
+   * - ``alarm[1]``
+     - 1.1
+     - above ``TEMP_THRESHOLD``
+     - at or below ``TEMP_THRESHOLD`` - 8
+
+The band edges of release 1.1 are not reduced to 10 bits. With
+``DROOP_THRESHOLD`` at 1016 or more no code clears a set ``alarm[0]``, and
+only a lower threshold or a core reset does. In the same way, with
+``TEMP_THRESHOLD`` below 8 only a higher threshold or a core reset clears
+``alarm[1]``. A threshold written while its bit is set moves the band, so the
+bit clears at the next compare when its code lies beyond the new band edge.
 
 Scan chains
 -----------

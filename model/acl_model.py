@@ -29,6 +29,9 @@ OP_CLASS_WORD = 4
 
 FIELD_NAMES = ("src_addr", "dst_addr", "src_port", "dst_port")
 
+RELEASES = ("1.0", "1.1")
+ALARM_BAND = 8
+
 
 class UnknownEntry(Exception):
     pass
@@ -295,6 +298,45 @@ class RegisterModel:
             if None in staging[:2]:
                 raise UnknownEntry("class word written from an incomplete staging register")
             tree.class_words[index] = staging[0] | (staging[1] << 32)
+
+
+class AlarmModel:
+    """The two alarm bits, updated once a cycle from the core copies of the codes.
+
+    In release 1.0 each bit follows its compare. From release 1.1 a set bit
+    holds until its code is ALARM_BAND codes back past the threshold, counted
+    without wrapping.
+    """
+
+    def __init__(self, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.reset()
+
+    def reset(self):
+        self.droop_threshold = 0
+        self.temp_threshold = 0x3FF
+        self.alarm = [False, False]
+
+    def write(self, address, data):
+        if address == ADDR_DROOP_THRESHOLD:
+            self.droop_threshold = data & 0x3FF
+        elif address == ADDR_TEMP_THRESHOLD:
+            self.temp_threshold = data & 0x3FF
+        else:
+            raise ValueError(f"no alarm effect at 0x{address:04x}")
+
+    def clock(self, droop_code, temp_code, seen=(True, True)):
+        band = ALARM_BAND if self.release != "1.0" else 0
+        droop_limit = self.droop_threshold + (band if self.alarm[0] else 0)
+        temp_limit = self.temp_threshold - (band if self.alarm[1] else 0)
+        self.alarm = [bool(seen[0]) and droop_code < droop_limit,
+                      bool(seen[1]) and temp_code > temp_limit]
+        return self.value()
+
+    def value(self):
+        return int(self.alarm[0]) | (int(self.alarm[1]) << 1)
 
 
 class TableWriter:

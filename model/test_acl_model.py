@@ -8,7 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import acl_model as model  # noqa: E402
 import gen_directed  # noqa: E402
-from acl_model import (NO_BOUNDARY, CacheModel, FieldTree, Header, RegisterModel, Rule,  # noqa: E402
+from acl_model import (ADDR_DROOP_THRESHOLD, ADDR_TEMP_THRESHOLD, NO_BOUNDARY,  # noqa: E402
+                       AlarmModel, CacheModel, FieldTree, Header, RegisterModel, Rule,
                        TableWriter, branch, build_tree, cache_set, field_cmd, first_match,
                        make_key)
 
@@ -340,6 +341,127 @@ def test_commit_clears_the_cache():
     assert cache.lookup(key(1)) == ("hit", 4, 4)
     cache.commit()
     assert cache.lookup(key(1)) == ("miss", 0)
+
+
+# alarms
+
+def alarm_with(release, droop_threshold, temp_threshold):
+    alarm = AlarmModel(release)
+    alarm.write(ADDR_DROOP_THRESHOLD, droop_threshold)
+    alarm.write(ADDR_TEMP_THRESHOLD, temp_threshold)
+    return alarm
+
+
+def droop_walk(alarm, codes):
+    return [alarm.clock(code, 0) & 1 for code in codes]
+
+
+def temp_walk(alarm, codes):
+    return [alarm.clock(0x200, code) >> 1 for code in codes]
+
+
+def test_alarm_reset_values():
+    alarm = AlarmModel()
+    assert alarm.release == "1.1"
+    assert (alarm.droop_threshold, alarm.temp_threshold) == (0, 0x3FF)
+    assert alarm.clock(0, 0x3FF) == 0
+
+
+def test_alarm_1_0_follows_the_compares():
+    alarm = alarm_with("1.0", 0x200, 0x100)
+    assert droop_walk(alarm, [0x200, 0x1FF, 0x200, 0x1FF, 0x207]) == [0, 1, 0, 1, 0]
+    assert temp_walk(alarm, [0x100, 0x101, 0x100, 0x101, 0x0F9]) == [0, 1, 0, 1, 0]
+
+
+def test_droop_band_one_code_at_a_time():
+    alarm = alarm_with("1.1", 0x180, 0x3FF)
+    down = list(range(0x189, 0x17D, -1))
+    up = list(range(0x17F, 0x18A))
+    assert droop_walk(alarm, down) == [0] * 10 + [1, 1]
+    assert droop_walk(alarm, up) == [1] * 9 + [0, 0]
+
+
+def test_temp_band_one_code_at_a_time():
+    alarm = alarm_with("1.1", 0, 0x280)
+    up = list(range(0x277, 0x283))
+    down = list(range(0x281, 0x276, -1))
+    assert temp_walk(alarm, up) == [0] * 10 + [1, 1]
+    assert temp_walk(alarm, down) == [1] * 9 + [0, 0]
+
+
+@pytest.mark.parametrize("threshold", [0, 7, 8, 1015, 1016, 1023])
+def test_droop_band_at_the_ends_of_the_range(threshold):
+    alarm = alarm_with("1.1", threshold, 0x3FF)
+    if threshold == 0:
+        assert droop_walk(alarm, [0, 0, 7, 8]) == [0, 0, 0, 0]
+        return
+    assert droop_walk(alarm, [threshold, threshold - 1]) == [0, 1]
+    if threshold + 8 <= 1023:
+        assert droop_walk(alarm, [threshold + 7, threshold + 8, threshold + 7]) == [1, 0, 0]
+    else:
+        # no code reaches the band edge; a lower threshold or a reset clears it
+        assert droop_walk(alarm, [1023] * 3) == [1, 1, 1]
+        alarm.write(ADDR_DROOP_THRESHOLD, 1015)
+        assert droop_walk(alarm, [1023]) == [0]
+
+
+@pytest.mark.parametrize("threshold", [0, 7, 8, 1015, 1016, 1023])
+def test_temp_band_at_the_ends_of_the_range(threshold):
+    alarm = alarm_with("1.1", 0, threshold)
+    if threshold == 1023:
+        assert temp_walk(alarm, [1023, 1023, 1016, 1015]) == [0, 0, 0, 0]
+        return
+    assert temp_walk(alarm, [threshold, threshold + 1]) == [0, 1]
+    if threshold >= 8:
+        assert temp_walk(alarm, [threshold - 7, threshold - 8, threshold - 7]) == [1, 0, 0]
+    else:
+        assert temp_walk(alarm, [0] * 3) == [1, 1, 1]
+        alarm.write(ADDR_TEMP_THRESHOLD, 8)
+        assert temp_walk(alarm, [0]) == [0]
+
+
+def test_threshold_write_while_set_uses_the_new_band():
+    alarm = alarm_with("1.1", 0x200, 0x100)
+    assert alarm.clock(0x1FF, 0x101) == 0b11
+    assert alarm.clock(0x205, 0x0FB) == 0b11
+    alarm.write(ADDR_DROOP_THRESHOLD, 0x1FE)
+    alarm.write(ADDR_TEMP_THRESHOLD, 0x102)
+    assert alarm.clock(0x205, 0x0FB) == 0b11
+    alarm.write(ADDR_DROOP_THRESHOLD, 0x1FD)
+    alarm.write(ADDR_TEMP_THRESHOLD, 0x103)
+    assert alarm.clock(0x205, 0x0FB) == 0b00
+    # the same codes and thresholds in release 1.0
+    old = alarm_with("1.0", 0x1FE, 0x102)
+    assert old.clock(0x205, 0x0FB) == 0b00
+
+
+def test_threshold_write_only_keeps_ten_bits():
+    alarm = alarm_with("1.1", 0xFFFF_FC10, 0x2AA)
+    assert (alarm.droop_threshold, alarm.temp_threshold) == (0x010, 0x2AA)
+    with pytest.raises(ValueError):
+        alarm.write(0x0070, 0)
+
+
+def test_reset_clears_the_held_alarms():
+    alarm = alarm_with("1.1", 0x200, 0x100)
+    assert alarm.clock(0x1FF, 0x101) == 0b11
+    assert alarm.clock(0x204, 0x0FC) == 0b11
+    alarm.reset()
+    alarm.write(ADDR_DROOP_THRESHOLD, 0x200)
+    alarm.write(ADDR_TEMP_THRESHOLD, 0x100)
+    assert alarm.clock(0x204, 0x0FC) == 0b00
+
+
+def test_alarm_waits_for_a_code_of_its_channel():
+    alarm = alarm_with("1.1", 0x3FF, 0)
+    assert alarm.clock(0, 0, seen=(False, False)) == 0b00
+    assert alarm.clock(0, 0x3FF, seen=(True, False)) == 0b01
+    assert alarm.clock(0, 0x3FF, seen=(True, True)) == 0b11
+
+
+def test_unknown_release_is_refused():
+    with pytest.raises(ValueError):
+        AlarmModel("1.2")
 
 
 # directed vectors

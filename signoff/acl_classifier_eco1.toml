@@ -128,3 +128,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
+
+[[fault]]
+name = "alarm_without_hysteresis"
+build = "patch -p1 -d build/acl_classifier_eco1/src -i ../../../tests/faults/eco1_alarm_without_hysteresis.patch"
+fails = "bench:run/test=sensor"

@@ -109,7 +109,8 @@ $(ECO1_DIR)/final/acl_classifier.gds: $(ECO1_RESULTS)/6_final.odb
 	cp $(ECO1_RESULTS)/6_final.gds $@
 
 .PHONY: route-acl_classifier_eco1
-route-acl_classifier_eco1: $(ECO1_DIR)/final/acl_classifier.gds check-eco1-config
+route-acl_classifier_eco1: $(ECO1_DIR)/final/acl_classifier.gds check-eco1-config \
+	build/acl_classifier/final/acl_classifier.gds
 
 # the [frozen] table and the ECO's goals follow from its plan and lists;
 # the committed copy must equal the one just made
