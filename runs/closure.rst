@@ -3,9 +3,18 @@ Closure: the limiting paths
 
 The paths below are the worst of each level in the release sign-off (see
 *Release sign-off*), read from its timing reports (``timing/MODE/CORNER/``
-``setup.rpt`` and ``hold.rpt``). Shift mode runs at 5 ns, so its setup paths
-are the functional ones with 4.16 ns more, and its hold paths equal the
-functional ones: the scan input's hold check is made in both modes.
+``setup.rpt`` and ``hold.rpt``). Shift mode runs both clocks at 5 ns and
+puts 2.5 ns of every port budget outside the level, so a port path gains the
+period's increase less its budget's. On ``clk`` that is 4.16 ns less 2.08 ns
+for ``rst_n``. On the top's AXI clock, whose functional period is 1.68 ns, it
+is 3.32 ns less 1.74 ns, so an AXI input path is the top's worst in shift
+mode. The hold paths equal the functional ones, since the scan input's hold
+check is made in both modes.
+
+The top's shift-mode path was read later, from a slack run on the top
+rebuilt at commit 995ff2b, whose setup and hold figures in both modes equal
+the release run's. The row first gave the functional worst path there, with
++2,110.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +29,9 @@ functional ones: the scan input's hold check is made in both modes.
      - ``rst_n`` to ``u_result.held_mres_valid``
    * - acl_classifier
      - setup, SS, shift
-     - +2,110.1
-     - the same path
+     - +1,913.2
+     - ``s_axi_aresetn`` to ``u_control.u_axi.s_axi_rdata[19]``, on
+       ``s_axi_aclk`` (``rst_n`` to ``u_result.held_mres_valid``: +2,110.1)
    * - acl_classifier
      - hold, FF, func and shift
      - +10.0

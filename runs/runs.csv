@@ -32,9 +32,9 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-22,field_search,sign-off,24.7,0.0,7.9,0,0,651.0,make signoff from a clean checkout of 483e738: SIGNOFF PASS (runs/release_signoff.rst)
 2026-12-22,xp_cache,sign-off,75.2,0.0,6.1,0,0,3893.0,make signoff from a clean checkout of 483e738: SIGNOFF PASS (runs/release_signoff.rst)
 2026-12-22,acl_classifier,sign-off,16.5,0.0,8.9,0,0,3843.0,make signoff from a clean checkout of 483e738: SIGNOFF PASS (runs/release_signoff.rst)
-2026-12-22,field_search,sign-off,22.9,0.0,7.8,0,0,,make signoff --record at 1cd0d07 (chains by clock leaf): SIGNOFF PASS (runs/hold_buffers.rst)
-2026-12-22,xp_cache,sign-off,72.3,0.0,10.5,0,0,,make signoff --record at 1cd0d07 (chains by clock leaf): SIGNOFF PASS
-2026-12-22,acl_classifier,sign-off,30.1,0.0,10.0,0,0,,make signoff --record at 1cd0d07 (chains by clock leaf): SIGNOFF PASS; flat +32.9/+7.8 ps
-2026-12-23,field_search,sign-off,22.9,0.0,7.8,0,0,,make signoff --release from a clean clone of eed43c5: SIGNOFF PASS (runs/release_signoff.rst)
-2026-12-23,xp_cache,sign-off,72.3,0.0,10.5,0,0,,make signoff --release from a clean clone of eed43c5: SIGNOFF PASS (runs/release_signoff.rst)
-2026-12-23,acl_classifier,sign-off,30.1,0.0,10.0,0,0,,make signoff --release from a clean clone of eed43c5: SIGNOFF PASS; flat +32.9/+7.8 ps (runs/release_signoff.rst)
+2026-12-22,field_search,sign-off,22.9,0.0,7.8,0,0,632.9,make signoff --record at 1cd0d07 (chains by clock leaf): SIGNOFF PASS (runs/hold_buffers.rst)
+2026-12-22,xp_cache,sign-off,72.3,0.0,10.5,0,0,3851.9,make signoff --record at 1cd0d07 (chains by clock leaf): SIGNOFF PASS
+2026-12-22,acl_classifier,sign-off,30.1,0.0,10.0,0,0,3650.4,make signoff --record at 1cd0d07 (chains by clock leaf): SIGNOFF PASS; flat +32.9/+7.8 ps
+2026-12-23,field_search,sign-off,22.9,0.0,7.8,0,0,632.9,make signoff --release from a clean clone of eed43c5: SIGNOFF PASS (runs/release_signoff.rst)
+2026-12-23,xp_cache,sign-off,72.3,0.0,10.5,0,0,3851.9,make signoff --release from a clean clone of eed43c5: SIGNOFF PASS (runs/release_signoff.rst)
+2026-12-23,acl_classifier,sign-off,30.1,0.0,10.0,0,0,3650.4,make signoff --release from a clean clone of eed43c5: SIGNOFF PASS; flat +32.9/+7.8 ps (runs/release_signoff.rst)
