@@ -40,11 +40,11 @@ ci:
 ci-model:
 	$(PYTHON) -m pytest -q model
 
-# the own checks and the flat step on their bad inputs, and the four-state
-# reset check on the RTL
+# the own checks and the flat step on their bad inputs, the four-state
+# reset check on the RTL and the field command check
 .PHONY: ci-own-checks
 ci-own-checks:
-	$(MAKE) --no-print-directory test-checks test-flat-timing check-four-state-rtl
+	$(MAKE) --no-print-directory test-checks test-flat-timing check-four-state-rtl check-field-commands
 
 # specification checks, bench and mutants at each level
 .PHONY: $(addprefix ci-function-,$(CI_LEVELS))

@@ -63,7 +63,6 @@
       "build/acl_classifier_eco1/src/tb/acl_model_pkg.sv",
       "build/acl_classifier_eco1/src/tb/acl_gen_pkg.sv",
       "build/acl_classifier_eco1/src/tb/acl_axi_master.sv",
-      "build/acl_classifier_eco1/src/tb/field_command_check.sv",
       "build/acl_classifier_eco1/src/tb/acl_classifier_tb.sv"
     ],
     "inc": [],

@@ -152,9 +152,11 @@ Lookups in flight are lost, and ``class_data`` keeps its last value. A command
 sent in cycle F+1 is still performed. Lookups are accepted from cycle R+1 and
 commands from cycle R+2. A command in cycle R+1 is dropped, but the top cannot
 send one then, because its command valid is a register reset by the control's
-own registered copy of ``rst_n`` and is low in R+1. The root boundaries, the
-staging register and the SRAM contents have no reset and are kept through a
-reset.
+own registered copy of ``rst_n`` and is low in R+1. A check bound to every
+field instance asserts in each run of the top testbench that ``cfg_valid`` is
+low in cycle R+1 (*Verification*, field command check). The root
+boundaries, the staging register and the SRAM contents have no reset and are
+kept through a reset.
 
 Timing
 ------

@@ -6,9 +6,13 @@ testbench, ``acl_classifier_tb``, written from *Interface of the ACL
 classifier*, the plan and the design review. The design stands once, as
 ``dut``, and the bench reaches it only through its ports. Because the
 partitions are instantiated in the top, the same runs exercise
-``field_search`` and ``xp_cache`` where they stand. A Python reference model,
-written independently from the same documents, checks the lookup semantics
-with worked examples and generates the directed vectors that one run replays.
+``field_search`` and ``xp_cache`` where they stand. The field command check
+is the one exception: an own check, ``make check-field-commands``, runs every
+run of the bench once more with a checker bound to every ``field_search``
+instance, since sign-off's bench may not reach inside the design. A Python
+reference model, written independently from the same documents, checks the
+lookup semantics with worked examples and generates the directed vectors that
+one run replays.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +24,10 @@ with worked examples and generates the directed vectors that one run replays.
        tasks that load tables over AXI4-Lite, and the runs
    * - ``tb/acl_axi_master.sv``
      - AXI4-Lite master with its own protocol checks
+   * - ``tb/field_command_check.sv``, ``tb/field_command_bind.sv``
+     - Check of ``rst_n`` and ``cfg_valid``, and its binding to every
+       ``field_search`` instance, added to the bench by
+       ``scripts/field_commands.sh``
    * - ``tb/acl_ref_pkg.sv``
      - Header, result and rule formats, the field tree walk, the cache hash, the
        first match, and a copy of the tables as the register writes have set them
@@ -106,6 +114,16 @@ Outputs are judged from the cycle after ``rst_n`` is first low. A run prints
        until the results of new headers, and ``alarm`` is low.
    * - Output streams
      - ``res_valid`` and ``mres_valid`` are never high in the same cycle.
+   * - Field commands after a reset
+     - At each field partition instance, ``cfg_valid`` is low, and not
+       unknown, in cycle R+1, where R is the first cycle in which the
+       instance's ``rst_n`` is high after being low. The partition drops a
+       command in that cycle (*Field search partition*, section *Reset*), so
+       no output would show one. The check is bound to the ``field_search``
+       module, so it stands in all four instances, and it runs in every run
+       of the field command check, on the RTL of 1.0 and on the patched
+       copy of release 1.1. Each run must print the check's start line four
+       times.
    * - AXI4-Lite
      - Each response is OKAY or SLVERR as the register map gives it. A write or
        read response appears only for an outstanding request and holds its
@@ -734,6 +752,16 @@ floorplan and have no RTL fault. Each patch is listed as a fault in the
 sign-off configuration of the level whose RTL it changes, with the bench run
 that the review names, and that run must fail with it.
 
+One more patch, ``field_command_in_reset_release.patch``, comes from no review.
+It removes the reset of the control's field command valid bits, so a command
+that the core performs in the cycle in which ``rst_n`` falls is held through
+the reset and is still on its partition's ``cfg_valid`` in the second cycle
+with ``rst_n`` high. The partition drops it there and no output changes, so
+only the field command check sees it, and its fault entry runs that check
+rather than a bench run. In ``test=resets`` this happens to the class word
+command that a core reset meets two cycles after its handshake, on both
+parities.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 14 16 32
@@ -779,14 +807,21 @@ that the review names, and that run must fail with it.
      - ``test=commit``
      - After two commits, headers merge onto pending misses of the period
        before them
+   * - none
+     - ``field_command_in_reset_release.patch``
+     - ``acl_classifier``
+     - ``test=resets`` of the field command check
+     - ``cfg_valid`` of ``u_field_src_addr`` high in the second cycle with
+       ``rst_n`` high
 
 Each patch was applied with ``patch -p1`` to a copy of the RTL and bench, the
 bench was built by the simulator, and the named run was started from the copy's
 root. Every named run fails with its patch and passes on the clean tree.
 The sign-off command's fault step agrees: ``signoff run signoff/xp_cache.toml
 --only faults -j 3`` passed its one item and ``signoff run
-signoff/acl_classifier.toml --only faults -j 3`` its six, each fault caught by
-its named run with the first error given above.
+signoff/acl_classifier.toml --only faults -j 4`` its seven, each fault caught
+by its named run with the first error given above, the seventh by the field
+command check.
 
 The R8 patch, an acknowledge that is high for one core cycle, first passed
 every run. A command that the core performs at once meets the next AXI edge

@@ -7,8 +7,9 @@ check_block = --block $(1)=$(call check_netlist,$(1)),$(call chain_report,$(1))
 
 .PHONY: check-own $(addprefix check-netlist-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
 	$(addprefix check-targets-,$(CHECK_LEVELS)) check-four-state check-four-state-rtl check-four-state-netlist \
-	test-checks
-check-own: $(addprefix check-scan-,$(CHECK_LEVELS)) check-four-state $(addprefix check-targets-,$(CHECK_LEVELS))
+	check-field-commands test-checks
+check-own: $(addprefix check-scan-,$(CHECK_LEVELS)) check-four-state $(addprefix check-targets-,$(CHECK_LEVELS)) \
+	check-field-commands
 
 # The netlist of the latest stage that has a DEF from the current run.
 # Scan chains are stitched at global placement, so a DEF older than the
@@ -48,6 +49,10 @@ check-four-state-rtl:
 check-four-state-netlist:
 	scripts/four_state.sh netlist
 
+# every bench run with a command check bound to each field partition
+check-field-commands:
+	scripts/field_commands.sh designs/acl_classifier.json
+
 # Vt share, utilization, channels, sensor position, halo and blockage
 $(addprefix check-targets-,$(CHECK_LEVELS)): check-targets-%: check-netlist-%
 	$(PYTHON) scripts/targets.py --level $* --def $$(cat build/checks/$*/netlist.stage) \
@@ -74,6 +79,16 @@ test-checks:
 	@test $$(grep -c "^FOUR-STATE alarm unknown" build/checks/test/four_state_r7.log) -eq 2 || \
 		{ cat build/checks/test/four_state_r7.log; echo "the four-state check did not report the unknown alarm twice"; exit 1; }
 	@echo "four-state: the alarm of the RTL with tests/cases/four_state_r7.patch is unknown in both scenarios"
+	@rm -rf build/checks/test/field_commands && mkdir -p build/checks/test/field_commands/copy
+	@cp -r designs rtl scripts tb tests tools build/checks/test/field_commands/copy/
+	@patch -s -p1 -d build/checks/test/field_commands/copy < tests/faults/field_command_in_reset_release.patch
+	@if build/checks/test/field_commands/copy/scripts/field_commands.sh designs/acl_classifier.json \
+		$(CURDIR)/build/checks/test/field_commands/runs > build/checks/test/field_commands.log 2>&1; then \
+		echo "the field command check passed a command in the second cycle after reset"; exit 1; fi
+	@grep -q "^test=resets: FAIL" build/checks/test/field_commands.log && \
+		grep -q "cfg_valid 1 in the second cycle with rst_n high" build/checks/test/field_commands.log || \
+		{ cat build/checks/test/field_commands.log; echo "the field command check did not report the command"; exit 1; }
+	@echo "field commands: the command that tests/faults/field_command_in_reset_release.patch holds through a reset is reported"
 	@if $(PYTHON) scripts/targets.py --level acl_classifier --def tests/cases/targets_bad/top.def \
 		--lef tests/cases/targets_bad/blocks.lef --lef views/droop_temp_sensor.lef > build/checks/test/targets.log; then \
 		echo "the target check passed a faulty top"; exit 1; fi

@@ -152,3 +152,11 @@ fails = "bench:run/test=rules"
 [[fault]]
 patch = "tests/faults/s4_commit_ignores_old_pending.patch"
 fails = "bench:run/test=commit"
+
+# A field command in the second cycle out of reset, which the partition
+# drops. Only a check inside the design sees it, and the bench may not reach
+# there, so the own check that binds one to every partition catches it.
+[[fault]]
+patch = "tests/faults/field_command_in_reset_release.patch"
+command = "scripts/field_commands.sh designs/acl_classifier.json"
+says = "in the second cycle with rst_n high, where the partition drops commands"

@@ -140,9 +140,10 @@ flat-timing-eco1:
 
 # own checks on the patched top: scan shift through every chain of its
 # routed netlist, four states on its RTL, and its layout targets
-check-own: check-scan-acl_classifier_eco1 check-four-state-eco1 check-targets-acl_classifier_eco1
+check-own: check-scan-acl_classifier_eco1 check-four-state-eco1 check-targets-acl_classifier_eco1 \
+	check-field-commands-eco1
 .PHONY: check-netlist-acl_classifier_eco1 check-scan-acl_classifier_eco1 check-four-state-eco1 \
-	check-targets-acl_classifier_eco1
+	check-targets-acl_classifier_eco1 check-field-commands-eco1
 
 check-netlist-acl_classifier_eco1: $(ECO1_DIR)/final/acl_classifier.gds
 	@mkdir -p build/checks/acl_classifier_eco1
@@ -164,6 +165,9 @@ check-four-state-eco1: eco1-sources
 		for model in fakeram7_64x256 fakeram7_128x64 fakeram_256x64 fakeram_256x128 fakeram7_256x32 droop_temp_sensor; do \
 			echo tb/models/$$model.sv; done; } > build/checks/acl_classifier_eco1/four_state.f
 	scripts/four_state.sh files build/checks/acl_classifier_eco1/four_state.f build/checks/four_state/eco1
+
+check-field-commands-eco1: eco1-sources
+	scripts/field_commands.sh designs/acl_classifier_eco1.json
 
 check-targets-acl_classifier_eco1: $(ECO1_DIR)/final/acl_classifier.gds
 	$(PYTHON) scripts/targets.py --level acl_classifier --def $(ECO1_RESULTS)/6_final.def \
