@@ -13,6 +13,20 @@ acl_classifier,setup_slack_ns,0.030145
 acl_classifier,synth_cells,15655
 acl_classifier,timed_endpoints,24688
 acl_classifier,wire_length_um,189502
+acl_classifier_eco1,bench_lookup_mlps,595.2
+acl_classifier_eco1,bench_max_latency_cycles,15
+acl_classifier_eco1,cell_area_um2,3655.89
+acl_classifier_eco1,core_area_um2,94252.6
+acl_classifier_eco1,die_area_um2,97031.4
+acl_classifier_eco1,excepted_endpoints,0
+acl_classifier_eco1,exceptions,4
+acl_classifier_eco1,hold_slack_ns,0.010012
+acl_classifier_eco1,period_ns,0.84
+acl_classifier_eco1,power_mw,200.062
+acl_classifier_eco1,setup_slack_ns,0.026767
+acl_classifier_eco1,synth_cells,15693
+acl_classifier_eco1,timed_endpoints,24688
+acl_classifier_eco1,wire_length_um,189794
 field_search,bench_lookup_mlps,595.2
 field_search,bench_max_latency_cycles,15
 field_search,cell_area_um2,632.859
