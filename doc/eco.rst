@@ -75,6 +75,48 @@ at most; the step fails with any violation left. Only the touched nets'
 wiring is taken from this session and spliced into the edited DEF, so every
 other net keeps its released wiring exactly.
 
+Testbench
+---------
+
+The testbench patch keeps every run of 1.0 and changes the alarm model. The
+expected alarm is computed from the present alarm, the codes last seen in
+``SENSOR_CODE0`` and ``SENSOR_CODE1`` and the thresholds last written, and
+``alarm`` is compared with it in every cycle. While a change is on its way
+through the sensor copies or a register write, each bit may move once, to
+its new value, and must have moved four cycles after the change has settled.
+The sensor run adds these steps after its 1.0 steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Thresholds
+     - What it does
+   * - Walk through the bands
+     - 0x180 and 0x280
+     - moves both codes one code at a time from outside the band to past the
+       set point and back, the droop code falling first and the temperature
+       code rising first
+   * - Ends of the code range
+     - 0, 7, 8, 1015, 1016 and 1023, each for both bits
+     - sets each alarm at the threshold and steps the codes to 1, 7 and 8
+       codes back across it, clamped to the code range, so a band edge
+       outside the range keeps the alarm set
+   * - Threshold writes while set
+     - 0x200 and 0x100, then moved by one and more
+     - writes new thresholds while both alarms are set with their codes
+       inside the band, so the next compare uses the new band
+   * - Core reset while set
+     - 0x200 and 0x100
+     - resets the core while both alarms are set inside their bands, at both
+       phases of the AXI clock, and writes ``DROOP_THRESHOLD`` in the first
+       cycle after the reset. The write either takes effect or is refused, as
+       a read-back shows, and neither alarm comes back on the same codes.
+
+A fault patch, ``tests/faults/eco1_alarm_without_hysteresis.patch``, restores
+the 1.0 compare in the patched copy, and the sign-off's fault step shows that
+``test=sensor`` fails with it.
+
 Sign-off configuration
 ----------------------
 
@@ -96,5 +138,6 @@ It holds:
 The ECO is signed off with every check of the top, its own fault, and the
 flat timing across the patched top and the 1.0 partitions
 (``make flat-timing-eco1``). Its own checks are the scan flush of its routed
-netlist, the four-state reset check on its patched RTL, and the layout
-targets of the top on its DEF.
+netlist, the four-state reset check on its patched RTL, the field command
+check on the patched copy of the bench, and the layout targets of the top on
+its DEF.

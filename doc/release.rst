@@ -1,5 +1,95 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of the ACL classifier is release 1.0 with a hysteresis of 8
+codes on both alarm bits (interface specification, *Sensor and alarm*). It is
+the state of commit 79770ca. The change was made as a functional ECO
+on the routed top of 1.0 (*Functional ECO of release 1.1*), so the partitions
+are those of 1.0, with their layouts, views and sign-off runs, and ``make``
+still rebuilds 1.0 exactly before the ECO. It was built and signed off in one
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
+``build/``, followed by ``make handoff`` (see the run record *Release 1.1: the
+alarm hysteresis ECO*).
+
+Contents
+~~~~~~~~
+
+``make handoff`` builds ``build/handoff/1.1/``. It holds the same kinds of
+files as the 1.0 set below, with the patched top in place of the 1.0 top and
+the 1.0 partitions unchanged, the flat timing reports of the patched top with
+the 1.0 partitions, and a manifest that names commit and runs.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict (release bars)
+     - Setup, SS
+     - Hold, FF
+     - IR drop
+     - Placed cells
+     - Power
+   * - ``field_search`` (1.0)
+     - PASS
+     - +22.9 ps
+     - +7.8 ps
+     - 0.62%
+     - 3,870 (four instances)
+     - 24.3 mW each
+   * - ``xp_cache`` (1.0)
+     - PASS
+     - +72.3 ps
+     - +10.5 ps
+     - 0.78%
+     - 24,656
+     - 76.8 mW
+   * - ``acl_classifier_eco1``
+     - PASS
+     - +26.8 ps
+     - +10.0 ps
+     - 1.45% (VDD)
+     - 23,064 own, 63,200 over all levels
+     - 200.1 mW
+
+The ECO added 98 cells and removed 24 (bounds 98 and 24), rerouted 202 nets
+(bound 206) and moved no cell, and the released placement, clock tree, pins,
+pin order and outline are unchanged. Flat timing of the patched top with the
+1.0 partitions passed in both modes, with setup +31.0 ps at SS and hold
++7.8 ps at FF. The workload still runs at 595.2 M lookups per second with at
+most 15 cycles from header to result. The 1.0 top was signed off again in the
+same run with its 1.0 figures, and the own checks passed on both tops. The
+figures come from the release 1.1 sign-off at commit 79770ca.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The weaknesses of 1.0 below stand, except the field command claim, which is
+now checked. These are new or changed in 1.1:
+
+* The field command check binds a checker into each field partition. The
+  sign-off's bench may not reach inside the design, so the check runs as an
+  own check beside it (``make check-field-commands``), over every run of the
+  bench on the RTL of 1.0 and on the patched copy. It does not run on the
+  netlists.
+* The frozen table lists the 24 swept cells of the 1.0 alarm compare under
+  ``except``. The 104 filler cells that the ECO removed stand in comments
+  beside it, because the sign-off's placement comparison leaves filler out
+  and fails an ``except`` entry that matches no change (seen as "104
+  frozen.except names that match no change").
+* The bound on ``nets_rerouted`` counts the held nets that routing had to
+  open, which the routing step finds and the plan does not.
+* The alarm paths' slack before and after the ECO comes from the flow's own
+  extraction. The sign-off reports give only each corner's worst paths.
+
 Release 1.0
-===========
+-----------
+
 
 Release 1.0 of the ACL classifier is the state of commit eed43c5, with the
 RTL frozen at commit 4373275. It was built and signed off in one
@@ -7,11 +97,11 @@ RTL frozen at commit 4373275. It was built and signed off in one
 ``build/``, followed by ``make handoff`` (see *Release sign-off*).
 
 Contents
---------
+~~~~~~~~
 
-The default ``make handoff`` builds release 1.1. The 1.0 set is rebuilt in
-``build/handoff/1.0/`` by ``make handoff HANDOFF_RELEASE=1.0``, and holds, for
-each of ``field_search``, ``xp_cache`` and ``acl_classifier``:
+The 1.0 set is rebuilt in ``build/handoff/1.0/`` by ``make handoff
+HANDOFF_RELEASE=1.0``, and holds, for each of ``field_search``, ``xp_cache``
+and ``acl_classifier``:
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +132,7 @@ digest, the commit and the run that made it. The integration notes give what
 the chip needs to place, supply, clock and connect the block.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +175,7 @@ Each design review fault patch failed its bench run. The figures come from
 the release sign-off at commit eed43c5.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Mutants: at the release bars only the top's testbench counts, so
   ``field_search`` shows 27 of 30 there. The partition's own bench, an extra
@@ -113,7 +203,7 @@ Known weaknesses
   point per arc.
 
 Open
-----
+~~~~
 
 Nothing is on the pending list. Not part of 1.0: a scan test pattern set
 (the project flushes every chain, but writes no ATPG patterns), metal fill,

@@ -13,6 +13,8 @@ instance, since sign-off's bench may not reach inside the design. A Python
 reference model, written independently from the same documents, checks the
 lookup semantics with worked examples and generates the directed vectors that
 one run replays.
+Release 1.1 patches the bench for the alarm hysteresis, as described in
+*Functional ECO of release 1.1*, section *Testbench*.
 
 .. list-table::
    :header-rows: 1

@@ -38,3 +38,7 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-23,field_search,sign-off,22.9,0.0,7.8,0,0,632.9,make signoff --release from a clean clone of eed43c5: SIGNOFF PASS (runs/release_signoff.rst)
 2026-12-23,xp_cache,sign-off,72.3,0.0,10.5,0,0,3851.9,make signoff --release from a clean clone of eed43c5: SIGNOFF PASS (runs/release_signoff.rst)
 2026-12-23,acl_classifier,sign-off,30.1,0.0,10.0,0,0,3650.4,make signoff --release from a clean clone of eed43c5: SIGNOFF PASS; flat +32.9/+7.8 ps (runs/release_signoff.rst)
+2026-12-23,field_search,sign-off,22.9,0.0,7.8,0,0,632.9,make signoff --release from a clean clone of 79770ca (release 1.1): SIGNOFF PASS (runs/acl_classifier_eco1.rst)
+2026-12-23,xp_cache,sign-off,72.3,0.0,10.5,0,0,3851.9,make signoff --release from a clean clone of 79770ca (release 1.1): SIGNOFF PASS
+2026-12-23,acl_classifier,sign-off,30.1,0.0,10.0,0,0,3650.4,make signoff --release from a clean clone of 79770ca (release 1.1): SIGNOFF PASS; flat +32.9/+7.8 ps
+2026-12-23,acl_classifier_eco1,sign-off,26.8,0.0,10.0,0,0,3655.9,make signoff --release from a clean clone of 79770ca: SIGNOFF PASS; 98 cells added, 24 removed, 202 nets rerouted; flat +31.0/+7.8 ps

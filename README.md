@@ -10,35 +10,45 @@ The droop and temperature sensor is integrated as a black box.
 
 ![Top level, routed](runs/images/acl_classifier_routed.png)
 
-**Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit eed43c5 gave SIGNOFF PASS at `field_search`,
-`xp_cache` and `acl_classifier` under the release bars in one run; flat timing
-across the levels and the own checks passed in the same run, and
-`make handoff` built and read back the hand-off (`runs/release_signoff.rst`,
-`doc/release.rst`). The RTL is frozen at commit 4373275. The pending list is
-empty. See [Targets and results](#targets-and-results).
+**Status: signed off, release 1.1.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit 79770ca gave SIGNOFF PASS at `field_search`,
+`xp_cache`, `acl_classifier` and `acl_classifier_eco1` under the release bars
+in one run; flat timing of both tops and the own checks passed in the same
+run, and `make handoff` built and read back the 1.1 hand-off (run record
+*Release 1.1: the alarm hysteresis ECO*, and *Releases*). Release 1.1 adds a
+hysteresis of 8 codes to both alarm bits, made as a functional ECO on the
+routed top of release 1.0 (*Functional ECO of release 1.1*): 98 cells added, 24 removed, 202
+nets rerouted and no cell moved. The partitions are those of 1.0. Release
+1.0 is commit eed43c5 (RTL frozen at commit 4373275); `make` still rebuilds
+it exactly, and `make handoff HANDOFF_RELEASE=1.0` gives its hand-off. The
+pending list is empty. See [Targets and results](#targets-and-results).
 
 ## Targets and results
 
-The figures come from that release run (commit eed43c5), whose figures
-also stand in `runs/signoff.csv` from the recorded run at commit 1cd0d07 with
-the same layouts, and in `runs/runs.csv`.
+The figures come from the release 1.1 run (commit 79770ca). The top's are
+those of the patched top, `acl_classifier_eco1`, and the 1.0 top's stand
+beside them where they differ. The partitions' figures and the 1.0 top's are
+also those of the release 1.0 run (commit eed43c5), since the same layouts
+were rebuilt. All stand in `runs/signoff.csv` and `runs/runs.csv`.
 
 | Target (specification) | Measured | Level, run |
 |---|---|---|
-| 840 ps at SS, setup uncertainty 25 ps | setup slack +30.1 ps (top), +22.9 ps (field_search), +72.3 ps (xp_cache) | each level's whole sign-off |
-| Hold at FF, 8 ps uncertainty | +10.0 ps (top), +7.8 ps (field_search), +10.5 ps (xp_cache) | the same |
-| Flat timing across the levels, both modes | setup +32.9 ps at SS, hold +7.8 ps at FF, budgets as planned | `make flat-timing` in the release run |
+| 840 ps at SS, setup uncertainty 25 ps | setup slack +26.8 ps (top 1.1; 1.0: +30.1 ps), +22.9 ps (field_search), +72.3 ps (xp_cache) | each level's whole sign-off |
+| Hold at FF, 8 ps uncertainty | +10.0 ps (top 1.1 and 1.0), +7.8 ps (field_search), +10.5 ps (xp_cache) | the same |
+| Flat timing across the levels, both modes | 1.1: setup +31.0 ps at SS, hold +7.8 ps at FF; 1.0: +32.9 ps and +7.8 ps; budgets as planned | `make flat-timing-eco1` and `make flat-timing` in the release run |
+| ECO: the alarm hysteresis on the released top | 98 cells added (at most 98), 24 removed (at most 24), 202 nets rerouted (at most 206), 0 cells moved; placement, clock tree, pins, pin order and outline unchanged | `acl_classifier_eco1` goals and `[frozen]` |
 | 595 M lookups per second | 595.2 Mlps | bench `test=workload` |
 | At most 18 cycles header to result | 15 cycles | bench, every result checked |
 | IR drop VDD and VSS within 3%, sensor rail within 2% | 1.45% VDD at the top, 0.62% and 0.78% in the partitions | whole sign-offs, bumps as sources at the top |
 | SLVT at most 25% of cells | 0% | own target check |
-| About 110,000 placed cells | 63,126 placed over all levels (top 22,990, cache 24,656, four field instances of 3,870) | whole sign-offs; see the plan, section Size |
+| About 110,000 placed cells | 63,200 placed over all levels in 1.1 (top 23,064, cache 24,656, four field instances of 3,870; 1.0 top 22,990) | whole sign-offs; see the plan, section Size |
 | Outline about 2:1, long side west to east | 412.128 x 235.44 um (1.75:1), within the locked 97,040 um2 | top floorplan; `die_area_um2` goal |
 | Starting utilization 54% field, 52% cache | 53.9% and 51.9% at the floorplan | own target check |
 | DRC and LVS | 0 violations, LVS pass at every level | whole sign-off runs |
 | Mutants (release bars, the top's bench) | top 90.0%, field_search 90.0%, xp_cache 96.7% | sign-off mutants step; the field partition's own bench catches 30 of 30 outside the release bars |
 | Review findings R1, R2, R6, R7, R8, cases 1 and 4 | each planted fault fails its named bench run | sign-off faults step |
+| Field command in the second cycle after reset | never sent, in every bench run on the 1.0 RTL and the 1.1 copy; a fault that sends one fails `test=resets` | `make check-field-commands`, sign-off faults step |
+| Alarm hysteresis of 8 codes (1.1) | every bench run passes on the patched RTL and netlists; the 1.0 compare fails `test=sensor` | `acl_classifier_eco1` bench, gatesim and faults steps |
 
 The limiting paths are input ports at every level: `rst_n` into
 `u_result.held_mres_valid` at the top, `lookup_key[9]` into `in_key[9]` in the
@@ -65,9 +75,11 @@ strip set the width. Reaching 2:1 would add about 60 um of empty width, so
 the outline stays as derived (*ACL classifier: design plan*, section
 Floorplan).
 
-Layout pictures of the routed levels from the release run:
+Layout pictures of the routed levels from the release 1.0 run:
 `runs/images/acl_classifier_routed.png`, `runs/images/field_search_routed.png`,
-`runs/images/xp_cache_routed.png`.
+`runs/images/xp_cache_routed.png`; of the patched top and its ECO region from
+the release 1.1 run: `runs/images/acl_classifier_eco1_routed.png`,
+`runs/images/acl_classifier_eco1_region.png`.
 
 Mutants that survive at the release bars, each with a test elsewhere or a
 reason that no port shows it (the verification plan, section Mutants):
@@ -87,10 +99,12 @@ reason that no port shows it (the verification plan, section Mutants):
   the shadow bank).
 
 Still open: the global-route hold repair leaves about 1,100 surplus buffers
-on the AXI to core crossings, the limiting setup paths lose 27 to 50 ps to
-early-clocked input registers, and the reset claim for field commands in the
-second cycle after reset rests on reading. These and the other known
-weaknesses are listed in `doc/release.rst`.
+on the AXI to core crossings, and the limiting setup paths lose 27 to 50 ps
+to early-clocked input registers. The field command check runs beside the
+sign-off's bench, which may not reach inside the design, and the ECO's frozen
+table lists the removed filler in comments, since the sign-off's placement
+comparison leaves filler out. These and the other known weaknesses are
+listed in `doc/release.rst`.
 
 ## Layout of the repository
 
@@ -112,8 +126,8 @@ weaknesses are listed in `doc/release.rst`.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the own
-checks and the flat timing step on their bad inputs and the four-state reset
-check, the sign-off
+checks and the flat timing step on their bad inputs, the four-state reset
+check and the field command check, the sign-off
 command's specification, bench and mutant checks at every level, the main
 partition through global placement with its equivalence proof, and the
 sign-off command's early constraint checks at every level. It ends with a
@@ -126,11 +140,13 @@ Other targets:
 | `make place-LEVEL` | Synthesis through detailed placement of `field_search`, `xp_cache` or `acl_classifier` |
 | `make cts-LEVEL`, `make route-LEVEL` | Clock tree, routing and GDS |
 | `make views-LEVEL` | A partition's LEF and Liberty views for the top |
-| `make check-own` | Scan flush, four-state reset check and layout targets on the current builds |
+| `make check-own` | Scan flush, four-state reset check, field command check and layout targets on the current builds, 1.0 and 1.1 |
+| `make route-acl_classifier_eco1` | The release 1.1 ECO on the routed 1.0 top: patched sources, synthesis, plan, edit, routing of the touched nets, extraction and GDS |
+| `make signoff-acl_classifier_eco1`, `make flat-timing-eco1` | The sign-off of the patched top, and flat timing of it with the 1.0 partitions |
 | `make model` | The cache's protocol models (outside CI) |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command at each level, flat timing across the levels and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Every level of 1.0 from a clean checkout to GDS, then the ECO of 1.1, the sign-off command at each level and for the patched top, flat timing of both tops and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make flat-timing` | Flat timing of the top with the partitions' signed-off netlists and parasitics |
-| `make handoff` | The hand-off folder `build/handoff/` after `make signoff`, with its read-backs |
+| `make handoff` | The hand-off folder `build/handoff/1.1/` after `make signoff`, with its read-backs; `HANDOFF_RELEASE=1.0` gives `build/handoff/1.0/` |
 | `make hold-classes-LEVEL` | Hold buffers of a routed level by the class of path they delay |
 
 `build/` holds every output and is never committed.
