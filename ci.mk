@@ -4,9 +4,12 @@ SIGNOFF ?= signoff
 CI_LEVELS = field_search xp_cache acl_classifier acl_classifier_eco1
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_PARALLEL = $(addprefix function-,$(CI_LEVELS))
+# The four function runs go side by side, and a coverage build of the top's
+# bench takes over 4 GB, so each run is held to two jobs to stay in memory.
+CI_JOBS ?= 2
 CI_SERIAL = model own-checks flow early-field_search early-xp_cache early-acl_classifier early-acl_classifier_eco1
 
-# The three levels' bench and mutant runs take minutes each and start
+# The four levels' bench and mutant runs take minutes each and start
 # first, side by side; the other steps run one after another meanwhile.
 .PHONY: ci
 ci:
@@ -50,7 +53,7 @@ ci-own-checks:
 .PHONY: $(addprefix ci-function-,$(CI_LEVELS))
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	$(if $(filter acl_classifier_eco1,$*),$(MAKE) --no-print-directory eco1-sources)
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION) --out build/ci/signoff-$*
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out build/ci/signoff-$*
 
 # constraints of each level: the placed partition, the others as synthesized;
 # the top is synthesized against the partitions' views from their clock trees
