@@ -227,6 +227,7 @@ test-floorplan-check:
 # the top level keeps its own rules
 -include flow/acl_classifier/top.mk
 -include flow/acl_classifier_eco1/eco.mk
+-include flow/power.mk
 
 # continuous integration and the own checks
 include ci.mk

@@ -1,0 +1,345 @@
+Release 1.2: power recovery by ECO
+==================================
+
+Release 1.2 spends timing slack that no limiting path uses on power, by ECO
+on the routed 1.1 databases of all three levels (method in *Power recovery
+ECO*). This record gives where the power of 1.1 goes, the plan that follows
+from it, and the outcome.
+
+Where the power of release 1.1 goes
+-----------------------------------
+
+The figures below were read from the 1.1 layouts as rebuilt in this
+checkout. The partitions' sign-off runs are the whole runs of 1.0, which 1.1
+did not change. The top's figures come from a run of the power and slack
+checks alone on the 1.1 top (``signoff run signoff/acl_classifier_eco1.toml
+--only power,slack``), which gave the release run's 200.06 mW and setup and
+hold slack. Tables are made by ``make power-breakdown``.
+
+Sign-off power on the sustained workload, at TT (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - ``field_search``
+     - 0.322
+     - 0.265
+     - 0.323
+     - 23.408
+     - 13.340
+     - 0.457
+     - 0.521
+     - 24.318
+   * - ``xp_cache``
+     - 4.018
+     - 7.906
+     - 0.562
+     - 64.284
+     - 44.773
+     - 3.047
+     - 1.450
+     - 76.770
+   * - ``acl_classifier_eco1``
+     - 2.655
+     - 4.691
+     - 0.603
+     - 192.114
+     - 15.462
+     - 2.077
+     - 0.700
+     - 200.062
+
+Macros take 96% of the top's power and 84 to 96% of the partitions'. The
+top's macro group holds the partitions at their own runs' power (four field
+partitions at 24.3 mW and the cache at 76.8 mW), the five SRAMs at the
+2.5 mW each of the limits and the sensor at 0.28 mW. Leakage at TT is under
+1% of every level, and almost all of it is the SRAM views' own.
+
+The sign-off's ``power/instances.tsv`` by cell class (mW at TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``field_search``
+     - ``xp_cache``
+     - ``acl_classifier_eco1``
+   * - clock tree
+     - 0.311
+     - 4.018
+     - 2.641
+   * - clock gates
+     - 0.011
+     - 0
+     - 0.014
+   * - registers
+     - 0.265
+     - 7.906
+     - 4.691
+   * - hold buffers
+     - 0.009
+     - 0.020
+     - 0.038
+   * - other logic
+     - 0.314
+     - 0.542
+     - 0.565
+   * - SRAMs and sensor (instances)
+     - 13.408
+     - 36.784
+     - 10.291
+
+By unit, where a cell with a flat name counts for the first named register,
+clock gate or macro that it feeds: in ``field_search`` the four SRAMs take
+3.36 to 3.41 mW each and the logic 0.78 mW (0.59 in the top module's own
+registers and their cones, 0.18 in ``u_command``). In ``xp_cache`` each of
+the eleven ways takes 3.38 to 3.50 mW, ``u_valid`` 7.47 mW, ``u_pending``
+1.94 mW and the top module's own registers 2.46 mW. At the top,
+``u_engine`` (three rule SRAMs) takes 10.42 mW, ``u_proto_table`` 3.26,
+``u_control`` 1.67 and every other unit under 0.6 mW.
+
+Leakage of each level's own cells (fill, tap and decap cells, SRAMs and
+partitions left out) was read with the flow's extraction at SS (0.63 V,
+100 C) and at TT by ``flow/common/leakage.tcl`` (``make leakage-LEVEL``). All
+1.1 cells are LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (SS, uW)
+     - ``field_search``
+     - ``xp_cache``
+     - ``acl_classifier_eco1``
+   * - clock tree
+     - 2.78 (51 cells)
+     - 7.50 (335)
+     - 17.44 (494)
+   * - clock gates
+     - 0.62 (22)
+     - 0 (0)
+     - 0.73 (26)
+   * - registers
+     - 23.85 (846)
+     - 131.50 (5,319)
+     - 152.44 (5,758)
+   * - hold buffers
+     - 4.07 (527)
+     - 2.36 (291)
+     - 9.71 (2,739)
+   * - other logic
+     - 20.27 (2,424)
+     - 149.45 (18,711)
+     - 119.93 (14,047)
+   * - own cells at SS
+     - 51.59
+     - 290.81
+     - 300.25
+   * - own cells at TT
+     - 5.28
+     - 29.67
+     - 30.80
+
+Leakage at SS is 9.8 times that at TT at every level. Registers and other
+logic hold 85 to 97% of it, so threshold swaps of those two classes decide
+the saving.
+
+The top's 2,739 hold buffers by the class of the path they delay, at FF with
+the flow's constraints (``make hold-classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Mean hold slack (ps)
+   * - register to register, ``s_axi_aclk`` to ``clk``
+     - 1,143
+     - 51.8
+   * - input port to register
+     - 430
+     - 13.0
+   * - register to SRAM
+     - 376
+     - 21.9
+   * - scan path, register to register
+     - 282
+     - 14.6
+   * - partition pin to register
+     - 261
+     - 38.4
+   * - register to register, ``clk``
+     - 129
+     - 21.2
+   * - register to register, ``sensor_clk`` to ``clk``
+     - 109
+     - 54.4
+   * - other (scan from ports and the sensor, ``clk`` to ``s_axi_aclk``)
+     - 9
+     - 25.1 to 59.4
+
+Each buffer's hold slack was also read at FF and SS together, with the
+flow's constraints, which leave ``scan_en`` free and so time the paths of
+both modes (``flow/power_eco/hold.tcl``, ``eco/trials.tsv``). Of the 1,144
+buffers on AXI-to-core crossings, 1,143 lie on paths with 50 to 100 ps of
+hold slack and one on a path with 25 to 50 ps. Of the other 1,595, 229 lie under the 25 ps guard band, 907 between
+25 and 50 ps and 459 between 50 and 100 ps.
+
+The plan
+--------
+
+How the guard bands follow from the 1.1 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every endpoint's slack from the flow's extraction
+(``flow/power_eco/timing.tcl``, one corner a session, each mode's
+constraints) was compared with the sign-off's ``sta.tsv`` of the same mode
+and corner (``scripts/slack_compare.py``), over the endpoints within 100 ps of
+the worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS: sign-off worst
+     - Flow above sign-off, at most
+     - Hold FF: sign-off worst
+     - Flow above sign-off, at most (FF, SS)
+   * - ``field_search``
+     - +22.9 ps
+     - 1.6 ps
+     - +7.8 ps
+     - 5.5, 8.7 ps
+   * - ``xp_cache``
+     - +72.3 ps
+     - 1.2 ps
+     - +10.5 ps
+     - 7.6, 7.7 ps
+   * - ``acl_classifier_eco1``
+     - +26.8 ps
+     - -2.0 ps (the flow reads 11 ps less at the median)
+     - +10.0 ps
+     - 8.7, 13.7 ps
+
+Shift mode gave the same hold figures and setup slack over 1.2 ns at every
+level. A trial swap at ``field_search`` moved the worst setup path, whose
+cells are not swapped, by +0.2 ps and the worst hold at SS by -0.3 ps: that
+is what a swap costs the paths beside it, through the input capacitance that
+the driver sees.
+
+A path through a swapped cell must keep the level's 1.1 worst setup slack,
+so that the worst slack does not move. The setup guard band is that worst
+slack, plus what the flow may read above the sign-off, plus 0.5 ps for the
+paths beside a swap, rounded up to 5 ps. The top's flow reads below the
+sign-off, which leaves 3 ps of room in its figure. The hold guard band of a
+swap is the 1.1 worst hold at FF plus the flow's largest excess at FF or SS,
+rounded up. The top's buffer removal is timed at FF and SS in one session,
+so its guard band takes the larger excess, at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup guard band
+     - Derivation
+     - Hold guard band
+     - Derivation
+   * - ``field_search``
+     - 25 ps
+     - 22.9 + 1.6 + 0.5
+     - 20 ps
+     - 7.8 + 8.7
+   * - ``xp_cache``
+     - 75 ps
+     - 72.3 + 1.2 + 0.5
+     - 20 ps
+     - 10.5 + 7.7
+   * - ``acl_classifier``
+     - 30 ps
+     - 26.8 + 0 + 0.5
+     - 25 ps
+     - 10.0 + 13.7, also the removal's band
+
+Steps at each level
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Changes
+     - Cells kept by rule
+   * - ``field_search``, ``xp_cache``
+     - LVT to RVT swaps only; every wire, via and fill shape stays
+     - clock network, clock gates, cells on port paths, the buffer trees
+       of ``scan_en`` and ``test_mode``, cells on paths under the guard band
+   * - ``acl_classifier``
+     - hold buffers removed and their nets routed again; then LVT to RVT
+       swaps, with the removed buffers' nets on estimated wires
+     - clock network, clock gates, cells on paths under the guard band
+
+The partitions keep the cells on their port paths so that the views, and
+with them the top's timing across the partition pins, barely move. Their
+registers may swap, since the clock-to-output and setup of a register on a
+port path are part of that path. The test ports reach every register, so
+only their buffer trees stay.
+
+The partitions keep their hold buffers. They hold 4.07 and 2.36 uW at SS,
+which the swaps cut to about a third, while removing them would open wires in
+layouts whose every routing layer is otherwise frozen.
+
+Downsizing is not planned. After the swaps the own cells leak 18 to 77 uW at
+SS and 1.6 to 6.9 uW at TT, against 24 to 200 mW of sign-off power, and the
+internal and switching power of combinational cells is 0.3 to 0.6 mW per
+level. A smaller footprint means new placement and routing beside each
+resized cell, which the frozen placement and layers do not allow at the
+partitions, for a gain below 0.1 mW.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The plan steps (swap and hold sessions, before any routing) give these
+figures, and the ECO goals are fixed from them (``scripts/eco2_config.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Swaps (``cells_resized``)
+     - Hold buffers removed
+     - Own leakage at SS, 1.1 to 1.2
+     - ``nets_rerouted``
+   * - ``field_search``
+     - 3,027
+     - 0
+     - 51.6 to 17.9 uW (65.2%)
+     - 0
+   * - ``xp_cache``
+     - 22,106
+     - 0
+     - 290.8 to 77.0 uW (73.5%)
+     - 0
+   * - ``acl_classifier``
+     - 20,488
+     - 1,562, 968 of them on crossings
+     - 300.2 to 66.2 uW (78.0%)
+     - at most 2,445
+
+The top keeps 1,177 hold buffers. Its ``nets_rerouted`` bound is the 802
+input nets that take a removed buffer's loads, plus the 1,562 output nets
+that go, plus one held net for every ten nets routed (81), which routing may
+open beside the new wiring. At the release 1.1 ECO, routing opened 15 held
+nets for 167 routed ones.
+
+The sign-off power should fall by the leakage saved at TT (3.6 uW at
+``field_search``, 22.8 uW at ``xp_cache`` and 25.3 uW at the top) and by the switching power of the removed
+buffers' nets at the top. Slack in every mode should stay within 2 ps of
+1.1, and IR drop no higher.
