@@ -187,12 +187,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Every level from its sources to GDS and views, then each level's whole
 # sign-off, flat timing across the levels and the own checks; then the
-# release 1.1 ECO on the routed top, its sign-off and its flat timing. The
-# partitions run side by side; the top reads their views and their sign-off
-# reports, so it comes after them.
+# release 1.1 ECO on the routed top, its sign-off and its flat timing; then
+# the release 1.2 ECOs on the 1.1 layouts, their sign-offs and flat timing.
+# The partitions run side by side; a top reads their views and their
+# sign-off reports, so it comes after them.
 # Every step runs even when one before it fails, and the target fails if
 # any did.
-SIGNOFF_LEVELS = field_search xp_cache acl_classifier acl_classifier_eco1
+SIGNOFF_LEVELS = field_search xp_cache acl_classifier acl_classifier_eco1 \
+	field_search_eco2 xp_cache_eco2 acl_classifier_eco2
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -201,6 +203,9 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory signoff-acl_classifier_eco1 || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco1 || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-field_search_eco2 signoff-xp_cache_eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-acl_classifier_eco2 || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco2 || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 		$(PYTHON) -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
@@ -227,6 +232,7 @@ test-floorplan-check:
 # the top level keeps its own rules
 -include flow/acl_classifier/top.mk
 -include flow/acl_classifier_eco1/eco.mk
+-include flow/power_eco/eco2.mk
 -include flow/power.mk
 
 # continuous integration and the own checks

@@ -7,7 +7,8 @@ CI_PARALLEL = $(addprefix function-,$(CI_LEVELS))
 # The four function runs go side by side, and a coverage build of the top's
 # bench takes over 4 GB, so each run is held to two jobs to stay in memory.
 CI_JOBS ?= 2
-CI_SERIAL = model own-checks flow early-field_search early-xp_cache early-acl_classifier early-acl_classifier_eco1
+CI_SERIAL = model own-checks flow early-field_search early-xp_cache early-acl_classifier early-acl_classifier_eco1 \
+	lock-eco2
 
 # The four levels' bench and mutant runs take minutes each and start
 # first, side by side; the other steps run one after another meanwhile.
@@ -47,7 +48,7 @@ ci-model:
 # reset check on the RTL and the field command check
 .PHONY: ci-own-checks
 ci-own-checks:
-	$(MAKE) --no-print-directory test-checks test-flat-timing check-four-state-rtl check-field-commands
+	$(MAKE) --no-print-directory test-checks test-flat-timing test-power-compare check-four-state-rtl check-field-commands
 
 # specification checks, bench and mutants at each level
 .PHONY: $(addprefix ci-function-,$(CI_LEVELS))
@@ -76,6 +77,16 @@ ci-early-acl_classifier_eco1:
 	$(MAKE) --no-print-directory synth-acl_classifier_eco1
 	$(SIGNOFF) run signoff/acl_classifier_eco1.toml --early build/acl_classifier_eco1/synth/acl_classifier.v \
 		--out build/ci/early-acl_classifier_eco1
+
+# The release 1.2 configurations have the RTL and bench of field_search,
+# xp_cache and acl_classifier_eco1, whose function runs above cover them,
+# so only their lock and design checks run here.
+.PHONY: ci-lock-eco2
+ci-lock-eco2:
+	$(MAKE) --no-print-directory eco1-sources
+	@status=0; for name in field_search_eco2 xp_cache_eco2 acl_classifier_eco2; do \
+		$(SIGNOFF) run signoff/$$name.toml --only lock,design --out build/ci/signoff-$$name || status=1; \
+	done; exit $$status
 
 # protocol models of the cache, run outside CI
 .PHONY: model
