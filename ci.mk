@@ -48,7 +48,7 @@ ci-model:
 # reset check on the RTL and the field command check
 .PHONY: ci-own-checks
 ci-own-checks:
-	$(MAKE) --no-print-directory test-checks test-flat-timing test-power-compare check-four-state-rtl check-field-commands
+	$(MAKE) --no-print-directory test-checks test-flat-timing test-power-compare test-flat-compare check-four-state-rtl check-field-commands
 
 # specification checks, bench and mutants at each level
 .PHONY: $(addprefix ci-function-,$(CI_LEVELS))

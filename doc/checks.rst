@@ -4,7 +4,7 @@ Design checks outside sign-off
 Sign-off judges timing, layout, equivalence and the testbench, but it does not
 shift data through the scan chains, start a simulation from an unknown state,
 or measure the floorplan targets of the requirements. Three scripts cover
-these, and ``make`` runs them on the current build of each level. Each script
+these, three more judge the power recovery of release 1.2, and ``make`` runs them on the current build of each level. Each script
 prints one line for every item it judges and a closing line, and exits with
 status 1 when an item fails. A missing input, a line it cannot parse or a
 simulation that ends early is a failure too.
@@ -24,12 +24,25 @@ simulation that ends early is a failure too.
    * - ``check-targets-<level>``
      - ``scripts/targets.py``
      - SLVT share, starting utilization, channels and the sensor placement
+   * - ``check-leakage-eco2``
+     - ``flow/common/leakage.tcl``, ``scripts/power_breakdown.py``
+     - Own-cell leakage of each release 1.2 level at SS at least 40% below 1.1's
+   * - ``check-hold-buffers-eco2``
+     - make rule in ``flow/power_eco/eco2.mk``
+     - The routed 1.2 top holds no more hold buffers than the ECO plan keeps
+   * - ``check-flat-eco2``
+     - ``scripts/flat_compare.py``
+     - Each flat timing session of 1.2 within 2 ps of 1.1's worst slack
    * - ``check-own``
      -
      - All of the above
    * - ``test-checks``
      -
      - Each script on an input with known faults, which it must report
+   * - ``test-power-compare``, ``test-hold-buffers-eco2``, ``test-flat-compare``
+     -
+     - The release 1.2 checks on a layout compared with itself, on the 1.1 top
+       and on a flat summary that lost slack, each of which must fail
 
 The latency bound of 18 cycles is judged by sign-off from the figure that the
 testbench prints, so it has no script here.

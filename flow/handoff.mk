@@ -4,22 +4,38 @@
 # input is missing, has changed since its sign-off run, or any verdict is
 # not PASS.
 #
-# Release 1.1, the patched top with the 1.0 partitions, is the default, and
-# HANDOFF_RELEASE=1.0 builds the 1.0 set. Each release has its own views,
-# checks and collection folders, so both sets can be kept.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.2, the power recovery ECO of all three levels, is the default;
+# HANDOFF_RELEASE=1.1 builds the patched top with the 1.0 partitions, and
+# HANDOFF_RELEASE=1.0 the 1.0 set. Each release has its own views, checks
+# and collection folders, so every set can be kept.
+HANDOFF_RELEASE ?= 1.2
 
-# The top's build folder, sign-off run and sign-off configuration of a
-# release share one name. The partitions are the same in every release.
+# The top's sign-off run and configuration of a release share one name.
+# Releases 1.0 and 1.1 share the 1.0 partitions; 1.2 has its own, whose
+# runs carry a suffix and whose builds lie under build/eco2.
 HANDOFF_TOP_RUN.1.0 = acl_classifier
 HANDOFF_TOP_RESULTS.1.0 = $(call results,acl_classifier)
 HANDOFF_FLAT.1.0 = build/flat
 HANDOFF_FLAT_TARGET.1.0 = flat-timing
 
+HANDOFF_TOP_RUN.1.2 = acl_classifier_eco2
+HANDOFF_TOP_BUILD.1.2 = $(ECO2_DIR)/acl_classifier
+HANDOFF_TOP_RESULTS.1.2 = $(ECO2_TOP_RESULTS)
+HANDOFF_FLAT.1.2 = build/flat_eco2
+HANDOFF_FLAT_TARGET.1.2 = flat-timing-eco2
+HANDOFF_PARTITION_SUFFIX.1.2 = _eco2
+HANDOFF_PARTITION_BUILDS.1.2 = $(ECO2_DIR)
+HANDOFF_FLOW_VARIABLES.1.2 = ASAP7_USE_VT='LVT RVT' PARTITION_VIEWS=$(CURDIR)/$(ECO2_DIR) \
+	ADDITIONAL_GDS='$(foreach level,$(ECO2_PARTITIONS),$(CURDIR)/$(ECO2_DIR)/$(level)/final/$(level).gds)'
+
 HANDOFF_TOP_RUN = $(HANDOFF_TOP_RUN.$(HANDOFF_RELEASE))
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_RESULTS.$(HANDOFF_RELEASE))
 HANDOFF_FLAT = $(HANDOFF_FLAT.$(HANDOFF_RELEASE))
 HANDOFF_FLAT_TARGET = $(HANDOFF_FLAT_TARGET.$(HANDOFF_RELEASE))
+HANDOFF_TOP_BUILD = $(or $(HANDOFF_TOP_BUILD.$(HANDOFF_RELEASE)),build/$(HANDOFF_TOP_RUN))
+HANDOFF_PARTITION_SUFFIX = $(HANDOFF_PARTITION_SUFFIX.$(HANDOFF_RELEASE))
+HANDOFF_PARTITION_BUILDS = $(or $(HANDOFF_PARTITION_BUILDS.$(HANDOFF_RELEASE)),build)
+HANDOFF_FLOW_VARIABLES = $(HANDOFF_FLOW_VARIABLES.$(HANDOFF_RELEASE))
 ifeq ($(HANDOFF_TOP_RUN),)
 ifneq ($(filter handoff% test-handoff%,$(MAKECMDGOALS)),)
 $(error hand-off: no release $(HANDOFF_RELEASE))
@@ -29,6 +45,8 @@ endif
 HANDOFF_COLLECT_OUT = build/handoff/$(HANDOFF_RELEASE)
 HANDOFF_COLLECT_WORK = build/handoff_work/$(HANDOFF_RELEASE)
 HANDOFF_COLLECT_INPUTS = --release $(HANDOFF_RELEASE) --signoff build/signoff --top-run $(HANDOFF_TOP_RUN) \
+	--top-build $(HANDOFF_TOP_BUILD) --partition-suffix "$(HANDOFF_PARTITION_SUFFIX)" \
+	--partition-builds $(HANDOFF_PARTITION_BUILDS) \
 	--flat $(HANDOFF_FLAT) --flat-log $(HANDOFF_FLAT).log --flat-target "make $(HANDOFF_FLAT_TARGET)" \
 	--views $(HANDOFF_DIR) --view-checks $(HANDOFF_WORK)/checks
 HANDOFF_COLLECT = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_collect.py
@@ -44,4 +62,5 @@ handoff: handoff-views
 test-handoff-collect: handoff-views
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_cases.py --cases 'tests/cases/handoff_collect_*' \
 		--scratch $(HANDOFF_COLLECT_WORK)/cases --define top_signoff=build/signoff/$(HANDOFF_TOP_RUN) \
+		$(foreach level,field_search xp_cache,--define $(level)_signoff=build/signoff/$(level)$(HANDOFF_PARTITION_SUFFIX)) \
 		-- $(HANDOFF_COLLECT_INPUTS)

@@ -24,7 +24,8 @@ HANDOFF_BUMPS = --pitch 40 --pad 16 --sensor-site 206.06 117.72 --columns 4 --ro
 HANDOFF_ARC_LIMIT = 2
 HANDOFF_PORT_LOAD = 10
 
-handoff_results = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_RESULTS),$(call results,$(1)))
+handoff_results = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_RESULTS),$(HANDOFF_PARTITION_BUILDS)/$(1)/results/asap7/$(1)/$(VARIANT))
+handoff_partition_views = $(HANDOFF_PARTITION_BUILDS)/$(1)/views
 handoff_routed = $(foreach suffix,odb spef v,$(call handoff_results,$(1))/6_final.$(suffix))
 handoff_view = $(HANDOFF_DIR)/$(1)/$(1)
 handoff_blocks = $(if $(filter $(HANDOFF_TOP),$(1)),$(foreach block,$(HANDOFF_PARTITIONS) $(HANDOFF_SENSOR),$(CURDIR)/$(call handoff_view,$(block))))
@@ -34,7 +35,7 @@ handoff_blocks = $(if $(filter $(HANDOFF_TOP),$(1)),$(foreach block,$(HANDOFF_PA
 handoff_run = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(HANDOFF_WORK)/$(1) \
 	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(HANDOFF_THREADS) OPENROAD_EXE=$(PNR_EXE) \
-	RUN_SCRIPT=$(CURDIR)/$(HANDOFF_SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(3) \
+	RUN_SCRIPT=$(CURDIR)/$(HANDOFF_SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(3) $(HANDOFF_FLOW_VARIABLES) \
 	HANDOFF_BLOCKS='$(call handoff_blocks,$(1))' \
 	HANDOFF_DATABASE=$(CURDIR)/$(call handoff_results,$(1))/6_final.odb \
 	HANDOFF_SPEF=$(CURDIR)/$(call handoff_results,$(1))/6_final.spef \
@@ -44,7 +45,7 @@ handoff_run = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 # are no prerequisites: a stamp per level holds their digests and
 # changes with them, and a missing or stale one fails the target.
 handoff_inputs = $(call handoff_routed,$(1)) \
-	$(if $(filter $(HANDOFF_PARTITIONS),$(1)),$(foreach suffix,.lef $(HANDOFF_CORNERS:%=_%.lib),build/$(1)/views/$(1)$(suffix)))
+	$(if $(filter $(HANDOFF_PARTITIONS),$(1)),$(foreach suffix,.lef $(HANDOFF_CORNERS:%=_%.lib),$(call handoff_partition_views,$(1))/$(1)$(suffix)))
 handoff_stamp = $(HANDOFF_WORK)/inputs/$(1).stat
 
 define handoff_input_rules
@@ -66,11 +67,11 @@ handoff_scripts = $(addprefix $(HANDOFF_SCRIPTS)/,$(1))
 define handoff_partition_rules
 $(call handoff_view,$(1)).lef: $(call handoff_stamp,$(1))
 	@mkdir -p $$(@D)
-	cp build/$(1)/views/$(1).lef $$@
+	cp $(call handoff_partition_views,$(1))/$(1).lef $$@
 
 $(call handoff_view,$(1))_%.lib: $(call handoff_stamp,$(1))
 	@mkdir -p $$(@D)
-	cp build/$(1)/views/$(1)_$$*.lib $$@
+	cp $(call handoff_partition_views,$(1))/$(1)_$$*.lib $$@
 endef
 $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition_rules,$(level))))
 

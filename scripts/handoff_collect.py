@@ -424,7 +424,7 @@ def power(collection, level, report, run_dir, made_by):
 
 # constraints and views of the hand-off views step
 
-def handoff_views(collection, level, views_dir, checks_dir):
+def handoff_views(collection, level, views_dir, checks_dir, build):
     made_by = "make handoff-views"
     for mode in MODES:
         for corner in LIBRARY_CORNERS:
@@ -436,7 +436,7 @@ def handoff_views(collection, level, views_dir, checks_dir):
         if level == TOP:
             collection.copy(f"{views_dir}/{level}/{name}", f"{level}/{name}", made_by)
         else:
-            same_file(collection, f"{views_dir}/{level}/{name}", f"build/{level}/views/{name}")
+            same_file(collection, f"{views_dir}/{level}/{name}", f"{build}/views/{name}")
 
 
 def same_file(collection, copy, original):
@@ -478,6 +478,10 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--top-run", default=TOP,
                         help="the top's build folder, sign-off configuration and sign-off run, by name")
+    parser.add_argument("--top-build", help="the top's build folder; default: build/ and the top's run")
+    parser.add_argument("--partition-suffix", default="",
+                        help="appended to a partition's name to give its sign-off run")
+    parser.add_argument("--partition-builds", default="build", help="the folder of the partitions' builds")
     parser.add_argument("--flat", default="build/flat")
     parser.add_argument("--flat-log", default="build/flat.log")
     parser.add_argument("--flat-target", default="make flat-timing", help="what wrote the flat run")
@@ -504,11 +508,12 @@ def main():
     modified = len(changes.splitlines()) if changes is not None else None
 
     # sign-off runs, and the builds that they judged
-    names = {level: args.top_run if level == TOP else level for level in LEVELS}
+    names = {level: args.top_run if level == TOP else level + args.partition_suffix for level in LEVELS}
     run_dirs = {level: f"{args.signoff}/{names[level]}" for level in LEVELS}
-    builds = {level: f"build/{names[level]}" for level in LEVELS}
+    builds = {level: f"{args.partition_builds}/{level}" for level in PARTITIONS}
+    builds[TOP] = args.top_build or f"build/{args.top_run}"
     # a patched top's run reads the bench from the copy under its build
-    bench = BENCH + (f"{builds[TOP]}/src/tb/",)
+    bench = BENCH + (f"{builds[TOP]}/src/tb/", "build/acl_classifier_eco1/src/tb/")
     reports = {level: read_report(collection, level, run_dirs[level]) for level in LEVELS}
     runs = {}
     notes = []
@@ -545,9 +550,10 @@ def main():
         if level in PARTITIONS:
             top_start = reports[TOP].get("start") if reports.get(TOP) else None
             for name in [f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in LIBRARY_CORNERS]:
-                collection.copy(f"build/{level}/views/{name}", f"{level}/{name}", f"make views-{level}")
-                not_after(collection, f"build/{level}/views/{name}", top_start, TOP)
-        handoff_views(collection, level, args.views, args.view_checks)
+                made_by = f"make views-{level}" if names[level] == level else f"make route-{names[level]}"
+                collection.copy(f"{build}/views/{name}", f"{level}/{name}", made_by)
+                not_after(collection, f"{build}/views/{name}", top_start, TOP)
+        handoff_views(collection, level, args.views, args.view_checks, build)
 
         # parasitics at each extraction corner
         for corner in SPEF_CORNERS:
@@ -578,7 +584,7 @@ def main():
 
     # picture of the top's drop
     if not args.no_picture and reports.get(TOP):
-        lefs = [f"build/{level}/views/{level}.lef" for level in PARTITIONS] + [f"views/{SENSOR}.lef"]
+        lefs = [f"{builds[level]}/views/{level}.lef" for level in PARTITIONS] + [f"views/{SENSOR}.lef"]
         lefs += sorted(glob.glob(os.path.join(flow_home, "platforms/asap7/lef/fakeram*.lef")))
         for net in SUPPLIES[TOP]:
             if (TOP, net) in ir_results:
@@ -599,7 +605,7 @@ def main():
 
     # manifest
     header = [
-        f"release\t{args.release}, with the top of {builds[TOP]}",
+        f"release\t{args.release}, with the top of {builds[TOP]} and the partitions of {args.partition_builds}",
         f"commit\t{describe}",
         f"revision\t{revision}",
         f"tree\t{'unknown' if modified is None else 'dirty, %d tracked files changed' % modified if modified else 'clean'}",

@@ -241,3 +241,18 @@ $(ECO2_DIR)/acl_classifier/final/acl_classifier_routed.png: $(ECO2_DIR)/acl_clas
 .PHONY: picture-eco2
 picture-eco2: $(foreach level,$(ECO2_LEVELS),$(ECO2_DIR)/$(level)/final/$(level)_vt.png) \
 	$(ECO2_DIR)/acl_classifier/final/acl_classifier_routed.png
+
+# flat timing of 1.2 against 1.1, each session's worst slack within 2 ps
+check-own: check-flat-eco2
+.PHONY: check-flat-eco2 test-flat-compare
+check-flat-eco2:
+	$(PYTHON) scripts/flat_compare.py --before build/flat_eco1/summary.txt --after build/flat_eco2/summary.txt
+
+# the comparison must fail a summary that lost slack or a session
+test-flat-compare:
+	@if $(PYTHON) scripts/flat_compare.py --before tests/cases/flat_compare/before.txt \
+		--after tests/cases/flat_compare/after.txt > build/flat_compare_bad.log; then \
+		cat build/flat_compare_bad.log; echo "the flat comparison passed a worse summary"; exit 1; fi
+	@while read -r line; do grep -q -F -- "$$line" build/flat_compare_bad.log || \
+		{ cat build/flat_compare_bad.log; echo "not reported: $$line"; exit 1; }; done < tests/cases/flat_compare/expected.txt
+	@echo "flat compare: tests/cases/flat_compare fails as expected"
