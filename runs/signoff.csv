@@ -41,6 +41,20 @@ field_search,setup_slack_ns,0.02292
 field_search,synth_cells,2985
 field_search,timed_endpoints,5174
 field_search,wire_length_um,63174.2
+field_search_eco2,bench_lookup_mlps,595.2
+field_search_eco2,bench_max_latency_cycles,15
+field_search_eco2,cell_area_um2,632.859
+field_search_eco2,core_area_um2,6856.57
+field_search_eco2,die_area_um2,11117.2
+field_search_eco2,excepted_endpoints,0
+field_search_eco2,exceptions,4
+field_search_eco2,hold_slack_ns,0.009117
+field_search_eco2,period_ns,0.84
+field_search_eco2,power_mw,24.2911
+field_search_eco2,setup_slack_ns,0.023277
+field_search_eco2,synth_cells,2985
+field_search_eco2,timed_endpoints,5174
+field_search_eco2,wire_length_um,63174.2
 xp_cache,bench_lookup_mlps,595.2
 xp_cache,bench_max_latency_cycles,15
 xp_cache,cell_area_um2,3851.9
@@ -55,3 +69,17 @@ xp_cache,setup_slack_ns,0.072258
 xp_cache,synth_cells,22032
 xp_cache,timed_endpoints,22774
 xp_cache,wire_length_um,239646
+xp_cache_eco2,bench_lookup_mlps,595.2
+xp_cache_eco2,bench_max_latency_cycles,15
+xp_cache_eco2,cell_area_um2,3851.9
+xp_cache_eco2,core_area_um2,21088.5
+xp_cache_eco2,die_area_um2,22462.1
+xp_cache_eco2,excepted_endpoints,0
+xp_cache_eco2,exceptions,4
+xp_cache_eco2,hold_slack_ns,0.010241
+xp_cache_eco2,period_ns,0.84
+xp_cache_eco2,power_mw,76.4436
+xp_cache_eco2,setup_slack_ns,0.0724
+xp_cache_eco2,synth_cells,22032
+xp_cache_eco2,timed_endpoints,22774
+xp_cache_eco2,wire_length_um,239646
