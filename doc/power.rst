@@ -37,6 +37,10 @@ Stages
      - all
      - ``6_0_released`` (partitions) or ``6_1_hold`` (top)
      - the swapped database and ``eco/swaps.tsv``
+   * - Shift-mode take-back (``shift.tcl``)
+     - top
+     - the database swapped at SS
+     - swaps on shift-mode paths under the top's shift guard band undone
    * - Routing (``route.tcl``)
      - top
      - the swapped database
@@ -72,6 +76,15 @@ paths, are never tried. A second session at FF undoes each swap for a moment
 to read the hold slack it had, and takes back any swap that lowered it under
 the hold guard band. Each corner has a session of its own because the FF
 views of the RVT XOR and XNOR cells carry arcs that the SS views lack.
+
+The functional period bounds both modes' paths, except where a mode's port
+budgets differ. The top's shift-mode budget leaves 2.5 ns outside each port
+against 0.42 to 0.76 ns in functional mode, so its AXI port paths have less
+slack in shift mode than the functional timing suggests. At the top a
+session with the shift-mode constraints at SS therefore takes back, lowest
+slack first, every swap whose cell lies on a shift path under the shift
+guard band (``flow/power_eco/top_config.mk``). The partitions keep their port
+paths, so they need no such step.
 
 Hold buffers
 ------------

@@ -1,12 +1,14 @@
 # Release 1.2: power recovery as ECOs on the routed 1.1 layouts. The
 # partitions only swap threshold flavours; the top also loses hold buffers.
 include flow/power_eco/config.mk
+include flow/power_eco/top_config.mk
 include tools/eco2.mk
 
 ECO2_DIR = build/eco2
 ECO2_PARTITIONS = field_search xp_cache
 ECO2_SCRIPTS = flow/power_eco/swap.tcl flow/power_eco/views.tcl flow/power_eco/config.mk tools/eco2_cones.tcl
-ECO2_TOP_SCRIPTS = $(ECO2_SCRIPTS) flow/power_eco/hold.tcl flow/power_eco/route.tcl flow/power_eco/layout_db.tcl
+ECO2_TOP_SCRIPTS = $(ECO2_SCRIPTS) flow/power_eco/hold.tcl flow/power_eco/shift.tcl flow/power_eco/route.tcl \
+	flow/power_eco/layout_db.tcl flow/power_eco/top_config.mk
 eco2_results = $(ECO2_DIR)/$(1)/results/asap7/$(1)/base
 eco2_reports = $(ECO2_DIR)/$(1)/reports/asap7/$(1)/base
 
@@ -31,13 +33,19 @@ eco2_swap = \
 		SWAP_KEEP_BOUNDARY=$(KEEP_BOUNDARY.$(1)) SWAP_KEPT=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/kept.tsv \
 		SWAP_LIST=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/swaps.tsv \
 		SWAP_OUT=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_slow.odb,swap,swap_slow); \
-	$(call eco2_run,$(1),$(2) SWAP_CORNER=fast SWAP_ODB=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_slow.odb \
+	$(if $(SHIFT_GUARD.$(1)),$(call eco2_run,$(1),$(2) SWAP_ODB=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_slow.odb \
+		SWAP_SDC=$(CURDIR)/sdc/$(1).shift.sdc SWAP_SPEF=$(CURDIR)/$(call eco2_results,$(1))/$(3).spef \
+		SWAP_SHIFT_GUARD_PS=$(SHIFT_GUARD.$(1)) SWAP_LIST=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/swaps.tsv \
+		SWAP_UNDONE=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/undone_shift.tsv \
+		SWAP_OUT=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_shift.odb,shift,swap_shift);) \
+	$(call eco2_run,$(1),$(2) SWAP_CORNER=fast \
+		SWAP_ODB=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_$(if $(SHIFT_GUARD.$(1)),shift,slow).odb \
 		SWAP_SDC=$(CURDIR)/sdc/$(1).sdc SWAP_SPEF=$(CURDIR)/$(call eco2_results,$(1))/$(3).spef \
 		SWAP_SETUP_GUARD_PS=$(SETUP_GUARD.$(1)) SWAP_HOLD_GUARD_PS=$(HOLD_GUARD.$(1)) \
 		SWAP_KEEP_BOUNDARY=$(KEEP_BOUNDARY.$(1)) SWAP_LIST=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/swaps.tsv \
 		SWAP_UNDONE=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/undone.tsv \
 		SWAP_OUT=$(CURDIR)/$(call eco2_results,$(1))/$(4).odb SWAP_DEF=$(CURDIR)/$(call eco2_results,$(1))/$(4).def,swap,swap_fast); \
-	grep -h "FLW-098" $(ECO2_DIR)/$(1)/eco/swap_slow.log $(ECO2_DIR)/$(1)/eco/swap_fast.log
+	grep -h "FLW-098" $(ECO2_DIR)/$(1)/eco/swap_*.log
 
 # extraction, final report, GDS and the files at the paths of the
 # level's sign-off configuration
