@@ -7,7 +7,7 @@ include tools/eco2.mk
 ECO2_DIR = build/eco2
 ECO2_PARTITIONS = field_search xp_cache
 ECO2_SCRIPTS = flow/power_eco/swap.tcl flow/power_eco/views.tcl flow/power_eco/config.mk tools/eco2_cones.tcl
-ECO2_TOP_SCRIPTS = $(ECO2_SCRIPTS) flow/power_eco/hold.tcl flow/power_eco/shift.tcl flow/power_eco/route.tcl \
+ECO2_TOP_SCRIPTS = $(ECO2_SCRIPTS) flow/power_eco/hold.tcl flow/power_eco/take_back.tcl flow/power_eco/route.tcl \
 	flow/power_eco/layout_db.tcl flow/power_eco/top_config.mk
 eco2_results = $(ECO2_DIR)/$(1)/results/asap7/$(1)/base
 eco2_reports = $(ECO2_DIR)/$(1)/reports/asap7/$(1)/base
@@ -35,11 +35,16 @@ eco2_swap = \
 		SWAP_OUT=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_slow.odb,swap,swap_slow); \
 	$(if $(SHIFT_GUARD.$(1)),$(call eco2_run,$(1),$(2) SWAP_ODB=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_slow.odb \
 		SWAP_SDC=$(CURDIR)/sdc/$(1).shift.sdc SWAP_SPEF=$(CURDIR)/$(call eco2_results,$(1))/$(3).spef \
-		SWAP_SHIFT_GUARD_PS=$(SHIFT_GUARD.$(1)) SWAP_LIST=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/swaps.tsv \
+		TAKE_BACK_GUARD_PS=$(SHIFT_GUARD.$(1)) TAKE_BACK_SCOPE=all SWAP_LIST=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/swaps.tsv \
 		SWAP_UNDONE=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/undone_shift.tsv \
-		SWAP_OUT=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_shift.odb,shift,swap_shift);) \
+		SWAP_OUT=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_shift.odb,take_back,swap_shift); \
+	$(call eco2_run,$(1),$(2) SWAP_ODB=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_shift.odb \
+		SWAP_SDC=$(CURDIR)/sdc/$(1).sdc SWAP_SPEF=$(CURDIR)/$(call eco2_results,$(1))/$(3).spef \
+		TAKE_BACK_GUARD_PS=$(CROSSING_GUARD.$(1)) TAKE_BACK_SCOPE=boundary \
+		SWAP_LIST=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/swaps.tsv SWAP_UNDONE=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/undone_crossing.tsv \
+		SWAP_OUT=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_crossing.odb,take_back,swap_crossing);) \
 	$(call eco2_run,$(1),$(2) SWAP_CORNER=fast \
-		SWAP_ODB=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_$(if $(SHIFT_GUARD.$(1)),shift,slow).odb \
+		SWAP_ODB=$(CURDIR)/$(call eco2_results,$(1))/6_2_swap_$(if $(SHIFT_GUARD.$(1)),crossing,slow).odb \
 		SWAP_SDC=$(CURDIR)/sdc/$(1).sdc SWAP_SPEF=$(CURDIR)/$(call eco2_results,$(1))/$(3).spef \
 		SWAP_SETUP_GUARD_PS=$(SETUP_GUARD.$(1)) SWAP_HOLD_GUARD_PS=$(HOLD_GUARD.$(1)) \
 		SWAP_KEEP_BOUNDARY=$(KEEP_BOUNDARY.$(1)) SWAP_LIST=$(CURDIR)/$(ECO2_DIR)/$(1)/eco/swaps.tsv \
