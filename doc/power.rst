@@ -37,10 +37,12 @@ Stages
      - all
      - ``6_0_released`` (partitions) or ``6_1_hold`` (top)
      - the swapped database and ``eco/swaps.tsv``
-   * - Shift-mode take-back (``shift.tcl``)
+   * - Take-backs (``take_back.tcl``)
      - top
      - the database swapped at SS
-     - swaps on shift-mode paths under the top's shift guard band undone
+     - swaps undone on shift-mode paths under the shift guard band, then on
+       paths through partition pins and the top's ports under the
+       crossing guard band
    * - Routing (``route.tcl``)
      - top
      - the swapped database
@@ -83,8 +85,14 @@ against 0.42 to 0.76 ns in functional mode, so its AXI port paths have less
 slack in shift mode than the functional timing suggests. At the top a
 session with the shift-mode constraints at SS therefore takes back, lowest
 slack first, every swap whose cell lies on a shift path under the shift
-guard band (``flow/power_eco/top_config.mk``). The partitions keep their port
-paths, so they need no such step.
+guard band (``flow/power_eco/top_config.mk``).
+
+Flat timing of the three levels reads paths through the partition pins and
+the top's ports up to 15 ps below the top's own timing, since it counts port
+delays from a register at the mean arrival of all levels' registers and
+reads the partitions' cells instead of their views. A second session, at the
+functional period, takes back every swap on such a path under the crossing
+guard band. The partitions keep their port paths, so they need neither step.
 
 Hold buffers
 ------------

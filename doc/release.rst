@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with less power: every level's layout was
+changed by ECO on its routed 1.1 database (*Power recovery ECO*), without
+changing function, clock trees, pins, outlines or the partitions' port
+budgets. LVT cells with slack to spare became RVT cells of the same
+footprint at all three levels, and the top lost the hold buffers whose paths
+keep the hold guard band without them. ``make`` still rebuilds 1.0 and 1.1
+exactly before the 1.2 ECOs, and ``make handoff`` hands off 1.2. The figures
+below come from each level's whole sign-off in the working build at the
+commit that records them (run record *Release 1.2: power recovery by ECO*);
+the release run from a clean clone is still to be made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, SS
+     - Hold, FF
+     - IR drop
+     - Power
+     - Own leakage at SS
+   * - ``field_search_eco2``
+     - PASS
+     - +23.3 ps
+     - +9.1 ps
+     - 0.62%
+     - 24.29 mW each
+     - 17.93 uW (-65.2%)
+   * - ``xp_cache_eco2``
+     - PASS
+     - +72.4 ps
+     - +10.2 ps
+     - 0.78%
+     - 76.44 mW
+     - 76.96 uW (-73.5%)
+   * - ``acl_classifier_eco2``
+     - PASS
+     - +39.2 ps
+     - +11.8 ps
+     - 1.44% (VDD)
+     - 199.39 mW
+     - 75.13 uW (-75.0%)
+
+The top removed 1,562 of its 2,739 hold buffers, 968 of them on AXI-to-core
+crossings, and rerouted 2,364 nets; no cell moved. The partitions changed no
+wire. Flat timing across the three levels gave setup +30.8 ps at SS and hold
++11.7 ps at FF, within 2 ps of 1.1 in every session.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of 1.1 stand. These are new in 1.2:
+
+* The swaps and the buffer removal were judged with the flow's extraction.
+  The guard bands cover the gap to the sign-off seen on the 1.1 layouts, and
+  at the top two take-back steps cover shift-mode budgets and the gap to
+  flat timing, both of which the first top run showed.
+* A partition's port budgets are timed from the register at the mean clock
+  arrival, which the swaps moved. The cache's input hold at FF lost up to
+  1.8 ps though no cell of those paths changed.
+* The sign-off power fell by 0.68 mW at the top (0.3%), since macros take
+  96% of it: the SRAMs at the limits' figures and the partitions at their
+  own runs'. Leakage at SS, which the
+  sign-off does not measure, fell by 65 to 75%.
+
 Release 1.1
 -----------
 

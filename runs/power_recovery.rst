@@ -343,3 +343,282 @@ The sign-off power should fall by the leakage saved at TT (3.6 uW at
 ``field_search``, 22.8 uW at ``xp_cache`` and 25.3 uW at the top) and by the switching power of the removed
 buffers' nets at the top. Slack in every mode should stay within 2 ps of
 1.1, and IR drop no higher.
+
+Outcome
+-------
+
+The ECO steps of every level were built in this checkout (``make
+route-field_search_eco2 route-xp_cache_eco2 route-acl_classifier_eco2``) and
+each level then ran its whole sign-off. The figures in this section come from
+those runs.
+
+The partitions' steps gave exactly the plan's figures. The top's first
+sign-off and a flat run showed two misses that the plan had not foreseen,
+and two take-back steps were added to the top's ECO before its final run:
+
+* Shift-mode setup at SS came to 1.731 ns against 1.913 ns in 1.1 (goal at
+  least 1.911). The swaps were judged at the functional period, but the
+  shift-mode budget of 2.5 ns outside each port leaves the AXI port paths
+  less slack in that mode (``s_axi_aresetn`` into ``s_axi_rdata``, per
+  the run record *Closure: the limiting paths*). A session with the shift-mode constraints now takes
+  back every swap on a shift path under 1,915 ps: 39 swaps, among them
+  ``u_control.u_axi.s_axi_rdata[0]`` and the input buffer of its port.
+* Flat timing read the top's ``scan_out[1]`` path from
+  ``u_control.u_axi.access_error`` at +27.7 ps, against +31.0 ps for the
+  worst flat path of 1.1. Flat timing counts port delays from a register
+  inside a partition, at the mean arrival of all registers, and reads the
+  partitions' cells rather than their views, so paths through the top's
+  ports and the partition pins read up to 15 ps below the top's own timing
+  (``scan_out[6]``, ``[7]`` and ``[1]`` read 9.4, 14.8 and 6.6 ps lower). A
+  session at the functional period now takes back every swap on such a path
+  under 45 ps: 306 swaps.
+
+The FF session then took back 203 swaps for hold, and 20,073 swaps remain
+(plan: 20,488). The bound on ``cells_resized`` was fixed again from the
+revised lists before the top's final routing, as every bound is.
+
+At the top, routing of the 802
+merged nets left no violation in its first round, so no held net was opened
+(``[INFO] 21325 nets held as special nets, 802 nets to route``, then ``0
+routing violations left``).
+
+The flow's own timing of the 1.1 and 1.2 tops, each corner in a session of
+its own (``flow/power_eco/timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, 1.1 to 1.2
+     - Hold, 1.1 to 1.2
+     - Hold endpoints under 25 ps
+   * - func, SS
+     - +18.9 to +26.3 ps
+     - +26.3 to +31.3 ps
+     - 0 to 0
+   * - func, FF
+     - +182.3 to +183.1 ps
+     - +10.3 to +11.9 ps
+     - 5,868 to 3,106
+   * - shift, SS
+     - +1,900.5 to +1,716.3 ps
+     - +26.3 to +31.3 ps
+     - 0 to 0
+   * - shift, FF
+     - +2,171.1 to +2,109.1 ps
+     - +10.3 to +11.9 ps
+     - 5,868 to 3,106
+
+In the hold step, with the flow's constraints at both corners, the removals
+raised the worst setup slack from +17.9 to +35.1 ps, and the swaps then took
+it to +29.9 ps, the guard band. The swaps put more delay into the hold paths
+than the removals took out. Shift-mode setup at SS falls from 1,900.5 to
+1,716.3 ps, which leaves over 1.7 ns.
+
+Sign-off of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/field_search_eco2.toml`` and ``xp_cache_eco2.toml``
+(with ``--record``, which wrote their rows of ``runs/signoff.csv``) gave
+SIGNOFF PASS, 29 and 30 checks passed. The ``[frozen]`` table passed every
+item, M1 to M6 and V1 to V5 included, so no wire, via or fill shape changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``field_search`` 1.1
+     - ``field_search_eco2``
+     - ``xp_cache`` 1.1
+     - ``xp_cache_eco2``
+   * - ``power_mw`` (TT)
+     - 24.318
+     - 24.291
+     - 76.770
+     - 76.444
+   * - leakage, TT (mW, SRAMs included)
+     - 0.521
+     - 0.517
+     - 1.450
+     - 1.426
+   * - setup, func SS
+     - +22.9 ps
+     - +23.3 ps
+     - +72.3 ps
+     - +72.4 ps
+   * - hold, func FF
+     - +7.8 ps
+     - +9.1 ps
+     - +10.5 ps
+     - +10.2 ps
+   * - hold, func SS
+     - +27.8 ps
+     - +27.7 ps
+     - +24.2 ps
+     - +24.2 ps
+   * - setup, shift SS
+     - +1,270.9 ps
+     - +1,271.3 ps
+     - +1,320.3 ps
+     - +1,320.4 ps
+   * - IR drop
+     - 0.62%
+     - 0.62%
+     - 0.78%
+     - 0.78%
+   * - ``cells_resized``
+     -
+     - 3,027 (at most 3,027)
+     -
+     - 22,106 (at most 22,106)
+   * - ``cells_added``, ``removed``, ``moved``, ``nets_rerouted``
+     -
+     - 0, 0, 0, 0
+     -
+     - 0, 0, 0, 0
+
+Shift-mode hold equals functional hold at every level. The cache's hold at
+FF fell by 0.3 ps: the port budget's reference register moved with the mean
+clock arrival (*Power recovery ECO*, *Known limits*). Its sign-off power fell
+by 0.33 mW, most of it internal power of the swapped registers, and the field
+partition's by 0.03 mW.
+
+Own-cell leakage, from ``make check-leakage-eco2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS, 1.1 to 1.2
+     - TT, 1.1 to 1.2
+     - Cells LVT / RVT
+   * - ``field_search``
+     - 51.59 to 17.93 uW (65.2%)
+     - 5.28 to 1.64 uW
+     - 843 / 3,027
+   * - ``xp_cache``
+     - 290.81 to 76.96 uW (73.5%)
+     - 29.67 to 6.85 uW
+     - 2,550 / 22,106
+   * - ``acl_classifier``
+     - 300.25 to 75.13 uW (75.0%)
+     - 30.80 to 6.49 uW
+     - 1,429 / 20,073
+
+What is left at SS is mostly the kept cells: the clock network (2.78, 7.50
+and 17.44 uW, unchanged) and the cells on port paths of the partitions.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/acl_classifier_eco2.toml --record`` on the final top,
+with the ECO'd partitions' views, GDS and sign-off runs, gave SIGNOFF PASS,
+31 checks passed, goals 16 of 16. The first run, before the take-backs,
+failed only the goal on shift-mode setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``acl_classifier_eco1`` (1.1)
+     - ``acl_classifier_eco2`` (1.2)
+   * - ``power_mw`` (TT, partitions at their own runs)
+     - 200.062
+     - 199.387
+   * - leakage, TT (mW, SRAMs and sensor included)
+     - 0.700
+     - 0.674
+   * - internal, switching (mW)
+     - 15.462, 2.077
+     - 15.284, 2.042
+   * - setup, func SS
+     - +26.8 ps
+     - +39.2 ps
+   * - setup, shift SS
+     - +1,913.2 ps
+     - +1,914.0 ps
+   * - hold, func and shift FF
+     - +10.0 ps
+     - +11.8 ps
+   * - hold, func SS
+     - +25.6 ps
+     - +30.9 ps
+   * - IR drop, VDD
+     - 1.45%
+     - 1.44%
+   * - placed cells (own)
+     - 23,064
+     - 21,502
+   * - hold buffers
+     - 2,739
+     - 1,177 (``make check-hold-buffers-eco2``)
+   * - ``cells_resized``, ``cells_removed``
+     -
+     - 20,073 (at most 20,073), 1,562 (at most 1,562)
+   * - ``cells_added``, ``cells_moved``
+     -
+     - 0, 0
+   * - ``nets_rerouted``
+     -
+     - 2,364 (at most 2,445)
+
+``nets_rerouted`` counts the 802 merged nets and the 1,562 removed output
+nets; routing opened no held net. The frozen table passed on logic,
+placement, clock tree, pins, pin order and outline, with the removed buffers
+under ``except``.
+
+Flat timing across the three ECO'd levels (``make flat-timing-eco2``) passed,
+and ``make check-flat-eco2`` holds every session within 2 ps of 1.1 (the 1.1
+flat run was repeated here on a fresh extraction of the 1.1 top and gave the
+release figures)::
+
+   PASS func.FF hold: 7.8 to 11.7 ps (+3.9)
+   PASS func.SS hold: 25.6 to 30.9 ps (+5.3)
+   PASS func.SS setup: 31.0 to 30.8 ps (-0.2)
+   PASS shift.FF hold: 7.8 to 11.7 ps (+3.9)
+   PASS shift.SS hold: 25.6 to 30.9 ps (+5.3)
+   PASS shift.SS setup: 1910.8 to 1911.3 ps (+0.5)
+
+The flat worst setup path is now inside each field partition
+(``index1[2]``, +30.8 ps), at the partition's setup guard band plus what
+flat timing reads above the partition's own run.
+
+The own checks passed on the 1.2 builds: leakage (65.2%, 73.5% and 75.0%
+at SS), hold buffers (1,177 of at most 1,177, and the 1.1 top's 2,739 fail
+the same count), the scan flush of every chain at each level (8 of 8 at the
+top through the ECO'd partitions), and the layout targets (2, 2 and 5 of 5,
+SLVT 0%).
+
+The sign-off power fell by 0.68 mW at the top and by 0.33 and 0.03 mW in the
+partitions: most of it is internal power of swapped registers and the
+removed buffers' switching, since leakage was under 1% of every level. The
+top's figure counts four field partitions and the cache at their own runs'
+power.
+
+``make handoff`` then collected release 1.2 from the ECO'd builds and runs,
+with every read-back passing (the top's Liberty within 0.99 ps of its routed
+timing) and the collector failing each of its bad cases::
+
+   field_search: PASS, 51 of 51 inputs of the run unchanged
+   xp_cache: PASS, 49 of 49 inputs of the run unchanged
+   acl_classifier: PASS, 70 of 70 inputs of the run unchanged
+   HANDOFF PASS: release 1.2, 147 files in build/handoff/1.2, listed in MANIFEST.txt
+   hand-off collection: 5 of 5 cases as expected
+
+The work tree held uncommitted records then, so the manifest names the
+commit as dirty.
+
+Still open
+~~~~~~~~~~
+
+* The hold slack that each buffer's paths keep without it was read at FF
+  and SS together, with the flow's constraints, which time both modes'
+  paths at once; it was not read in each mode and corner apart. The
+  per-mode, per-corner figures above are those of the finished tops.
+* The partitions' hold buffers stay, as planned. Downsizing was not done.
+* The release run from a clean clone (``make signoff`` with the release
+  bars) of the seven configurations is still to be made.
+
+Pictures: ``runs/images/acl_classifier_eco2_vt.png`` (threshold flavours and
+removed buffers of the top), ``field_search_eco2_vt.png``,
+``xp_cache_eco2_vt.png``, and ``acl_classifier_eco2_routed.png``.

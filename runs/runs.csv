@@ -42,3 +42,7 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-23,xp_cache,sign-off,72.3,0.0,10.5,0,0,3851.9,make signoff --release from a clean clone of 79770ca (release 1.1): SIGNOFF PASS
 2026-12-23,acl_classifier,sign-off,30.1,0.0,10.0,0,0,3650.4,make signoff --release from a clean clone of 79770ca (release 1.1): SIGNOFF PASS; flat +32.9/+7.8 ps
 2026-12-23,acl_classifier_eco1,sign-off,26.8,0.0,10.0,0,0,3655.9,make signoff --release from a clean clone of 79770ca: SIGNOFF PASS; 98 cells added, 24 removed, 202 nets rerouted; flat +31.0/+7.8 ps
+2026-12-23,field_search_eco2,sign-off,23.3,0.0,9.1,0,0,632.9,release 1.2 power recovery: 3027 swaps to RVT; own leakage at SS -65.2%; power 24.291 mW; SIGNOFF PASS (runs/power_recovery.rst)
+2026-12-23,xp_cache_eco2,sign-off,72.4,0.0,10.2,0,0,3851.9,release 1.2 power recovery: 22106 swaps to RVT; own leakage at SS -73.5%; power 76.444 mW; SIGNOFF PASS
+2026-12-23,acl_classifier_eco2,sign-off,32.8,0.0,11.8,0,0,3557.2,release 1.2 first top run: failed the goal on shift-mode setup (1.731 ns against at least 1.911); take-back steps added
+2026-12-23,acl_classifier_eco2,sign-off,39.2,0.0,11.8,0,0,3557.2,release 1.2 power recovery: 1562 hold buffers removed; 20073 swaps; own leakage at SS -75.0%; power 199.387 mW; SIGNOFF PASS; flat +30.8/+11.7 ps

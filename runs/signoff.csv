@@ -27,6 +27,20 @@ acl_classifier_eco1,setup_slack_ns,0.026767
 acl_classifier_eco1,synth_cells,15693
 acl_classifier_eco1,timed_endpoints,24688
 acl_classifier_eco1,wire_length_um,189794
+acl_classifier_eco2,bench_lookup_mlps,595.2
+acl_classifier_eco2,bench_max_latency_cycles,15
+acl_classifier_eco2,cell_area_um2,3557.23
+acl_classifier_eco2,core_area_um2,94252.6
+acl_classifier_eco2,die_area_um2,97031.4
+acl_classifier_eco2,excepted_endpoints,0
+acl_classifier_eco2,exceptions,4
+acl_classifier_eco2,hold_slack_ns,0.011775
+acl_classifier_eco2,period_ns,0.84
+acl_classifier_eco2,power_mw,199.387
+acl_classifier_eco2,setup_slack_ns,0.039219
+acl_classifier_eco2,synth_cells,15693
+acl_classifier_eco2,timed_endpoints,24688
+acl_classifier_eco2,wire_length_um,188880
 field_search,bench_lookup_mlps,595.2
 field_search,bench_max_latency_cycles,15
 field_search,cell_area_um2,632.859

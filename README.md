@@ -10,18 +10,28 @@ The droop and temperature sensor is integrated as a black box.
 
 ![Top level, routed](runs/images/acl_classifier_routed.png)
 
-**Status: signed off, release 1.1.** `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit 79770ca gave SIGNOFF PASS at `field_search`,
-`xp_cache`, `acl_classifier` and `acl_classifier_eco1` under the release bars
-in one run; flat timing of both tops and the own checks passed in the same
-run, and `make handoff` built and read back the 1.1 hand-off (run record
-*Release 1.1: the alarm hysteresis ECO*, and *Releases*). Release 1.1 adds a
-hysteresis of 8 codes to both alarm bits, made as a functional ECO on the
-routed top of release 1.0 (*Functional ECO of release 1.1*): 98 cells added, 24 removed, 202
-nets rerouted and no cell moved. The partitions are those of 1.0. Release
-1.0 is commit eed43c5 (RTL frozen at commit 4373275); `make` still rebuilds
-it exactly, and `make handoff HANDOFF_RELEASE=1.0` gives its hand-off. The
-pending list is empty. See [Targets and results](#targets-and-results).
+**Status: release 1.1 signed off; release 1.2 signed off level by level,
+its release run still to be made.** Release 1.2 recovers power by ECO on the
+routed 1.1 layouts of all three levels (*Power recovery ECO*): LVT cells
+with slack to spare became RVT twins of the same footprint, and the top lost
+1,562 of its 2,739 hold buffers. Own-cell leakage at SS fell by 65.2%
+(`field_search`), 73.5% (`xp_cache`) and 75.0% (top), and the sign-off power
+of the top from 200.06 to 199.39 mW. `field_search_eco2`, `xp_cache_eco2`
+and `acl_classifier_eco2` each gave SIGNOFF PASS in this checkout, and flat
+timing of the three levels stays within 2 ps of 1.1 (run record *Release
+1.2: power recovery by ECO*).
+
+Release 1.1 is commit 79770ca: `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone gave SIGNOFF PASS at `field_search`, `xp_cache`,
+`acl_classifier` and `acl_classifier_eco1` under the release bars in one
+run, with flat timing of both tops and the own checks, and `make handoff`
+built and read back its hand-off (run record *Release 1.1: the alarm
+hysteresis ECO*, and *Releases*). It adds a hysteresis of 8 codes to both
+alarm bits, made as a functional ECO on the routed top of release 1.0
+(*Functional ECO of release 1.1*). Release 1.0 is commit eed43c5 (RTL frozen
+at commit 4373275). `make` still rebuilds 1.0 and 1.1 exactly, and `make
+handoff HANDOFF_RELEASE=1.1` and `HANDOFF_RELEASE=1.0` give their hand-offs.
+The pending list is empty. See [Targets and results](#targets-and-results).
 
 ## Targets and results
 
@@ -36,6 +46,9 @@ were rebuilt. All stand in `runs/signoff.csv` and `runs/runs.csv`.
 | 840 ps at SS, setup uncertainty 25 ps | setup slack +26.8 ps (top 1.1; 1.0: +30.1 ps), +22.9 ps (field_search), +72.3 ps (xp_cache) | each level's whole sign-off |
 | Hold at FF, 8 ps uncertainty | +10.0 ps (top 1.1 and 1.0), +7.8 ps (field_search), +10.5 ps (xp_cache) | the same |
 | Flat timing across the levels, both modes | 1.1: setup +31.0 ps at SS, hold +7.8 ps at FF; 1.0: +32.9 ps and +7.8 ps; budgets as planned | `make flat-timing-eco1` and `make flat-timing` in the release run |
+| Release 1.2: own-cell leakage at SS at least 40% below 1.1 | 51.6 to 17.9 uW (field_search), 290.8 to 77.0 uW (xp_cache), 300.2 to 75.1 uW (top) | `make check-leakage-eco2` on the routed layouts |
+| Release 1.2: power at or below 1.1, slack within 2 ps, IR drop no higher | 24.29, 76.44 and 199.39 mW; setup +23.3, +72.4 and +39.2 ps; hold +9.1, +10.2 and +11.8 ps; flat +30.8/+11.7 ps | `*_eco2` goals, `make check-flat-eco2` |
+| Release 1.2: ECO bounds fixed before routing | 3,027, 22,106 and 20,073 swaps; 1,562 hold buffers removed (1,177 left); 2,364 nets rerouted (at most 2,445); 0 cells moved or added; partitions' wiring unchanged | `*_eco2` goals and `[frozen]` |
 | ECO: the alarm hysteresis on the released top | 98 cells added (at most 98), 24 removed (at most 24), 202 nets rerouted (at most 206), 0 cells moved; placement, clock tree, pins, pin order and outline unchanged | `acl_classifier_eco1` goals and `[frozen]` |
 | 595 M lookups per second | 595.2 Mlps | bench `test=workload` |
 | At most 18 cycles header to result | 15 cycles | bench, every result checked |
@@ -79,7 +92,10 @@ Layout pictures of the routed levels from the release 1.0 run:
 `runs/images/acl_classifier_routed.png`, `runs/images/field_search_routed.png`,
 `runs/images/xp_cache_routed.png`; of the patched top and its ECO region from
 the release 1.1 run: `runs/images/acl_classifier_eco1_routed.png`,
-`runs/images/acl_classifier_eco1_region.png`.
+`runs/images/acl_classifier_eco1_region.png`; of the 1.2 levels' threshold
+flavours and removed hold buffers: `runs/images/acl_classifier_eco2_vt.png`,
+`runs/images/field_search_eco2_vt.png`, `runs/images/xp_cache_eco2_vt.png`,
+and the routed 1.2 top, `runs/images/acl_classifier_eco2_routed.png`.
 
 Mutants that survive at the release bars, each with a test elsewhere or a
 reason that no port shows it (the verification plan, section Mutants):
@@ -98,13 +114,14 @@ reason that no port shows it (the verification plan, section Mutants):
   written again) and the protocol command bank register (it already holds
   the shadow bank).
 
-Still open: the global-route hold repair leaves about 1,100 surplus buffers
-on the AXI to core crossings, and the limiting setup paths lose 27 to 50 ps
-to early-clocked input registers. The field command check runs beside the
-sign-off's bench, which may not reach inside the design, and the ECO's frozen
-table lists the removed filler in comments, since the sign-off's placement
-comparison leaves filler out. These and the other known weaknesses are
-listed in `doc/release.rst`.
+Still open: the release run of 1.2 from a clean clone. The 1.1 hold repair
+left about 1,100 surplus buffers on the AXI to core crossings, which 1.2
+removes. The limiting setup paths lose 27 to 50 ps to early-clocked input
+registers. The field command check runs beside the sign-off's bench, which
+may not reach inside the design, and the 1.1 ECO's frozen table lists the
+removed filler in comments, since the sign-off's placement comparison leaves
+filler out. These and the other known weaknesses are listed in
+`doc/release.rst`.
 
 ## Layout of the repository
 
@@ -130,8 +147,10 @@ checks and the flat timing step on their bad inputs, the four-state reset
 check and the field command check, the sign-off
 command's specification, bench and mutant checks at every level, the main
 partition through global placement with its equivalence proof, and the
-sign-off command's early constraint checks at every level. It ends with a
-line `N passed, N failed`.
+sign-off command's early constraint checks at every level. The three 1.2
+configurations have the RTL and testbench of `field_search`, `xp_cache` and
+`acl_classifier_eco1`, whose runs above cover them, so CI runs only their
+lock and design checks. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -140,13 +159,15 @@ Other targets:
 | `make place-LEVEL` | Synthesis through detailed placement of `field_search`, `xp_cache` or `acl_classifier` |
 | `make cts-LEVEL`, `make route-LEVEL` | Clock tree, routing and GDS |
 | `make views-LEVEL` | A partition's LEF and Liberty views for the top |
-| `make check-own` | Scan flush, four-state reset check, field command check and layout targets on the current builds, 1.0 and 1.1 |
+| `make check-own` | Scan flush, four-state reset check, field command check and layout targets on the current builds of 1.0, 1.1 and 1.2, and the 1.2 leakage, hold buffer and flat timing checks |
 | `make route-acl_classifier_eco1` | The release 1.1 ECO on the routed 1.0 top: patched sources, synthesis, plan, edit, routing of the touched nets, extraction and GDS |
 | `make signoff-acl_classifier_eco1`, `make flat-timing-eco1` | The sign-off of the patched top, and flat timing of it with the 1.0 partitions |
 | `make model` | The cache's protocol models (outside CI) |
-| `make signoff` | Every level of 1.0 from a clean checkout to GDS, then the ECO of 1.1, the sign-off command at each level and for the patched top, flat timing of both tops and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make route-LEVEL_eco2`, `make signoff-LEVEL_eco2`, `make flat-timing-eco2` | The release 1.2 power recovery ECO of `field_search`, `xp_cache` or `acl_classifier` on its routed 1.1 layout, its sign-off, and flat timing of the three ECO'd levels |
+| `make check-leakage-eco2`, `make power-breakdown` | Own-cell leakage of the 1.1 and 1.2 levels at SS and TT, and the sign-off's power by group, unit and class |
+| `make signoff` | Every level of 1.0 from a clean checkout to GDS, then the ECO of 1.1, then the ECOs of 1.2, the sign-off command for all seven configurations, flat timing of the three tops and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make flat-timing` | Flat timing of the top with the partitions' signed-off netlists and parasitics |
-| `make handoff` | The hand-off folder `build/handoff/1.1/` after `make signoff`, with its read-backs; `HANDOFF_RELEASE=1.0` gives `build/handoff/1.0/` |
+| `make handoff` | The hand-off folder `build/handoff/1.2/` after `make signoff`, with its read-backs; `HANDOFF_RELEASE=1.1` and `HANDOFF_RELEASE=1.0` give theirs |
 | `make hold-classes-LEVEL` | Hold buffers of a routed level by the class of path they delay |
 
 `build/` holds every output and is never committed.
