@@ -22,7 +22,7 @@ POWER_TT_BLOCK_LIBS.acl_classifier_eco1 = $(foreach level,$(POWER_BLOCKS.acl_cla
 POWER_SIGNOFF_LEVELS += field_search xp_cache acl_classifier_eco1
 POWER_SIGNOFF.field_search = build/signoff/field_search
 POWER_SIGNOFF.xp_cache = build/signoff/xp_cache
-POWER_SIGNOFF.acl_classifier_eco1 = build/before/acl_classifier_eco1
+POWER_SIGNOFF.acl_classifier_eco1 = build/signoff/acl_classifier_eco1
 
 # a top's sign-off counts each partition with the power of its own run
 POWER_BLOCK_REPORTS.acl_classifier_eco1 = field_search=$(POWER_SIGNOFF.field_search)/report.json \
