@@ -15,6 +15,11 @@ top's routed DEF, rebuilt from the sources of the release sign-off. Power, IR
 drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only views, so they are estimates.
 
+Release 1.2 changed no pin, outline, clock tree or port budget of release
+1.0, so the rest of this chapter holds for it unchanged. Its power, supply
+current, IR drop and slack differ, and are given below from its release run
+(run record *Release 1.2: power recovery by ECO*, section Release run).
+
 Outline and placement
 ---------------------
 
@@ -403,8 +408,9 @@ that large.
      - constant 0
      - constant 1
 
-The release sign-off met these budgets. Its worst slack over both modes was
-30.1 ps of setup at the slow corner and 10.0 ps of hold at the fast corner.
+The release 1.2 sign-off met these budgets. Its worst slack over both modes
+was 39.2 ps of setup at the slow corner and 11.8 ps of hold at the fast
+corner (release 1.0: 30.1 and 10.0 ps).
 
 Paths between levels inside the block are shared out by the partition
 budgets, which are frozen with the outline:
@@ -429,10 +435,10 @@ Each partition's constraints therefore give every input and output 588 ps
 outside the partition, counted from the mean clock arrival at the
 partition's registers, with a minimum of 0. In shift mode the same shares of
 5 ns give 3.5 ns outside. These budgets concern only the inside of the
-block. The real paths across the boundaries are timed flat, and flat timing across
-both levels gave 21.2 ps of setup slack at the slow corner and 8.4 ps of hold
-slack at the fast corner in the functional mode (run record *Top-level
-timing on the partitions' final views*).
+block. The real paths across the boundaries are timed flat. In the release 1.2 run,
+flat timing across the three ECO'd levels gave 30.8 ps of setup slack at the
+slow corner and 11.7 ps of hold slack at the fast corner, in both modes
+(release 1.0: 32.9 and 7.8 ps).
 
 Supplies
 --------
@@ -499,12 +505,17 @@ The sign-off fed each supply at these sites, held at the nominal voltage,
 so the figures below count from the bumps. Drop in the chip's package and
 bumps is not in them.
 
-The release sign-off measured 200.1 mW over the testbench's sustained
+The release 1.2 sign-off measured 199.4 mW over the testbench's sustained
 workload at the typical corner (0.7 V, 25 C), with each SRAM counted at
 2.5 mW above its Liberty figure, as the requirements set, and the sensor at
-its stated 0.4 mA. Of this, 199.8 mW is drawn from ``VDD``, about 285 mA or
-13 mA for each ``VDD`` bump on average. ``VSS`` returns that current and the
-sensor's.
+its stated 0.4 mA. Of this, 199.1 mW is drawn from ``VDD``, about 284 mA or
+12.9 mA for each ``VDD`` bump on average. ``VSS`` returns that current and
+the sensor's. Releases 1.0 and 1.1 measured 200.1 mW, 199.8 mW of it from
+``VDD`` (285 mA). Leakage is under 1% of the figure at this corner; at the
+slow corner (0.63 V, 100 C) the standard cells, SRAMs and sensor left out,
+leak 75 uW in the top, 77 uW in the cache and 18 uW in each field partition
+in 1.2, against 300, 291 and 52 uW in 1.1 (the own leakage check of the
+release 1.2 run).
 
 .. list-table::
    :header-rows: 1
@@ -512,21 +523,21 @@ sensor's.
    * - Part
      - Power (mW)
      - Run
-   * - Four ``field_search`` partitions, 24.3 each
-     - 97.2
-     - ``field_search`` sign-off in the release sign-off
+   * - Four ``field_search`` partitions, 24.29 each
+     - 97.16
+     - ``field_search_eco2`` sign-off in the release 1.2 run
    * - ``xp_cache`` partition
-     - 76.8
-     - ``xp_cache`` sign-off in the release sign-off
+     - 76.44
+     - ``xp_cache_eco2`` sign-off in the release 1.2 run
    * - Top's own cells and its three rule SRAMs
-     - about 26
+     - about 25.5
      - The remainder of the top's figure
    * - Sensor, on ``VDD_SNS``
      - 0.28
      - The stated 0.4 mA at 0.7 V
    * - Total
-     - 200.1
-     - Top sign-off in the release sign-off
+     - 199.39
+     - ``acl_classifier_eco2`` sign-off in the release 1.2 run
 
 The requirements allow a static drop of 3% on ``VDD`` and ``VSS`` and 2% on
 ``VDD_SNS``. Because the drops of the two levels add, the 3% is shared out as
@@ -543,27 +554,27 @@ sensor rail has no partition, so the top holds all of its 2%.
      - Used at the worst point
    * - ``VDD``
      - 3%
-     - 2%, 1.45%
+     - 2%, 1.44%
      - 1%, 0.78% (cache), 0.62% (field)
-     - 2.23% (over the cache)
+     - 2.22% (over the cache)
    * - ``VSS``
      - 3%
-     - 2%, 1.36%
+     - 2%, 1.35%
      - 1%, 0.78% (cache), 0.62% (field)
-     - 2.14% (over the cache)
+     - 2.13% (over the cache)
    * - ``VDD_SNS``
      - 2%
      - 2%, 0.08%
      -
      - 0.08%
 
-The top's ``VDD`` drop and the partitions' drops are those of the release
-sign-off, which gives each level the worst of its rails, so the top's
-``VSS`` and ``VDD_SNS`` drops were at most 1.45% there. The run record
-*Top-level IR drop at the bumps* gives them apart, on the same grid at
-199.8 mW, where ``VDD`` read the same 1.45%, and the table takes them from it.
-The column on the right adds the top's drop and the worse partition's, which
-is an upper bound.
+The drops are those of the release 1.2 run, read from each rail's analysis
+in each level's sign-off. The partition column gives the worse of the two
+rails at each partition: the cache read 0.71% on ``VDD`` and 0.78% on
+``VSS``, and the field partition 0.61% and 0.62%. Releases 1.0 and 1.1 read
+1.45%, 1.36% and 0.08% at the top, with the same partition figures. The
+column on the right adds the top's drop and the worse partition's, which is
+an upper bound.
 
 Sensor
 ------

@@ -10,10 +10,16 @@ changing function, clock trees, pins, outlines or the partitions' port
 budgets. LVT cells with slack to spare became RVT cells of the same
 footprint at all three levels, and the top lost the hold buffers whose paths
 keep the hold guard band without them. ``make`` still rebuilds 1.0 and 1.1
-exactly before the 1.2 ECOs, and ``make handoff`` hands off 1.2. The figures
-below come from each level's whole sign-off in the working build at the
-commit that records them (run record *Release 1.2: power recovery by ECO*);
-the release run from a clean clone is still to be made.
+exactly before the 1.2 ECOs, and ``make handoff`` hands off 1.2.
+
+Release 1.2 is commit 2796ee3. ``make signoff SIGNOFF_FLAGS=--release`` in
+a fresh clone of it, with an empty ``build/``, rebuilt 1.0, the 1.1 ECO and
+the 1.2 ECOs and gave SIGNOFF PASS at all seven configurations under the
+release bars, with the three flat steps and the own checks, in 3 h 11 min;
+``make handoff`` then built and read back the 1.2 hand-off (run record
+*Release 1.2: power recovery by ECO*, section Release run). The figures
+below come from that run, and equal those of each level's recorded
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +74,14 @@ Those of 1.1 stand. These are new in 1.2:
   96% of it: the SRAMs at the limits' figures and the partitions at their
   own runs'. Leakage at SS, which the
   sign-off does not measure, fell by 65 to 75%.
+* The hold slack that each removed buffer's paths keep without it was read
+  at FF and SS in one session, with the flow's constraints, which time both
+  modes' paths at once; it was not read in each mode and corner apart. The
+  finished top was then timed in each mode and corner apart, and its
+  sign-off and flat timing passed in both modes.
+* The partitions keep their hold buffers, and no cell was downsized, for
+  the reasons in the plan (run record *Release 1.2: power recovery by ECO*,
+  section The plan).
 
 Release 1.1
 -----------

@@ -608,6 +608,124 @@ timing) and the collector failing each of its bad cases::
 The work tree held uncommitted records then, so the manifest names the
 commit as dirty.
 
+Release run
+~~~~~~~~~~~
+
+Run: ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 2796ee3, with an empty ``build/``, from 20:19 to 23:31 on 2026-12-23
+(3 h 11 min), followed by ``make handoff`` in the same clone (1 min 23 s).
+It rebuilt release 1.0 from the RTL, then the 1.1 ECO and the three 1.2
+ECOs, ran the whole sign-off of all seven configurations under the release
+bars, the three flat steps and the own checks, and ended with every verdict
+PASS. Every figure below equals that of the recorded runs above, and the
+record step passed at every configuration. The lock step compared the
+locked limits at every configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Checks passed
+     - Setup SS
+     - Hold FF
+     - IR drop
+     - Power
+   * - ``field_search``
+     - PASS
+     - 29
+     - +22.9 ps
+     - +7.8 ps
+     - 0.62%
+     - 24.318 mW
+   * - ``xp_cache``
+     - PASS
+     - 30
+     - +72.3 ps
+     - +10.5 ps
+     - 0.78%
+     - 76.770 mW
+   * - ``acl_classifier`` (1.0)
+     - PASS
+     - 31
+     - +30.1 ps
+     - +10.0 ps
+     - 1.45%
+     - 200.061 mW
+   * - ``acl_classifier_eco1`` (1.1)
+     - PASS
+     - 32
+     - +26.8 ps
+     - +10.0 ps
+     - 1.45%
+     - 200.062 mW
+   * - ``field_search_eco2``
+     - PASS
+     - 30
+     - +23.3 ps
+     - +9.1 ps
+     - 0.62%
+     - 24.291 mW
+   * - ``xp_cache_eco2``
+     - PASS
+     - 31
+     - +72.4 ps
+     - +10.2 ps
+     - 0.78%
+     - 76.444 mW
+   * - ``acl_classifier_eco2``
+     - PASS
+     - 32
+     - +39.2 ps
+     - +11.8 ps
+     - 1.44%
+     - 199.387 mW
+
+The record step compared each configuration's figures with its rows of
+``runs/signoff.csv`` and passed. The ECO figures of the run: 3,027 and 22,106 swaps in the
+partitions with ``cells_added``, ``removed``, ``moved`` and
+``nets_rerouted`` at 0; at the top 20,073 swaps, 1,562 buffers removed,
+2,364 nets rerouted and none added or moved. The top's rails read 1.44%
+(``VDD``), 1.35% (``VSS``) and 0.08% (``VDD_SNS``). Excerpt of the top's
+run::
+
+   PASS  frozen       7 of 7 items passed, 49 s
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  bench        16 of 16 items passed, 662 s
+   PASS  gatesim      24 of 24 items passed, 1144 s
+   PASS  ir           3 of 3 items passed, 1135 s
+   PASS  mutants      2 of 2 items passed, 2388 s
+   PASS  drc          3 of 3 items passed, 2757 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        16 of 16 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS acl_classifier_eco2: 32 passed; not applicable: antenna, rebuilt
+
+Flat timing gave the figures of the recorded runs at every release: 1.0
++32.9 ps setup at SS and +7.8 ps hold at FF, 1.1 +31.0 and +7.8 ps, 1.2
++30.8 and +11.7 ps, each ``FLAT TIMING PASS: 4 sessions, every slack
+positive, budgets as planned``. ``make check-flat-eco2`` then printed
+``flat compare: 6 of 6 within 2 ps``. The own checks passed: leakage at SS
+and TT 40% or more below 1.1 at every level, hold buffers 1,177 of at most
+1,177 (the 1.1 top's 2,739 fail the same count), the scan flush of every
+chain at each level of each release, the four-state reset check, the field
+command check (12 of 12 runs) and the layout targets.
+
+``make handoff`` in the same clone collected release 1.2 from a clean tree
+(``tree clean`` in its manifest)::
+
+   field_search: PASS, 51 of 51 inputs of the run unchanged
+   xp_cache: PASS, 49 of 49 inputs of the run unchanged
+   acl_classifier: PASS, 70 of 70 inputs of the run unchanged
+   HANDOFF PASS: release 1.2, 147 files in build/handoff/1.2, listed in MANIFEST.txt
+   hand-off collection: 5 of 5 cases as expected
+
+``make handoff HANDOFF_RELEASE=1.1`` and ``HANDOFF_RELEASE=1.0`` followed in
+the same clone and gave ``HANDOFF PASS: release 1.1, 147 files`` and
+``HANDOFF PASS: release 1.0, 147 files``. ``make picture-eco2`` in the same
+clone drew the four 1.2 pictures named below, each byte for byte equal to
+the committed one.
+
 Still open
 ~~~~~~~~~~
 
@@ -616,8 +734,6 @@ Still open
   paths at once; it was not read in each mode and corner apart. The
   per-mode, per-corner figures above are those of the finished tops.
 * The partitions' hold buffers stay, as planned. Downsizing was not done.
-* The release run from a clean clone (``make signoff`` with the release
-  bars) of the seven configurations is still to be made.
 
 Pictures: ``runs/images/acl_classifier_eco2_vt.png`` (threshold flavours and
 removed buffers of the top), ``field_search_eco2_vt.png``,

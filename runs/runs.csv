@@ -46,3 +46,10 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-23,xp_cache_eco2,sign-off,72.4,0.0,10.2,0,0,3851.9,release 1.2 power recovery: 22106 swaps to RVT; own leakage at SS -73.5%; power 76.444 mW; SIGNOFF PASS
 2026-12-23,acl_classifier_eco2,sign-off,32.8,0.0,11.8,0,0,3557.2,release 1.2 first top run: failed the goal on shift-mode setup (1.731 ns against at least 1.911); take-back steps added
 2026-12-23,acl_classifier_eco2,sign-off,39.2,0.0,11.8,0,0,3557.2,release 1.2 power recovery: 1562 hold buffers removed; 20073 swaps; own leakage at SS -75.0%; power 199.387 mW; SIGNOFF PASS; flat +30.8/+11.7 ps
+2026-12-23,field_search,sign-off,22.9,0.0,7.8,0,0,632.9,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS (runs/power_recovery.rst)
+2026-12-23,xp_cache,sign-off,72.3,0.0,10.5,0,0,3851.9,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS
+2026-12-23,acl_classifier,sign-off,30.1,0.0,10.0,0,0,3650.4,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS; flat +32.9/+7.8 ps
+2026-12-23,acl_classifier_eco1,sign-off,26.8,0.0,10.0,0,0,3655.9,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS; flat +31.0/+7.8 ps
+2026-12-23,field_search_eco2,sign-off,23.3,0.0,9.1,0,0,632.9,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS; 3027 swaps; power 24.291 mW
+2026-12-23,xp_cache_eco2,sign-off,72.4,0.0,10.2,0,0,3851.9,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS; 22106 swaps; power 76.444 mW
+2026-12-23,acl_classifier_eco2,sign-off,39.2,0.0,11.8,0,0,3557.2,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS; 1562 hold buffers removed; 20073 swaps; power 199.387 mW; flat +30.8/+11.7 ps; 3 h 11 min

@@ -10,16 +10,20 @@ The droop and temperature sensor is integrated as a black box.
 
 ![Top level, routed](runs/images/acl_classifier_routed.png)
 
-**Status: release 1.1 signed off; release 1.2 signed off level by level,
-its release run still to be made.** Release 1.2 recovers power by ECO on the
-routed 1.1 layouts of all three levels (*Power recovery ECO*): LVT cells
-with slack to spare became RVT twins of the same footprint, and the top lost
-1,562 of its 2,739 hold buffers. Own-cell leakage at SS fell by 65.2%
-(`field_search`), 73.5% (`xp_cache`) and 75.0% (top), and the sign-off power
-of the top from 200.06 to 199.39 mW. `field_search_eco2`, `xp_cache_eco2`
-and `acl_classifier_eco2` each gave SIGNOFF PASS in this checkout, and flat
-timing of the three levels stays within 2 ps of 1.1 (run record *Release
-1.2: power recovery by ECO*).
+**Status: release 1.2 signed off.** Release 1.2 is commit 2796ee3: `make
+signoff SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS at all
+seven configurations (`field_search`, `xp_cache`, `acl_classifier`,
+`acl_classifier_eco1`, `field_search_eco2`, `xp_cache_eco2` and
+`acl_classifier_eco2`) under the release bars in one run of 3 h 11 min, with
+flat timing of the three tops and the own checks, and `make handoff` built
+and read back its hand-off (run record *Release 1.2: power recovery by ECO*,
+section Release run). Release 1.2 recovers power by ECO on the routed 1.1
+layouts of all three levels (*Power recovery ECO*): LVT cells with slack to
+spare became RVT twins of the same footprint, and the top lost 1,562 of its
+2,739 hold buffers. Own-cell leakage at SS fell by 65.2% (`field_search`),
+73.5% (`xp_cache`) and 75.0% (top), and the sign-off power of the top from
+200.06 to 199.39 mW. Flat timing of the three levels stays within 2 ps of
+1.1.
 
 Release 1.1 is commit 79770ca: `make signoff SIGNOFF_FLAGS=--release` from a
 clean clone gave SIGNOFF PASS at `field_search`, `xp_cache`,
@@ -31,13 +35,16 @@ alarm bits, made as a functional ECO on the routed top of release 1.0
 (*Functional ECO of release 1.1*). Release 1.0 is commit eed43c5 (RTL frozen
 at commit 4373275). `make` still rebuilds 1.0 and 1.1 exactly, and `make
 handoff HANDOFF_RELEASE=1.1` and `HANDOFF_RELEASE=1.0` give their hand-offs.
-The pending list is empty. See [Targets and results](#targets-and-results).
+`make handoff` hands off 1.2. The pending list is empty. See [Targets and
+results](#targets-and-results).
 
 ## Targets and results
 
-The figures come from the release 1.1 run (commit 79770ca). The top's are
-those of the patched top, `acl_classifier_eco1`, and the 1.0 top's stand
-beside them where they differ. The partitions' figures and the 1.0 top's are
+The rows marked release 1.2 come from the release 1.2 run (commit 2796ee3),
+the others from the release 1.1 run (commit 79770ca), whose figures the 1.2
+run repeated. There the top's are those of the patched top,
+`acl_classifier_eco1`, and the 1.0 top's stand beside them where they
+differ. The partitions' figures and the 1.0 top's are
 also those of the release 1.0 run (commit eed43c5), since the same layouts
 were rebuilt. All stand in `runs/signoff.csv` and `runs/runs.csv`.
 
@@ -45,10 +52,10 @@ were rebuilt. All stand in `runs/signoff.csv` and `runs/runs.csv`.
 |---|---|---|
 | 840 ps at SS, setup uncertainty 25 ps | setup slack +26.8 ps (top 1.1; 1.0: +30.1 ps), +22.9 ps (field_search), +72.3 ps (xp_cache) | each level's whole sign-off |
 | Hold at FF, 8 ps uncertainty | +10.0 ps (top 1.1 and 1.0), +7.8 ps (field_search), +10.5 ps (xp_cache) | the same |
-| Flat timing across the levels, both modes | 1.1: setup +31.0 ps at SS, hold +7.8 ps at FF; 1.0: +32.9 ps and +7.8 ps; budgets as planned | `make flat-timing-eco1` and `make flat-timing` in the release run |
-| Release 1.2: own-cell leakage at SS at least 40% below 1.1 | 51.6 to 17.9 uW (field_search), 290.8 to 77.0 uW (xp_cache), 300.2 to 75.1 uW (top) | `make check-leakage-eco2` on the routed layouts |
-| Release 1.2: power at or below 1.1, slack within 2 ps, IR drop no higher | 24.29, 76.44 and 199.39 mW; setup +23.3, +72.4 and +39.2 ps; hold +9.1, +10.2 and +11.8 ps; flat +30.8/+11.7 ps | `*_eco2` goals, `make check-flat-eco2` |
-| Release 1.2: ECO bounds fixed before routing | 3,027, 22,106 and 20,073 swaps; 1,562 hold buffers removed (1,177 left); 2,364 nets rerouted (at most 2,445); 0 cells moved or added; partitions' wiring unchanged | `*_eco2` goals and `[frozen]` |
+| Flat timing across the levels, both modes | 1.2: setup +30.8 ps at SS, hold +11.7 ps at FF; 1.1: +31.0 ps and +7.8 ps; 1.0: +32.9 ps and +7.8 ps; budgets as planned | `make flat-timing-eco2`, `make flat-timing-eco1` and `make flat-timing` in the release 1.2 run (1.0 and 1.1 also in theirs) |
+| Release 1.2: own-cell leakage at SS at least 40% below 1.1 | 51.6 to 17.9 uW (field_search), 290.8 to 77.0 uW (xp_cache), 300.2 to 75.1 uW (top) | `make check-leakage-eco2` on the routed layouts, release 1.2 run |
+| Release 1.2: power at or below 1.1, slack within 2 ps, IR drop no higher | 24.29, 76.44 and 199.39 mW; setup +23.3, +72.4 and +39.2 ps; hold +9.1, +10.2 and +11.8 ps; flat +30.8/+11.7 ps | `*_eco2` goals and `make check-flat-eco2`, release 1.2 run |
+| Release 1.2: ECO bounds fixed before routing | 3,027, 22,106 and 20,073 swaps; 1,562 hold buffers removed (1,177 left); 2,364 nets rerouted (at most 2,445); 0 cells moved or added; partitions' wiring unchanged | `*_eco2` goals and `[frozen]`, release 1.2 run |
 | ECO: the alarm hysteresis on the released top | 98 cells added (at most 98), 24 removed (at most 24), 202 nets rerouted (at most 206), 0 cells moved; placement, clock tree, pins, pin order and outline unchanged | `acl_classifier_eco1` goals and `[frozen]` |
 | 595 M lookups per second | 595.2 Mlps | bench `test=workload` |
 | At most 18 cycles header to result | 15 cycles | bench, every result checked |
@@ -114,9 +121,7 @@ reason that no port shows it (the verification plan, section Mutants):
   written again) and the protocol command bank register (it already holds
   the shadow bank).
 
-Still open: the release run of 1.2 from a clean clone. The 1.1 hold repair
-left about 1,100 surplus buffers on the AXI to core crossings, which 1.2
-removes. The limiting setup paths lose 27 to 50 ps to early-clocked input
+Still open: the limiting setup paths lose 27 to 50 ps to early-clocked input
 registers. The field command check runs beside the sign-off's bench, which
 may not reach inside the design, and the 1.1 ECO's frozen table lists the
 removed filler in comments, since the sign-off's placement comparison leaves
