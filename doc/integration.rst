@@ -15,10 +15,12 @@ top's routed DEF, rebuilt from the sources of the release sign-off. Power, IR
 drop and the timing of paths through the SRAMs rest on the SRAMs'
 typical-only views, so they are estimates.
 
-Release 1.2 changed no pin, outline, clock tree or port budget of release
-1.0, so the rest of this chapter holds for it unchanged. Its power, supply
-current, IR drop and slack differ, and are given below from its release run
-(run record *Release 1.2: power recovery by ECO*, section Release run).
+Releases 1.1 and 1.2 changed no pin, outline, clock tree or port budget of
+release 1.0. In the release 1.2 run the top's clock arrivals, skew (30.1 ps)
+and port skew (14.2 ps) lay within 0.5 ps of release 1.0's, so the rest of
+this chapter holds for 1.2. Its power, supply current, IR drop and slack
+differ, and are given below from its release run (run record *Release 1.2:
+power recovery by ECO*, section Release run).
 
 Outline and placement
 ---------------------
@@ -511,11 +513,11 @@ workload at the typical corner (0.7 V, 25 C), with each SRAM counted at
 its stated 0.4 mA. Of this, 199.1 mW is drawn from ``VDD``, about 284 mA or
 12.9 mA for each ``VDD`` bump on average. ``VSS`` returns that current and
 the sensor's. Releases 1.0 and 1.1 measured 200.1 mW, 199.8 mW of it from
-``VDD`` (285 mA). Leakage is under 1% of the figure at this corner; at the
-slow corner (0.63 V, 100 C) the standard cells, SRAMs and sensor left out,
-leak 75 uW in the top, 77 uW in the cache and 18 uW in each field partition
-in 1.2, against 300, 291 and 52 uW in 1.1 (the own leakage check of the
-release 1.2 run).
+``VDD`` (285 mA). Leakage is under 1% of the figure at this corner. At the
+slow corner (0.63 V, 100 C), each level's own standard cells leak 75 uW in
+the top, 77 uW in the cache and 18 uW in each field partition in 1.2,
+against 300, 291 and 52 uW in 1.1 (the own leakage check of the release 1.2
+run; SRAMs and sensor not counted).
 
 .. list-table::
    :header-rows: 1
