@@ -841,8 +841,7 @@ Setup at SS and hold at FF, the goals' corners, are no worse at any level.
 At TT, which no goal names, the field partition lost 0.7 ps of setup and
 hold and the cache 0.2 and 0.5 ps; every TT slack stays above its SS or FF
 figure. The clock group's power fell in the cache and the top although no clock
-cell changed; the likely cause is the different clock pin load of the
-swapped registers, which was not traced.
+cell changed. The cause is traced under `Clock group power`_.
 
 The record step compared each configuration's figures with its rows of
 ``runs/signoff.csv`` and passed. The ECO figures of the run: 3,027 and 22,106 swaps in the
@@ -901,3 +900,167 @@ Still open
 Pictures: ``runs/images/acl_classifier_eco2_vt.png`` (threshold flavours and
 removed buffers of the top), ``field_search_eco2_vt.png``,
 ``xp_cache_eco2_vt.png``, and ``acl_classifier_eco2_routed.png``.
+
+Clock group power
+-----------------
+
+The sign-off forms its clock group from the timer's clock network, not from
+cell names. Its clock run lists every instance that has an output pin on
+which a propagated clock arrives (the ``GROUP clock`` lines of
+``power/clocks.log``), and the group's figure is the sum of
+``power/instances.tsv`` over that list. The group holds the buffers and
+clock gates of the tree and no register, because a register's outputs carry
+no clock. The sum gives the report's figure to the last digit (4.018192 and
+3.974694 mW in the cache, 2.654551 and 2.631118 mW at the top). The list and
+its cells are the same in 1.1 and 1.2 at every level (335 instances in the
+cache, 520 at the top and 73 in the field partition). The timer books the
+switching power of a net on the instance that drives it, so a leaf buffer
+carries the wire and the clock pins of the registers that it clocks.
+
+Instances of the clock group whose power changed from 1.1 to 1.2, joined by
+name (uW at TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kind
+     - Changed
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - ``xp_cache``
+     - clock buffers
+     - 290 of 335
+     - -0.318
+     - -43.180
+     - 0
+     - -43.498
+   * - ``acl_classifier``
+     - clock buffers
+     - 475 of 494
+     - +0.082
+     - -23.518
+     - 0
+     - -23.436
+   * - ``acl_classifier``
+     - clock gates
+     - 26 of 26
+     - +0.003
+     - 0
+     - 0
+     - +0.003
+   * - ``acl_classifier``
+     - sum
+     - 501 of 520
+     - +0.085
+     - -23.518
+     - 0
+     - -23.433
+
+Each sum equals the change of the report's clock group (-43.498 and -23.433
+uW). The cache has no clock gate, and registers and other cells are outside
+the group. In the field partition 22 buffers and 10 clock gates changed by
+-0.446 uW in all, which the report's three decimals do not show.
+
+The switching change is the clock pin capacitance of the swapped registers.
+The TT Liberty files give the ``CLK`` pin of SDFHx1 0.491523 fF in LVT and
+0.476607 fF in RVT, so every swap takes 0.014916 fF off its clock net
+(0.014987, 0.016203 and 0.021856 fF for SDFHx2, SDFHx3 and SDFHx4). The
+switching power of a net is 0.5 C V\ :sup:`2` D, with V = 0.7 V from the TT
+Liberty and D the transition density that the power run used. D is 2.381e9
+per second on an ungated ``clk`` net (two transitions in each 0.84 ns
+period), half that on ``s_axi_aclk``, and on a gated net the workload's own,
+0 to 6% of the clock's. A swapped SDFHx1 on an ungated net therefore saves
+8.70 nW. The loads of each clock net were read from the TT extraction of
+each sign-off run. The same formula applied to the whole group gives every
+level's clock switching power within 0.02 uW, and the change per clock
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock nets
+     - Registers swapped
+     - Pin change (fF)
+     - Wire change (fF)
+     - Predicted (uW)
+     - Reported (uW)
+   * - ``xp_cache``, ``clk``
+     - 4,961
+     - -74.008
+     - 0
+     - -43.171
+     - -43.180
+   * - ``acl_classifier``, ``clk`` ungated
+     - 2,594
+     - -38.714
+     - +1.592
+     - -21.654
+     - -21.661
+   * - ``acl_classifier``, ``s_axi_aclk``
+     - 398
+     - -5.954
+     - +0.537
+     - -1.580
+     - -1.580
+   * - ``acl_classifier``, gated
+     - 2,247
+     - -33.545
+     - +4.236
+     - -0.277
+     - -0.277
+   * - ``field_search``, ``clk`` ungated
+     - 50
+     - -0.755
+     - 0
+     - -0.441
+     - -0.442
+   * - ``field_search``, gated
+     - 694
+     - -10.352
+     - 0
+     - -0.001
+     - -0.001
+
+Every swapped register sits on a net of the clock group, 17 on average under
+each changed leaf buffer of the cache. The top saves less than the cache for
+a similar number of swaps because 2,247 of its swapped registers sit behind
+clock gates that the workload seldom enables and 398 are on the half-rate
+clock. The same holds for 694 of the field partition's 744. The top's clock
+nets kept their routes (every resistor of the 520 nets in the TT extraction
+is unchanged), but their extracted capacitance rose by 6.365 fF (+7.422 fF
+of coupling, -1.057 fF to ground on 261 nets) where neighbouring nets were
+rerouted or their hold buffers removed. That adds 1.143 uW.
+
+The internal change is small and follows the buffers' own load. In the cache
+all of it (-0.318 uW) is on the 290 leaf buffers whose load fell, and the
+buffers above them, which drive only buffer inputs, kept their power. These
+leaf buffers are BUFx6f, whose internal energy rises with load. Most of the
+top's changed leaf buffers are BUFx5, whose internal energy at 8 to 10 fF of
+load falls as the load rises once the input slew is above about 20 ps (the
+worst clock slew at the top's registers is 24.4 ps at TT). Of the 154 BUFx5
+whose load changed, 142 rose, by +0.095 uW in all. The clock gates' +0.003
+uW follows from the input slew that the changed wire upstream sets. Leakage
+did not change, since no cell of the group changed.
+
+The clock group fell because the ECO's registers present less clock pin
+capacitance in RVT (0.0149 fF less per SDFHx1 at TT), and the timer books a
+clock net's switching power on the buffer that drives it. Over 4,961 swapped
+registers on the ungated clock this is 74.0 fF and -43.2 uW in the cache. At
+the top 5,239 swaps remove 78.2 fF, which is worth -24.7 uW because half of
+them are gated or on the half-rate clock, and the neighbours' rerouting adds
++1.1 uW of coupling. The tree is as frozen, and no figure or limit of 1.2
+changes. Read with the sequential group's fall (245.4 uW in the cache, 168.3
+uW at the top), the clock group's share is part of what the register swaps
+saved.
+
+Three points were left open. The internal change was compared with the slope
+of the Liberty tables by sign only and was not recomputed, since that needs
+each buffer's input slew from the timer. The top's rise is therefore the
+likely reading, not a computed one. The prediction misses the reported
+switching by 0.009 uW at most, which was left untraced (probably the timer's
+choice between the rise and fall pin capacitance of the RVT cells). Which
+rerouted nets moved the coupling of each top clock net was not followed net
+by net.
