@@ -61,7 +61,7 @@ SIGNOFF_FLAGS ?=
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
-	@echo "$(filter-out THREADS=% VARIANT=% SIGNOFF_FLAGS=%,$(MAKEOVERRIDES))" >> $@.new
+	@echo "$(filter-out THREADS=% VARIANT=% SIGNOFF_FLAGS=% RELEASE=%,$(MAKEOVERRIDES))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
@@ -185,34 +185,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Every level from its sources to GDS and views, then each level's whole
-# sign-off, flat timing across the levels and the own checks; then the
-# release 1.1 ECO on the routed top, its sign-off and its flat timing; then
-# the release 1.2 ECOs on the 1.1 layouts, their sign-offs and flat timing.
-# The partitions run side by side; a top reads their views and their
-# sign-off reports, so it comes after them.
-# Every step runs even when one before it fails, and the target fails if
-# any did.
-SIGNOFF_LEVELS = field_search xp_cache acl_classifier acl_classifier_eco1 \
-	field_search_eco2 xp_cache_eco2 acl_classifier_eco2
-.PHONY: signoff
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-field_search signoff-xp_cache || status=1; \
-	$(MAKE) --no-print-directory signoff-acl_classifier || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory signoff-acl_classifier_eco1 || status=1; \
-	$(MAKE) --no-print-directory flat-timing-eco1 || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-field_search_eco2 signoff-xp_cache_eco2 || status=1; \
-	$(MAKE) --no-print-directory signoff-acl_classifier_eco2 || status=1; \
-	$(MAKE) --no-print-directory flat-timing-eco2 || status=1; \
-	$(MAKE) --no-print-directory check-own || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-		$(PYTHON) -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
-			$$level build/signoff/$$level/report.json || { echo "$$level: no sign-off report"; status=1; }; \
-	done; \
-	exit $$status
-
 # the main partition through global placement, checked and proved equal to
 # the RTL, then placed in detail and held to its floorplan
 ci-flow: gp-field_search check-field_search test-floorplan-check
@@ -233,7 +205,13 @@ test-floorplan-check:
 -include flow/acl_classifier/top.mk
 -include flow/acl_classifier_eco1/eco.mk
 -include flow/power_eco/eco2.mk
+-include flow/spare_eco/eco3.mk
+-include flow/spare_eco/coverage.mk
 -include flow/power.mk
+
+# make signoff: the layouts of every release up to RELEASE, and the
+# sign-off of RELEASE alone
+include flow/release.mk
 
 # continuous integration and the own checks
 include ci.mk

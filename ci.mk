@@ -8,7 +8,7 @@ CI_PARALLEL = $(addprefix function-,$(CI_LEVELS))
 # bench takes over 4 GB, so each run is held to two jobs to stay in memory.
 CI_JOBS ?= 2
 CI_SERIAL = model own-checks flow early-field_search early-xp_cache early-acl_classifier early-acl_classifier_eco1 \
-	lock-eco2
+	lock-eco
 
 # The four levels' bench and mutant runs take minutes each and start
 # first, side by side; the other steps run one after another meanwhile.
@@ -48,7 +48,8 @@ ci-model:
 # reset check on the RTL and the field command check
 .PHONY: ci-own-checks
 ci-own-checks:
-	$(MAKE) --no-print-directory test-checks test-flat-timing test-power-compare test-flat-compare check-four-state-rtl check-field-commands
+	$(MAKE) --no-print-directory test-checks test-flat-timing test-power-compare test-flat-compare test-layout-hashes \
+		test-spare-coverage check-four-state-rtl check-field-commands
 
 # specification checks, bench and mutants at each level
 .PHONY: $(addprefix ci-function-,$(CI_LEVELS))
@@ -78,13 +79,14 @@ ci-early-acl_classifier_eco1:
 	$(SIGNOFF) run signoff/acl_classifier_eco1.toml --early build/acl_classifier_eco1/synth/acl_classifier.v \
 		--out build/ci/early-acl_classifier_eco1
 
-# The release 1.2 configurations have the RTL and bench of field_search,
-# xp_cache and acl_classifier_eco1, whose function runs above cover them,
-# so only their lock and design checks run here.
-.PHONY: ci-lock-eco2
-ci-lock-eco2:
+# The release 1.2 and 1.3 configurations have the RTL and bench of
+# field_search, xp_cache and acl_classifier_eco1, whose function runs above
+# cover them, so only their lock and design checks run here.
+CI_ECO_LEVELS = $(foreach eco,eco2 eco3,$(addsuffix _$(eco),field_search xp_cache acl_classifier))
+.PHONY: ci-lock-eco
+ci-lock-eco:
 	$(MAKE) --no-print-directory eco1-sources
-	@status=0; for name in field_search_eco2 xp_cache_eco2 acl_classifier_eco2; do \
+	@status=0; for name in $(CI_ECO_LEVELS); do \
 		$(SIGNOFF) run signoff/$$name.toml --only lock,design --out build/ci/signoff-$$name || status=1; \
 	done; exit $$status
 

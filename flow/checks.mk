@@ -5,11 +5,13 @@ chain_report = build/$(1)/reports/asap7/$(1)/$(VARIANT)/scan_chains.txt
 check_netlist = build/checks/$(1)/netlist.v
 check_block = --block $(1)=$(call check_netlist,$(1)),$(call chain_report,$(1))
 
-.PHONY: check-own $(addprefix check-netlist-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
+.PHONY: $(addprefix check-netlist-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
 	$(addprefix check-targets-,$(CHECK_LEVELS)) check-four-state check-four-state-rtl check-four-state-netlist \
 	check-field-commands test-checks
-check-own: $(addprefix check-scan-,$(CHECK_LEVELS)) check-four-state $(addprefix check-targets-,$(CHECK_LEVELS)) \
-	check-field-commands
+check-own-1.0: $(addprefix check-scan-,$(CHECK_LEVELS)) check-four-state $(addprefix check-targets-,$(CHECK_LEVELS))
+
+# the field command check came with release 1.1
+check-own-1.1: check-field-commands
 
 # The netlist of the latest stage that has a DEF from the current run.
 # Scan chains are stitched at global placement, so a DEF older than the

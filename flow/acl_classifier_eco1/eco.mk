@@ -140,7 +140,7 @@ flat-timing-eco1:
 
 # own checks on the patched top: scan shift through every chain of its
 # routed netlist, four states on its RTL, and its layout targets
-check-own: check-scan-acl_classifier_eco1 check-four-state-eco1 check-targets-acl_classifier_eco1 \
+check-own-1.1: check-own-1.0 check-scan-acl_classifier_eco1 check-four-state-eco1 check-targets-acl_classifier_eco1 \
 	check-field-commands-eco1
 .PHONY: check-netlist-acl_classifier_eco1 check-scan-acl_classifier_eco1 check-four-state-eco1 \
 	check-targets-acl_classifier_eco1 check-field-commands-eco1

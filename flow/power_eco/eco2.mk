@@ -187,7 +187,7 @@ flat-timing-eco2:
 # buffers against the plan, scan shift and layout targets on the ECO'd
 # layouts
 ECO2_LEVELS = $(ECO2_PARTITIONS) acl_classifier
-check-own: check-leakage-eco2 check-hold-buffers-eco2 test-hold-buffers-eco2 $(addprefix check-scan-,$(addsuffix _eco2,$(ECO2_LEVELS))) \
+check-own-1.2: check-own-1.1 check-leakage-eco2 check-hold-buffers-eco2 test-hold-buffers-eco2 $(addprefix check-scan-,$(addsuffix _eco2,$(ECO2_LEVELS))) \
 	$(addprefix check-targets-,$(addsuffix _eco2,$(ECO2_LEVELS)))
 .PHONY: check-hold-buffers-eco2 $(foreach kind,netlist scan targets,$(addprefix check-$(kind)-,$(addsuffix _eco2,$(ECO2_LEVELS))))
 
@@ -256,10 +256,12 @@ picture-eco2: $(foreach level,$(ECO2_LEVELS),$(ECO2_DIR)/$(level)/final/$(level)
 	$(ECO2_DIR)/acl_classifier/final/acl_classifier_routed.png
 
 # flat timing of 1.2 against 1.1, each session's worst slack within 2 ps
-check-own: check-flat-eco2
+check-own-1.2: check-flat-eco2
 .PHONY: check-flat-eco2 test-flat-compare
+# The 1.1 layouts are held to their release's hashes before any sign-off,
+# so the flat summary of the 1.1 release run stands for them.
 check-flat-eco2:
-	$(PYTHON) scripts/flat_compare.py --before build/flat_eco1/summary.txt --after build/flat_eco2/summary.txt
+	$(PYTHON) scripts/flat_compare.py --before runs/layouts/1.1.flat.txt --after build/flat_eco2/summary.txt
 
 # the comparison must fail a summary that lost slack or a session
 test-flat-compare:
