@@ -48,6 +48,18 @@ POWER_SIGNOFF.acl_classifier_eco2 = build/signoff/acl_classifier_eco2
 POWER_BLOCK_REPORTS.acl_classifier_eco2 = field_search=$(POWER_SIGNOFF.field_search_eco2)/report.json \
 	xp_cache=$(POWER_SIGNOFF.xp_cache_eco2)/report.json
 
+# release 1.3: the levels with their spares
+POWER_LEVELS += field_search_eco3 xp_cache_eco3 acl_classifier_eco3
+POWER_RESULTS.field_search_eco3 = $(call eco3_results,field_search)
+POWER_RESULTS.xp_cache_eco3 = $(call eco3_results,xp_cache)
+POWER_RESULTS.acl_classifier_eco3 = $(call eco3_results,acl_classifier)
+POWER_FLOW.field_search_eco3 = $(call eco3_flow,field_search)
+POWER_FLOW.xp_cache_eco3 = $(call eco3_flow,xp_cache)
+POWER_FLOW.acl_classifier_eco3 = $(eco3_top_flow)
+POWER_BLOCKS.acl_classifier_eco3 = field_search xp_cache
+POWER_TT_BLOCK_LIBS.acl_classifier_eco3 = $(foreach level,$(POWER_BLOCKS.acl_classifier_eco3),\
+	$(CURDIR)/$(ECO3_DIR)/$(level)/views/$(level)_tt.lib) $(CURDIR)/views/droop_temp_sensor_tt.lib
+
 POWER_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 power_partitions = $(foreach cell,$(POWER_BLOCKS.$(1)),--partition $(cell))
 
@@ -110,9 +122,16 @@ ECO2_LEAKAGE_REDUCTION = 40
 ECO2_LEAKAGE_PAIRS = field_search:field_search_eco2 xp_cache:xp_cache_eco2 acl_classifier_eco1:acl_classifier_eco2
 
 .PHONY: check-leakage-eco2
-check-leakage-eco2: $(addprefix leakage-,$(POWER_LEVELS))
+check-leakage-eco2: $(addprefix leakage-,$(subst :, ,$(ECO2_LEAKAGE_PAIRS)))
 	@status=0; for pair in $(ECO2_LEAKAGE_PAIRS); do \
 		before=$${pair%%:*}; after=$${pair##*:}; echo "$$before to $$after:"; \
 		$(PYTHON) scripts/power_breakdown.py compare $(POWER_DIR)/$$before/leakage.json $(POWER_DIR)/$$after/leakage.json \
 			--min-reduction $(ECO2_LEAKAGE_REDUCTION) || status=1; \
 	done; exit $$status
+
+# the spares' leakage against the plan and the 1.2 own-cell leakage
+.PHONY: spare-leakage
+spare-leakage: $(foreach level,$(ECO3_LEVELS),leakage-$(level)_eco3 leakage-$(if $(filter acl_classifier,$(level)),acl_classifier,$(level))_eco2)
+	$(PYTHON) scripts/spare_leakage.py $(foreach level,$(ECO3_LEVELS),--level \
+		$(level)=$(POWER_DIR)/$(level)_eco3,$(ECO3_DIR)/$(level)/eco/plan.json,$(POWER_DIR)/$(level)_eco2/leakage.json) \
+		--rst $(POWER_DIR)/spare_leakage.rst
