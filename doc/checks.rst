@@ -66,6 +66,9 @@ equals the number of flops in the chain report and the output is inverted
 exactly when that number is odd, since every scan flop drives only ``QN``. An
 unknown bit after the chain has filled fails the chain. The script also
 requires every scan flop of the netlist to stand on exactly one listed chain.
+The spare registers of release 1.3 are off the chains by design, so those
+named by ``--spare`` are exempt, but only while their CLK, SE and SI are on
+nets that a tie-low cell drives.
 
 At the top, chains 2 to 7 run through the partitions as the interface
 specification lists, so their expected lengths add the partitions' own chain

@@ -70,6 +70,14 @@ test-checks:
 		grep -q "^chain 1: 4 flops expected, .* FAIL$$" build/checks/test/scan_cut.log || \
 		{ cat build/checks/test/scan_cut.log; echo "the scan flush did not tell the cut chain from the whole one"; exit 1; }
 	@echo "scan flush: the cut chain of tests/cases/scan_cut fails"
+	@if $(PYTHON) scripts/scan_flush.py --level scan_case --netlist tests/cases/scan_spare/netlist.v \
+		--chains tests/cases/scan_spare/scan_chains.txt --spare 'spare_*_flop_*' --out build/checks/test/scan_spare \
+		> build/checks/test/scan_spare.log; then echo "the scan flush passed an untied spare register"; exit 1; fi
+	@grep -q "^1 spare scan flops off the chains, CLK, SE and SI tied low$$" build/checks/test/scan_spare.log && \
+		grep -q "^FAULT spare scan flop spare_01_flop_0 is off the chains but its CLK, SE or SI is not tied low$$" \
+		build/checks/test/scan_spare.log || \
+		{ cat build/checks/test/scan_spare.log; echo "the scan flush did not tell the tied spare from the untied one"; exit 1; }
+	@echo "scan flush: of the spare registers of tests/cases/scan_spare, the untied one fails"
 	@if scripts/four_state.sh files tests/cases/four_state_bad/files.f build/checks/test/four_state \
 		> build/checks/test/four_state.log 2>&1; then echo "the four-state check passed an unknown alarm"; exit 1; fi
 	@grep -qx "long: pass.*" build/checks/test/four_state.log && \

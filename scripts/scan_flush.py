@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import os
 import random
 import re
@@ -83,6 +84,20 @@ def read_ports(text):
 
 def scan_flops(text):
     return {name.lstrip("\\") for master, name in re.findall(r"^\s*(SDFH\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)}
+
+
+def tied_off(text, names):
+    """Those of names whose CLK, SE and SI are all on nets that a tie-low cell drives."""
+    low = set(re.findall(r"^\s*TIELO\w*\s+\S+\s*\(\s*\.L\((\S+?)\)\)", text, re.M))
+    tied = set()
+    for name in names:
+        match = re.search(r"^\s*SDFH\w+\s+\\?%s\s*\((.*?)\);" % re.escape(name), text, re.M | re.S)
+        if not match:
+            continue
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1)))
+        if all(pins.get(pin, "").strip() in low for pin in ("CLK", "SE", "SI")):
+            tied.add(name)
+    return tied
 
 
 def patterns(chains, length, cycles, seed):
@@ -174,6 +189,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the harness and the log")
     parser.add_argument("--margin", type=int, default=16, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
+                        help="spare registers, off the chains by design, whose CLK, SE and SI must be tied low")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
@@ -193,7 +210,16 @@ def main():
         flops = scan_flops(text)
         faults = ["%s is on a chain twice" % name for name in sorted(name for name, times in listed.items() if times > 1)]
         faults += ["%s is listed but is no scan flop of the netlist" % name for name in sorted(set(listed) - flops)]
-        faults += ["scan flop %s is on no chain" % name for name in sorted(flops - set(listed))]
+        spares = {name for name in flops - set(listed) if any(fnmatch.fnmatchcase(name, p) for p in args.spare)}
+        for pattern in args.spare:
+            if not any(fnmatch.fnmatchcase(name, pattern) for name in spares):
+                faults.append("no unchained scan flop matches the spare pattern %s" % pattern)
+        tied = tied_off(text, spares)
+        faults += ["spare scan flop %s is off the chains but its CLK, SE or SI is not tied low" % name
+                   for name in sorted(spares - tied)]
+        if tied:
+            print("%d spare scan flops off the chains, CLK, SE and SI tied low" % len(tied))
+        faults += ["scan flop %s is on no chain" % name for name in sorted(flops - set(listed) - spares)]
         faults += ["chain %d is listed, but %s has %d chains" % (index, args.level, count) for index in own if index >= count]
 
         # partitions that the level's chains run through

@@ -193,13 +193,13 @@ $(foreach level,$(ECO3_LEVELS),$(eval $(call eco3_checks,$(level))))
 
 $(addprefix check-scan-,$(addsuffix _eco3,$(ECO3_PARTITIONS))): check-scan-%_eco3: check-netlist-%_eco3
 	$(PYTHON) scripts/scan_flush.py --level $* --netlist build/checks/$*_eco3/netlist.v \
-		--chains $(call chain_report,$*) --out build/checks/$*_eco3/scan --threads $(THREADS)
+		--chains $(call chain_report,$*) --spare 'spare_*_flop_*' --out build/checks/$*_eco3/scan --threads $(THREADS)
 
 check-scan-acl_classifier_eco3: $(addprefix check-netlist-,$(addsuffix _eco3,$(ECO3_LEVELS)))
 	$(PYTHON) scripts/scan_flush.py --level acl_classifier --netlist build/checks/acl_classifier_eco3/netlist.v \
 		--chains $(call chain_report,acl_classifier) \
 		$(foreach level,$(ECO3_PARTITIONS),--block $(level)=build/checks/$(level)_eco3/netlist.v,$(call chain_report,$(level))) \
-		--out build/checks/acl_classifier_eco3/scan --threads $(THREADS)
+		--spare 'spare_*_flop_*' --out build/checks/acl_classifier_eco3/scan --threads $(THREADS)
 
 # pictures: each level's clusters with their reach, the sensor's halo at the top
 ECO3_CELL_LEFS = '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef' '$(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef'
