@@ -60,7 +60,7 @@ $(call eco3_results,$(1))/6_1_spares.odb: $(ECO3_DIR)/$(1)/eco/plan.tcl
 	cp $(ECO3_START.$(1))/6_final.v $(call eco3_results,$(1))/6_0_released.v
 	$(call eco3_run,$(1),$(call eco3_level_flow,$(1)) SPARE_ODB=6_0_released.odb SPARE_SDC=6_0_released.sdc \
 		SPARE_PLAN=$(CURDIR)/$$< ECO_DIR=$(CURDIR)/$(ECO3_DIR)/$(1)/eco,flow/spare_eco/spares.tcl,spares)
-	@grep -h "FLW-098[12]" $(ECO3_DIR)/$(1)/eco/spares.log
+	@grep -h "FLW-098[123]" $(ECO3_DIR)/$(1)/eco/spares.log
 
 # The tie nets are routed with every other net held, on the lowest
 # layers. A held net that blocks them joins them in the next round.

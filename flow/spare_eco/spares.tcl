@@ -207,9 +207,23 @@ utl::info FLW 981 "[llength $spare_clusters] spare clusters placed, [llength $re
 # each gap's threshold implant, so both flavours' filler is offered.
 set before [llength [$block getInsts]]
 filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
 utl::info FLW 982 "[expr {[llength [$block getInsts]] - $before}] filler cells placed around the spares."
+
+# A database read from a DEF keeps no global connection rules, so the new
+# cells' supply pins are joined to the core rails one by one.
+set rails [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set joined 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {[dict exists $rails $type] && [$iterm getNet] eq "NULL"} {
+      $iterm connect [dict get $rails $type]
+      incr joined
+    }
+  }
+}
+utl::info FLW 983 "$joined supply pins of new cells joined to VDD and VSS."
 
 set nets_file [open $out/nets.txt w]
 puts $nets_file [join $tie_nets \n]
