@@ -171,7 +171,17 @@ ECO3_LEFS.acl_classifier = $(foreach level,$(ECO3_PARTITIONS),$(ECO3_DIR)/$(leve
 .PHONY: check-own-1.3 $(foreach kind,spares netlist scan targets,$(addprefix check-$(kind)-,$(addsuffix _eco3,$(ECO3_LEVELS))))
 check-own-1.3: $(addprefix check-spares-,$(addsuffix _eco3,$(ECO3_LEVELS))) \
 	$(addprefix check-scan-,$(addsuffix _eco3,$(ECO3_LEVELS))) $(addprefix check-targets-,$(addsuffix _eco3,$(ECO3_LEVELS))) \
-	spare-leakage check-flat-eco3 check-four-state-eco1 check-field-commands-eco1
+	spare-leakage check-flat-eco3 check-four-state-eco1 check-field-commands-eco1 test-spare-coverage-eco3
+
+# the coverage check on each routed level without one of its clusters,
+# which must fail
+.PHONY: test-spare-coverage-eco3
+test-spare-coverage-eco3: $(foreach level,$(ECO3_LEVELS),$(ECO3_DIR)/$(level)/final/$(level).gds)
+	@for level in $(ECO3_LEVELS); do \
+		$(MAKE) --no-print-directory test-spare-coverage-layout SPARE_LAYOUT_LEVEL=$$level \
+			SPARE_LAYOUT_DEF=$(ECO3_DIR)/$$level/final/$$level.def SPARE_LAYOUT_RADIUS=$(call ECO3_RADIUS,field_search) \
+			SPARE_LAYOUT_LEFS="$(ECO3_LEFS.acl_classifier)" SPARE_LAYOUT_OUT=build/checks/spare_layout/$$level || exit 1; \
+	done
 
 define eco3_checks
 check-spares-$(1)_eco3: $(ECO3_DIR)/$(1)/final/$(1).gds
