@@ -20,7 +20,10 @@ release 1.0. In the release 1.2 run the top's clock arrivals, skew (30.1 ps)
 and port skew (14.2 ps) lay within 0.5 ps of release 1.0's, so the rest of
 this chapter holds for 1.2. Its power, supply current, IR drop and slack
 differ, and are given below from its release run (run record *Release 1.2:
-power recovery by ECO*, section Release run).
+power recovery by ECO*, section Release run). Release 1.3 adds spare cells
+(*Metal-only changes*) and changes no pin, outline, clock tree or port
+budget either. Its power rose by 0.4 uW at the top and its slack moved by at
+most 0.09 ps, so the 1.2 figures below stand for it.
 
 Outline and placement
 ---------------------
@@ -603,9 +606,9 @@ Hand-off
 
 ``make handoff`` collects the hand-off of each level (``field_search``,
 ``xp_cache`` and ``acl_classifier``) in ``build/handoff/<release>/<level>/``,
-from that level's build and its sign-off run. The default is release 1.1, the
-top with the alarm hysteresis ECO and the 1.0 partitions, and
-``make handoff HANDOFF_RELEASE=1.0`` builds the 1.0 set. The chip needs the
+from that level's build and its sign-off run. The default is release 1.3, the
+levels with their spare clusters, and ``HANDOFF_RELEASE=1.2``, ``1.1`` or
+``1.0`` builds an earlier set. The chip needs the
 top's set and the sensor views. The partitions' sets are needed to rebuild the
 top or to time it flat.
 
@@ -644,6 +647,44 @@ top or to time it flat.
        power at the workload by instance
    * - Sensor views
      - The sensor's LEF, its Liberty at the three corners and its port stub
+   * - Spare-cell map
+     - From release 1.3, each spare and tie cell with its master, location,
+       orientation, cluster and tied pins (``LEVEL_spares.tsv``)
    * - Manifest
      - The release and commit, and every file of the set with its digest and
        the run that made it
+
+Metal-only changes
+------------------
+
+From release 1.3 every level carries clusters of spare cells (*Spare cells*),
+so that a functional fix can be made after the base layers. There are 9
+clusters in ``field_search``, and so 36 across its four instances, 22 in
+``xp_cache`` and 36 in the top. Every register and row site of a level lies
+within 38 um (Manhattan) of a cluster, and a spare gate with an ECO wire of
+that length adds at most 84 ps at SS.
+
+A metal-only change may alter the signal routing on M2 to M6 inside a
+partition and M2 to M7 at the top, with the vias from V1 up, whose V1
+enclosures land on the cells' M1 pins. Every cell stays as drawn and where
+it is, as do the fill and tap cells, every layer up to M1, the M8 and M9
+supply straps, the pins and the outline.
+A spare joins the design when its inputs are moved from their tie nets to
+the signals that they need and its output is connected. The spare register's
+CLK moves to the nearest clock-tree leaf net of its clock, and its SE and SI
+to ``scan_en`` and a link of the nearest chain.
+
+The spares are found in each level's spare-cell map. Their instances are
+named ``spare_NN_ROLE`` (``spare_07_nand2_1``), the tie cells
+``spare_NN_tie_high`` and ``spare_NN_tie_low``, and the tie nets
+``spare_NN_high`` and ``spare_NN_low``. At the top, the partition's spares
+lie inside each field instance (``u_field_src_addr/spare_03_nor2_0``) and the
+cache instance.
+
+Such a change is made as an ECO of its own, with its RTL change as a patch
+that the build applies to a copy of the sources. Its sign-off configuration
+keeps ``base_layers`` in ``[frozen]`` against the routed 1.3 layout, so any
+moved, added or removed cell or fill fails, and its equivalence check runs
+against the patched RTL. A change inside ``field_search`` changes all four
+instances and the partition's views, so the top is timed flat again with
+them.

@@ -1,6 +1,44 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with clusters of spare cells at all three levels,
+so that a functional fix can later be made in metal alone (*Spare cells*).
+They were added by ECO on the routed 1.2 databases: 9 clusters in the field
+partition, 22 in the cache and 36 at the top, each of 17 RVT cells with its
+own tie cells, so that every register and row site lies within 38 um of a
+cluster. No cell, wire, pin, clock tree or port budget of 1.2 changed, and
+``make`` still rebuilds 1.0, 1.1 and 1.2 exactly before the 1.3 ECOs, which
+``make signoff`` checks against each release's layout hashes. ``make
+handoff`` hands off 1.3 with a spare-cell map of each level.
+
+Each level gave SIGNOFF PASS in its recorded run (run record *Release 1.3:
+spare cells by ECO*), with every slack within 1 ps of 1.2, power within the
+1.2 figure plus the spares' leakage and IR drop unchanged. Its release run,
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, has not been
+made yet, so release 1.3 has no release commit.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of 1.2 stand. These are new in 1.3:
+
+* The spare register's clock is tied low. A change that uses it must route
+  CLK to a clock-tree leaf, which adds a sink and a little skew to that leaf,
+  and must stitch it into a chain to keep full scan.
+* Three clusters sit in the 10.8 um channel under the cache, which carries
+  the east strip's clock, reset and scan nets, because its middle rows lie
+  beyond R of any other row.
+* The reach rests on the Elmore delay of an ideal wire and a 40 ps input
+  slew. A change on a path with less slack than the spare's delay must
+  still be timed, and the two-stage spares (XOR2x1 and AO22x1) reach only
+  36 and 30 um within the same budget.
+* The spares carry no dont-touch mark in the DEF. A later flow step that
+  removes cells without loads would take them out, so a later ECO script
+  must keep them.
+
 Release 1.2
 -----------
 

@@ -53,3 +53,9 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-23,field_search_eco2,sign-off,23.3,0.0,9.1,0,0,632.9,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS; 3027 swaps; power 24.291 mW
 2026-12-23,xp_cache_eco2,sign-off,72.4,0.0,10.2,0,0,3851.9,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS; 22106 swaps; power 76.444 mW
 2026-12-23,acl_classifier_eco2,sign-off,39.2,0.0,11.8,0,0,3557.2,make signoff --release from a clean clone of 2796ee3 (release 1.2): SIGNOFF PASS; 1562 hold buffers removed; 20073 swaps; power 199.387 mW; flat +30.8/+11.7 ps; 3 h 11 min
+2026-12-24,field_search_eco3,route,,,,0,,650.9,first spare ECO: tie routing stopped on DRT-0073 (5 spare pins of cluster 6 under held M2 wiring); free sites now exclude M1/M2 signal wiring (runs/spare_cells.rst)
+2026-12-24,field_search_eco3,sign-off,23.3,0.0,9.1,0,0,650.9,first 1.3 sign-off: FAIL grid (310 new filler supply pins unconnected) and frozen (144 except names match no change); every slack equal to 1.2
+2026-12-24,acl_classifier_eco3,sign-off,,,,,,3629.1,first top sign-off stopped after FAIL grid: 2478 supply pins of spares and filler unconnected (1.2 top database has no global connection rules)
+2026-12-24,field_search_eco3,sign-off,23.3,0.0,9.1,0,0,650.9,recorded: SIGNOFF PASS; 9 spare clusters of 17 cells; 153 cells added; 18 nets rerouted; power +0.02 uW
+2026-12-24,xp_cache_eco3,sign-off,72.4,0.0,10.2,0,0,3895.8,recorded: SIGNOFF PASS; 22 spare clusters; 374 cells added; 44 nets rerouted; power +0.15 uW
+2026-12-24,acl_classifier_eco3,sign-off,39.1,0.0,11.8,0,0,3629.1,recorded: SIGNOFF PASS; 36 spare clusters; 612 cells added; 72 nets rerouted; power +0.39 uW; flat +30.8/+11.7 ps

@@ -41,6 +41,20 @@ acl_classifier_eco2,setup_slack_ns,0.039219
 acl_classifier_eco2,synth_cells,15693
 acl_classifier_eco2,timed_endpoints,24688
 acl_classifier_eco2,wire_length_um,188880
+acl_classifier_eco3,bench_lookup_mlps,595.2
+acl_classifier_eco3,bench_max_latency_cycles,15
+acl_classifier_eco3,cell_area_um2,3629.14
+acl_classifier_eco3,core_area_um2,94252.6
+acl_classifier_eco3,die_area_um2,97031.4
+acl_classifier_eco3,excepted_endpoints,0
+acl_classifier_eco3,exceptions,4
+acl_classifier_eco3,hold_slack_ns,0.011775
+acl_classifier_eco3,period_ns,0.84
+acl_classifier_eco3,power_mw,199.388
+acl_classifier_eco3,setup_slack_ns,0.039126
+acl_classifier_eco3,synth_cells,15693
+acl_classifier_eco3,timed_endpoints,24688
+acl_classifier_eco3,wire_length_um,189292
 field_search,bench_lookup_mlps,595.2
 field_search,bench_max_latency_cycles,15
 field_search,cell_area_um2,632.859
@@ -69,6 +83,20 @@ field_search_eco2,setup_slack_ns,0.023277
 field_search_eco2,synth_cells,2985
 field_search_eco2,timed_endpoints,5174
 field_search_eco2,wire_length_um,63174.2
+field_search_eco3,bench_lookup_mlps,595.2
+field_search_eco3,bench_max_latency_cycles,15
+field_search_eco3,cell_area_um2,650.837
+field_search_eco3,core_area_um2,6856.57
+field_search_eco3,die_area_um2,11117.2
+field_search_eco3,excepted_endpoints,0
+field_search_eco3,exceptions,4
+field_search_eco3,hold_slack_ns,0.009117
+field_search_eco3,period_ns,0.84
+field_search_eco3,power_mw,24.2911
+field_search_eco3,setup_slack_ns,0.023277
+field_search_eco3,synth_cells,2985
+field_search_eco3,timed_endpoints,5174
+field_search_eco3,wire_length_um,63273.1
 xp_cache,bench_lookup_mlps,595.2
 xp_cache,bench_max_latency_cycles,15
 xp_cache,cell_area_um2,3851.9
@@ -97,3 +125,17 @@ xp_cache_eco2,setup_slack_ns,0.0724
 xp_cache_eco2,synth_cells,22032
 xp_cache_eco2,timed_endpoints,22774
 xp_cache_eco2,wire_length_um,239646
+xp_cache_eco3,bench_lookup_mlps,595.2
+xp_cache_eco3,bench_max_latency_cycles,15
+xp_cache_eco3,cell_area_um2,3895.85
+xp_cache_eco3,core_area_um2,21088.5
+xp_cache_eco3,die_area_um2,22462.1
+xp_cache_eco3,excepted_endpoints,0
+xp_cache_eco3,exceptions,4
+xp_cache_eco3,hold_slack_ns,0.010241
+xp_cache_eco3,period_ns,0.84
+xp_cache_eco3,power_mw,76.4437
+xp_cache_eco3,setup_slack_ns,0.072357
+xp_cache_eco3,synth_cells,22032
+xp_cache_eco3,timed_endpoints,22774
+xp_cache_eco3,wire_length_um,239899

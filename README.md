@@ -10,7 +10,20 @@ The droop and temperature sensor is integrated as a black box.
 
 ![Top level, routed](runs/images/acl_classifier_routed.png)
 
-**Status: release 1.2 signed off.** Release 1.2 is commit 2796ee3: `make
+**Status: release 1.2 signed off; release 1.3 built and signed off, its
+release run not yet made.** Release 1.3 adds clusters of spare cells for
+metal-only changes to all three levels, by ECO on the routed 1.2 layouts
+(*Spare cells*): 9 clusters in `field_search`, 22 in `xp_cache` and 36 in
+the top, 17 RVT cells each, with every register and row site within 38 um of
+one. `field_search_eco3`, `xp_cache_eco3` and `acl_classifier_eco3` each gave
+SIGNOFF PASS in a recorded run, with every slack within 1 ps of 1.2
+(run record *Release 1.3: spare cells by ECO*). `make signoff` now signs off
+the newest release alone, after rebuilding the chain of layouts under it and
+checking each earlier layout against its release's hashes; `make signoff
+RELEASE=1.2` (or 1.1, 1.0) signs off an earlier set. The release run of 1.3
+from a clean clone is the next step.
+
+Release 1.2 is commit 2796ee3: `make
 signoff SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS at all
 seven configurations (`field_search`, `xp_cache`, `acl_classifier`,
 `acl_classifier_eco1`, `field_search_eco2`, `xp_cache_eco2` and
@@ -34,13 +47,14 @@ hysteresis ECO*, and *Releases*). It adds a hysteresis of 8 codes to both
 alarm bits, made as a functional ECO on the routed top of release 1.0
 (*Functional ECO of release 1.1*). Release 1.0 is commit eed43c5 (RTL frozen
 at commit 4373275). `make` still rebuilds 1.0 and 1.1 exactly, and `make
-handoff HANDOFF_RELEASE=1.1` and `HANDOFF_RELEASE=1.0` give their hand-offs.
-`make handoff` hands off 1.2. The pending list is empty. See [Targets and
+handoff HANDOFF_RELEASE=1.2`, `1.1` and `1.0` give their hand-offs.
+`make handoff` hands off 1.3. The pending list is empty. See [Targets and
 results](#targets-and-results).
 
 ## Targets and results
 
-The rows marked release 1.2 come from the release 1.2 run (commit 2796ee3),
+The rows marked release 1.3 come from the recorded sign-off runs of the 1.3
+levels (not yet a release run). The rows marked release 1.2 come from the release 1.2 run (commit 2796ee3),
 the others from the release 1.1 run (commit 79770ca), whose figures the 1.2
 run repeated. There the top's are those of the patched top,
 `acl_classifier_eco1`, and the 1.0 top's stand beside them where they
@@ -56,6 +70,9 @@ were rebuilt. All stand in `runs/signoff.csv` and `runs/runs.csv`.
 | Release 1.2: own-cell leakage at SS at least 40% below 1.1 | 51.6 to 17.9 uW (field_search), 290.8 to 77.0 uW (xp_cache), 300.2 to 75.1 uW (top) | `make check-leakage-eco2` on the routed layouts, release 1.2 run |
 | Release 1.2: power at or below 1.1, slack within 2 ps, IR drop no higher | 24.29, 76.44 and 199.39 mW; setup +23.3, +72.4 and +39.2 ps; hold +9.1, +10.2 and +11.8 ps; flat +30.8/+11.7 ps | `*_eco2` goals and `make check-flat-eco2`, release 1.2 run |
 | Release 1.2: ECO bounds fixed before routing | 3,027, 22,106 and 20,073 swaps; 1,562 hold buffers removed (1,177 left); 2,364 nets rerouted (at most 2,445); 0 cells moved or added; partitions' wiring unchanged | `*_eco2` goals and `[frozen]`, release 1.2 run |
+| Release 1.3: every register and row site within R = 38 um of a spare cluster, no spare input floating | worst 35.2, 36.4 and 35.6 um (row sites; registers 34.5, 35.6 and 34.9 um); 333, 814 and 1,332 inputs tied; fails with one cluster deleted | `make check-spares-LEVEL_eco3`, `make test-spare-coverage-eco3`, recorded 1.3 runs |
+| Release 1.3: ECO bounds fixed before routing | cells added 153, 374 and 612 (bounds 153, 374, 612); nets rerouted 18, 44 and 72 (bounds 18, 44, 72); none removed, resized or moved; partitions' M4 to M6 unchanged | `*_eco3` goals and `[frozen]`, recorded 1.3 runs |
+| Release 1.3: power within 1.2 plus the spares' leakage, IR drop within 0.01 points, every slack within 1 ps | 24.29, 76.44 and 199.39 mW (up 0.02, 0.15 and 0.39 uW); IR drop 0.62%, 0.78% and 1.44%, unchanged; setup at SS +23.3, +72.4 and +39.1 ps; hold at FF +9.1, +10.2 and +11.8 ps; largest slack loss 0.09 ps; flat +30.8/+11.7 ps, 6 of 6 sessions within 1 ps of 1.2 | `*_eco3` goals and `make check-flat-eco3`, recorded 1.3 runs |
 | ECO: the alarm hysteresis on the released top | 98 cells added (at most 98), 24 removed (at most 24), 202 nets rerouted (at most 206), 0 cells moved; placement, clock tree, pins, pin order and outline unchanged | `acl_classifier_eco1` goals and `[frozen]` |
 | 595 M lookups per second | 595.2 Mlps | bench `test=workload` |
 | At most 18 cycles header to result | 15 cycles | bench, every result checked |
@@ -102,7 +119,11 @@ the release 1.1 run: `runs/images/acl_classifier_eco1_routed.png`,
 `runs/images/acl_classifier_eco1_region.png`; of the 1.2 levels' threshold
 flavours and removed hold buffers: `runs/images/acl_classifier_eco2_vt.png`,
 `runs/images/field_search_eco2_vt.png`, `runs/images/xp_cache_eco2_vt.png`,
-and the routed 1.2 top, `runs/images/acl_classifier_eco2_routed.png`.
+and the routed 1.2 top, `runs/images/acl_classifier_eco2_routed.png`; of
+the 1.3 levels' spare clusters with their reach (the top with the sensor's
+halo): `runs/images/acl_classifier_eco3_spares.png`,
+`runs/images/field_search_eco3_spares.png` and
+`runs/images/xp_cache_eco3_spares.png`.
 
 Mutants that survive at the release bars, each with a test elsewhere or a
 reason that no port shows it (the verification plan, section Mutants):
@@ -152,7 +173,7 @@ checks and the flat timing step on their bad inputs, the four-state reset
 check and the field command check, the sign-off
 command's specification, bench and mutant checks at every level, the main
 partition through global placement with its equivalence proof, and the
-sign-off command's early constraint checks at every level. The three 1.2
+sign-off command's early constraint checks at every level. The 1.2 and 1.3
 configurations have the RTL and testbench of `field_search`, `xp_cache` and
 `acl_classifier_eco1`, whose runs above cover them, so CI runs only their
 lock and design checks. It ends with a line `N passed, N failed`.
@@ -164,15 +185,16 @@ Other targets:
 | `make place-LEVEL` | Synthesis through detailed placement of `field_search`, `xp_cache` or `acl_classifier` |
 | `make cts-LEVEL`, `make route-LEVEL` | Clock tree, routing and GDS |
 | `make views-LEVEL` | A partition's LEF and Liberty views for the top |
-| `make check-own` | Scan flush, four-state reset check, field command check and layout targets on the current builds of 1.0, 1.1 and 1.2, and the 1.2 leakage, hold buffer and flat timing checks |
 | `make route-acl_classifier_eco1` | The release 1.1 ECO on the routed 1.0 top: patched sources, synthesis, plan, edit, routing of the touched nets, extraction and GDS |
 | `make signoff-acl_classifier_eco1`, `make flat-timing-eco1` | The sign-off of the patched top, and flat timing of it with the 1.0 partitions |
 | `make model` | The cache's protocol models (outside CI) |
 | `make route-LEVEL_eco2`, `make signoff-LEVEL_eco2`, `make flat-timing-eco2` | The release 1.2 power recovery ECO of `field_search`, `xp_cache` or `acl_classifier` on its routed 1.1 layout, its sign-off, and flat timing of the three ECO'd levels |
 | `make check-leakage-eco2`, `make power-breakdown` | Own-cell leakage of the 1.1 and 1.2 levels at SS and TT, and the sign-off's power by group, unit and class |
-| `make signoff` | Every level of 1.0 from a clean checkout to GDS, then the ECO of 1.1, then the ECOs of 1.2, the sign-off command for all seven configurations, flat timing of the three tops and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Every level of 1.0 from a clean checkout to GDS, then the ECOs of 1.1, 1.2 and 1.3; the earlier releases' layouts checked against `runs/layouts/*.sha256`; then the sign-off command for the three 1.3 configurations, their flat timing and the own checks of 1.3 (`RELEASE=1.2`, `1.1` or `1.0` for an earlier release's set, `SIGNOFF_FLAGS=--release` for the release bars) |
+| `make route-LEVEL_eco3`, `make signoff-LEVEL_eco3`, `make flat-timing-eco3` | The release 1.3 spare-cell ECO of a level on its routed 1.2 layout, its sign-off, and flat timing of the three levels with their spares |
+| `make check-own` | The own checks of `RELEASE` (1.3 by default: spare coverage, scan flush, layout targets, the spares' leakage, flat timing against 1.2, and the four-state and field command checks on the release's RTL); `check-own-1.2` and earlier are those that each release ran |
 | `make flat-timing` | Flat timing of the top with the partitions' signed-off netlists and parasitics |
-| `make handoff` | The hand-off folder `build/handoff/1.2/` after `make signoff`, with its read-backs; `HANDOFF_RELEASE=1.1` and `HANDOFF_RELEASE=1.0` give theirs |
+| `make handoff` | The hand-off folder `build/handoff/1.3/` after `make signoff`, with its read-backs and the spare-cell maps; `HANDOFF_RELEASE=1.2`, `1.1` and `1.0` give theirs |
 | `make hold-classes-LEVEL` | Hold buffers of a routed level by the class of path they delay |
 
 `build/` holds every output and is never committed.
