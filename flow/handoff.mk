@@ -4,15 +4,17 @@
 # input is missing, has changed since its sign-off run, or any verdict is
 # not PASS.
 #
-# Release 1.2, the power recovery ECO of all three levels, is the default;
-# HANDOFF_RELEASE=1.1 builds the patched top with the 1.0 partitions, and
-# HANDOFF_RELEASE=1.0 the 1.0 set. Each release has its own views, checks
+# Release 1.3, the spare clusters of all three levels, is the default, and
+# its set adds each level's spare-cell map. HANDOFF_RELEASE=1.2 builds the
+# power recovery ECO of all three levels, 1.1 the patched top with the 1.0
+# partitions, and 1.0 the 1.0 set. Each release has its own views, checks
 # and collection folders, so every set can be kept.
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 1.3
 
 # The top's sign-off run and configuration of a release share one name.
-# Releases 1.0 and 1.1 share the 1.0 partitions; 1.2 has its own, whose
-# runs carry a suffix and whose builds lie under build/eco2.
+# Releases 1.0 and 1.1 share the 1.0 partitions. Those of 1.2 and 1.3 are
+# their own, whose runs carry a suffix and whose builds lie under
+# build/eco2 and build/eco3.
 HANDOFF_TOP_RUN.1.0 = acl_classifier
 HANDOFF_TOP_RESULTS.1.0 = $(call results,acl_classifier)
 HANDOFF_FLAT.1.0 = build/flat
@@ -28,6 +30,17 @@ HANDOFF_PARTITION_BUILDS.1.2 = $(ECO2_DIR)
 HANDOFF_FLOW_VARIABLES.1.2 = ASAP7_USE_VT='LVT RVT' PARTITION_VIEWS=$(CURDIR)/$(ECO2_DIR) \
 	ADDITIONAL_GDS='$(foreach level,$(ECO2_PARTITIONS),$(CURDIR)/$(ECO2_DIR)/$(level)/final/$(level).gds)'
 
+HANDOFF_TOP_RUN.1.3 = acl_classifier_eco3
+HANDOFF_TOP_BUILD.1.3 = $(ECO3_DIR)/acl_classifier
+HANDOFF_TOP_RESULTS.1.3 = $(call eco3_results,acl_classifier)
+HANDOFF_FLAT.1.3 = build/flat_eco3
+HANDOFF_FLAT_TARGET.1.3 = flat-timing-eco3
+HANDOFF_PARTITION_SUFFIX.1.3 = _eco3
+HANDOFF_PARTITION_BUILDS.1.3 = $(ECO3_DIR)
+HANDOFF_FLOW_VARIABLES.1.3 = ASAP7_USE_VT='LVT RVT' PARTITION_VIEWS=$(CURDIR)/$(ECO3_DIR) \
+	ADDITIONAL_GDS='$(foreach level,$(ECO3_PARTITIONS),$(CURDIR)/$(ECO3_DIR)/$(level)/final/$(level).gds)'
+HANDOFF_SPARES.1.3 = yes
+
 HANDOFF_TOP_RUN = $(HANDOFF_TOP_RUN.$(HANDOFF_RELEASE))
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_RESULTS.$(HANDOFF_RELEASE))
 HANDOFF_FLAT = $(HANDOFF_FLAT.$(HANDOFF_RELEASE))
@@ -36,6 +49,7 @@ HANDOFF_TOP_BUILD = $(or $(HANDOFF_TOP_BUILD.$(HANDOFF_RELEASE)),build/$(HANDOFF
 HANDOFF_PARTITION_SUFFIX = $(HANDOFF_PARTITION_SUFFIX.$(HANDOFF_RELEASE))
 HANDOFF_PARTITION_BUILDS = $(or $(HANDOFF_PARTITION_BUILDS.$(HANDOFF_RELEASE)),build)
 HANDOFF_FLOW_VARIABLES = $(HANDOFF_FLOW_VARIABLES.$(HANDOFF_RELEASE))
+HANDOFF_SPARES = $(HANDOFF_SPARES.$(HANDOFF_RELEASE))
 ifeq ($(HANDOFF_TOP_RUN),)
 ifneq ($(filter handoff% test-handoff%,$(MAKECMDGOALS)),)
 $(error hand-off: no release $(HANDOFF_RELEASE))
@@ -48,7 +62,7 @@ HANDOFF_COLLECT_INPUTS = --release $(HANDOFF_RELEASE) --signoff build/signoff --
 	--top-build $(HANDOFF_TOP_BUILD) --partition-suffix "$(HANDOFF_PARTITION_SUFFIX)" \
 	--partition-builds $(HANDOFF_PARTITION_BUILDS) \
 	--flat $(HANDOFF_FLAT) --flat-log $(HANDOFF_FLAT).log --flat-target "make $(HANDOFF_FLAT_TARGET)" \
-	--views $(HANDOFF_DIR) --view-checks $(HANDOFF_WORK)/checks
+	--views $(HANDOFF_DIR) --view-checks $(HANDOFF_WORK)/checks $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARE_DIR))
 HANDOFF_COLLECT = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_collect.py
 
 .PHONY: handoff test-handoff-collect
@@ -57,10 +71,12 @@ handoff: handoff-views
 		--out $(HANDOFF_COLLECT_OUT) --target "make handoff HANDOFF_RELEASE=$(HANDOFF_RELEASE)"
 	$(MAKE) --no-print-directory test-handoff-checks test-handoff-collect
 
-# the collector on copies of the project, one with no fault and one for
-# each planted fault of tests/cases/handoff_collect_*
+# The collector on copies of the project, one with no fault and one for
+# each planted fault of tests/cases/handoff_collect_*. A case that needs a
+# define of a later release, such as the spare maps, is skipped.
 test-handoff-collect: handoff-views
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_cases.py --cases 'tests/cases/handoff_collect_*' \
 		--scratch $(HANDOFF_COLLECT_WORK)/cases --define top_signoff=build/signoff/$(HANDOFF_TOP_RUN) \
 		$(foreach level,field_search xp_cache,--define $(level)_signoff=build/signoff/$(level)$(HANDOFF_PARTITION_SUFFIX)) \
+		$(if $(HANDOFF_SPARES),--define spares=$(HANDOFF_SPARE_DIR) --define top_def=$(call handoff_spare_def,$(HANDOFF_TOP))) \
 		-- $(HANDOFF_COLLECT_INPUTS)

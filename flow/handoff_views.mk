@@ -119,6 +119,44 @@ $(call handoff_view,$(HANDOFF_TOP))_%.lib: $(call handoff_top_inputs,%) $(call h
 	@grep FLW-0972 $(HANDOFF_WORK)/$(HANDOFF_TOP)/liberty_$*.log
 	mv $@.new $@
 
+# Each level's spare-cell map comes from the spare coverage check, run again
+# on the final DEF that the level's sign-off run reads. The DEF is hashed
+# before and after the check, and the collector holds both digests to the
+# run's own.
+HANDOFF_SPARE_DIR = $(HANDOFF_WORK)/spares
+handoff_build = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_BUILD),$(HANDOFF_PARTITION_BUILDS)/$(1))
+handoff_spare_def = $(call handoff_build,$(1))/final/$(1).def
+handoff_spare_plan = $(call handoff_build,$(1))/eco/plan.json
+handoff_spare_lefs = $(if $(filter $(HANDOFF_TOP),$(1)),$(foreach block,$(HANDOFF_PARTITIONS),\
+	$(call handoff_partition_views,$(block))/$(block).lef) views/$(HANDOFF_SENSOR).lef)
+handoff_spare_inputs = $(call handoff_spare_def,$(1)) $(call handoff_spare_plan,$(1)) $(call handoff_spare_lefs,$(1))
+handoff_spare_radius = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["radius_um"])' \
+	$(call handoff_spare_plan,$(1)))
+handoff_spare_digests = $(HANDOFF_SPARE_DIR)/$(1)/$(1)_def.sha256
+handoff_spare_map = $(HANDOFF_SPARE_DIR)/$(1)/$(1)_spares.tsv
+
+define handoff_spare_rules
+$(HANDOFF_WORK)/inputs/$(1).spares.stat: FORCE
+	@mkdir -p $$(@D)
+	@for file in $(call handoff_spare_inputs,$(1)); do \
+		test -s $$$$file || { echo "hand-off: $$$$file is missing"; exit 1; }; \
+	done
+	@sha256sum $(call handoff_spare_inputs,$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call handoff_spare_digests,$(1)): $(HANDOFF_WORK)/inputs/$(1).spares.stat scripts/spare_coverage.py
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@sha256sum $(call handoff_spare_def,$(1)) > $$@.new
+	$$(call spare_coverage,$(1),$(call handoff_spare_def,$(1)),$(call handoff_spare_lefs,$(1)),$$(call handoff_spare_radius,$(1)),$$(@D))
+	@sha256sum $(call handoff_spare_def,$(1)) >> $$@.new
+	@mv $$@.new $$@
+endef
+ifneq ($(HANDOFF_SPARES),)
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spare_rules,$(level))))
+endif
+HANDOFF_SPARE_MAPS = $(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_spare_digests,$(level))))
+
 # stand-alone constraints: the mode's constraints as the routed layout
 # evaluates them, with each port delay counted from the mean arrival
 define handoff_sdc_rules
@@ -134,13 +172,16 @@ $(HANDOFF_DIR)/$(1)/$(1).$(2).%.sdc: sdc/$(1).$(2).sdc sdc/$(1).sdc sdc/partitio
 	$(PYTHON) $(HANDOFF_SCRIPTS)/standalone_sdc.py --level $(1) --mode $(2) --corner $$* \
 		--raw $(HANDOFF_WORK)/$(1)/$(1).$(2).$$*.raw.sdc --means $(HANDOFF_WORK)/$(1)/$(1).$(2).$$*.means --out $$@
 
-# read-back: the file alone on the final netlist and the views of its corner
+# read-back: the file alone on the final netlist and the views of its corner,
+# where only the idle spare registers of the level's map may lack a clock
 $(HANDOFF_WORK)/checks/$(1).$(2).%.sdc.log: $(HANDOFF_DIR)/$(1)/$(1).$(2).%.sdc \
-		$(call handoff_scripts,libraries.tcl check_sdc.tcl check_sdc.py)
+		$(call handoff_scripts,libraries.tcl check_sdc.tcl check_sdc.py) \
+		$(if $(HANDOFF_SPARES),$(call handoff_spare_digests,$(1)))
 	@mkdir -p $$(@D)
 	@$$(call handoff_run,$(1),check_sdc,handoff_check_$(2)_$$*) HANDOFF_CORNER=$$* \
 		HANDOFF_CHECK_SDC=$(CURDIR)/$$< > $$@.session 2>&1; \
-	$(PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --sdc $$< --log $$@.session --status $$$$? > $$@.new; status=$$$$?; \
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --sdc $$< --log $$@.session --status $$$$? \
+		$(if $(HANDOFF_SPARES),--spares $(call handoff_spare_map,$(1))) > $$@.new; status=$$$$?; \
 		cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
@@ -184,7 +225,8 @@ HANDOFF_CHECKS = $(HANDOFF_WORK)/checks/views.log $(foreach sdc,$(HANDOFF_SDCS),
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/checks/liberty_$(corner).log)
 
 .PHONY: handoff-views
-handoff-views: $(HANDOFF_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner))) $(HANDOFF_SDCS)
+handoff-views: $(HANDOFF_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner))) $(HANDOFF_SDCS) \
+		$(HANDOFF_SPARE_MAPS)
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(HANDOFF_CHECKS) || status=1; \
 	for check in $(HANDOFF_CHECKS); do \
@@ -218,10 +260,27 @@ handoff_read_case = $(call handoff_run,$(HANDOFF_TOP),read_views,test_$(1)) \
 
 handoff_sdc_case = $(call handoff_run,field_search,check_sdc,test_$(1)) HANDOFF_CORNER=ss \
 	HANDOFF_CHECK_SDC=$(CURDIR)/$(HANDOFF_TEST)/$(1).sdc > $(HANDOFF_TEST)/$(1).session 2>&1; \
-	$(PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --sdc $(HANDOFF_TEST)/$(1).sdc --log $(HANDOFF_TEST)/$(1).session --status $$?
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --sdc $(HANDOFF_TEST)/$(1).sdc --log $(HANDOFF_TEST)/$(1).session --status $$? \
+		$(if $(HANDOFF_SPARES),--spares $(call handoff_spare_map,field_search))
+
+# The constraint read-back of field_search's func ss session again, with
+# the first spare register marked in use in a copy of the map, so that its
+# tied clock must be reported.
+HANDOFF_SPARE_SESSION = $(HANDOFF_WORK)/checks/$(notdir $(HANDOFF_TEST_SDC)).log
+define handoff_spare_clock_case
+	@sed 's/^\(spare_00_flop_0\t.*\t\)available$$/\1in use/' $(call handoff_spare_map,field_search) \
+		> $(HANDOFF_TEST)/spare_clock.tsv
+	@if $(PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --sdc $(HANDOFF_TEST_SDC) --log $(HANDOFF_SPARE_SESSION).session \
+		--spares $(HANDOFF_TEST)/spare_clock.tsv > $(HANDOFF_TEST)/spare_clock.log 2>&1; then \
+		cat $(HANDOFF_TEST)/spare_clock.log; echo "spare_clock: the check passed a spare register in use without a clock"; exit 1; fi
+	@grep -q "^FAULT check_setup: spare_00_flop_0/CLK has no clock and is no idle spare register" $(HANDOFF_TEST)/spare_clock.log || \
+		{ cat $(HANDOFF_TEST)/spare_clock.log; echo "spare_clock: not reported: spare_00_flop_0/CLK"; exit 1; }
+	@echo "spare_clock: reported, $$(grep -c "^FAULT" $(HANDOFF_TEST)/spare_clock.log) FAULT lines"
+endef
 
 .PHONY: test-handoff-checks
-test-handoff-checks: $(HANDOFF_TEST_SDC) $(call handoff_view,$(HANDOFF_TOP)).lef $(call handoff_view,$(HANDOFF_TOP))_ss.lib $(HANDOFF_WORK)/$(HANDOFF_TOP)/ports_ss.txt
+test-handoff-checks: $(HANDOFF_TEST_SDC) $(call handoff_view,$(HANDOFF_TOP)).lef $(call handoff_view,$(HANDOFF_TOP))_ss.lib $(HANDOFF_WORK)/$(HANDOFF_TOP)/ports_ss.txt \
+		$(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_SESSION))
 	@mkdir -p $(HANDOFF_TEST)
 	@sed -f tests/cases/handoff_lef_abstract/abstract.sed $(HANDOFF_WORK)/$(HANDOFF_TOP)/abstract.lef \
 		> $(HANDOFF_TEST)/handoff_lef_abstract.lef
@@ -246,3 +305,4 @@ test-handoff-checks: $(HANDOFF_TEST_SDC) $(call handoff_view,$(HANDOFF_TOP)).lef
 	$(call handoff_expect,handoff_liberty_arc,$(PYTHON) $(HANDOFF_SCRIPTS)/compare_ports.py \
 		--liberty $(HANDOFF_TEST)/handoff_liberty_arc.lib --timing $(HANDOFF_WORK)/$(HANDOFF_TOP)/ports_ss.txt \
 		--limit $(HANDOFF_ARC_LIMIT) --load $(HANDOFF_PORT_LOAD))
+	$(if $(HANDOFF_SPARES),$(handoff_spare_clock_case))

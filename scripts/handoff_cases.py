@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -75,12 +76,25 @@ def main():
     if os.path.isdir(args.scratch):
         shutil.rmtree(args.scratch)
     failures = 0
+    skipped = []
     for folder in folders:
         name = os.path.basename(folder.rstrip("/"))
         text = open(os.path.join(folder, "case.json")).read()
         for key, value in defines.items():
             text = text.replace("${%s}" % key, value)
         case = json.loads(text)
+
+        # cases on the files of a later release, such as the spare maps
+        lacking = [key for key in case.get("requires", []) if key not in defines]
+        if lacking:
+            print(f"SKIP {name}: needs {' '.join(lacking)}, which this hand-off has not")
+            skipped.append(name)
+            continue
+        unknown = sorted(set(re.findall(r"\$\{(\w+)\}", text)))
+        if unknown:
+            print(f"FAIL {name}: no define for {' '.join(unknown)}")
+            failures += 1
+            continue
         work = os.path.join(args.scratch, name)
         copy = os.path.join(work, "root")
         build(case, args.root, copy)
@@ -108,7 +122,9 @@ def main():
         failures += 0 if good else 1
         shutil.rmtree(os.path.join(work, "staging"), ignore_errors=True)
         shutil.rmtree(os.path.join(work, "handoff"), ignore_errors=True)
-    print(f"hand-off collection: {len(folders) - failures} of {len(folders)} cases as expected")
+    checked = len(folders) - len(skipped)
+    print(f"hand-off collection: {checked - failures} of {checked} cases as expected"
+          + (f", {len(skipped)} skipped" if skipped else ""))
     return 1 if failures else 0
 
 

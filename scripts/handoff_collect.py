@@ -32,6 +32,8 @@ BENCH = ("tb/",)
 SECTIONS = ("slack", "parasitics", "corners", "power", "ir")
 FIGURES = ("setup_slack_ns", "hold_slack_ns", "power_mw", "ir_drop_pct")
 PICTURE_BOXES = ("field_search", "xp_cache", SENSOR, "fakeram")
+SPARE_COLUMNS = ("instance", "master", "x_um", "y_um", "orientation", "cluster", "pins", "state")
+SPARE_STATES = ("available", "in use", "tie")
 
 faults = []
 
@@ -72,7 +74,7 @@ class Collection:
             return None
         return full
 
-    def copy(self, path, destination, made_by):
+    def copy(self, path, destination, made_by, source=None):
         """Copy one input and hash it on the way."""
         full = self.need(path)
         if full is None:
@@ -84,7 +86,7 @@ class Collection:
             for block in iter(lambda: reader.read(1 << 20), b""):
                 hasher.update(block)
                 writer.write(block)
-        self.rows.append((destination, hasher.hexdigest(), os.path.getsize(target), made_by, path))
+        self.rows.append((destination, hasher.hexdigest(), os.path.getsize(target), made_by, source or path))
         return target
 
     def write(self, destination, text, made_by, sources):
@@ -455,6 +457,82 @@ def view_checks(collection, views_dir, checks_dir):
             same_file(collection, f"{views_dir}/{SENSOR}/{name}", f"views/{name}")
 
 
+# spare-cell map
+
+def spare_map(collection, level, folder, def_path, report):
+    """The coverage check's map, made from the very DEF that the sign-off run read."""
+    made_by = "make handoff-views"
+    signed = report["inputs"].get(def_path)
+    if signed is None:
+        fault(f"{report['path']}: the sign-off run of {level} read no {def_path}, so no spare map can be tied to it")
+
+    # the DEF's digests before and after the check
+    record = f"{folder}/{level}_def.sha256"
+    if collection.need(record):
+        lines = open(collection.source(record), errors="replace").read().splitlines()
+        if len(lines) < 2:
+            fault(f"{record}: {len(lines)} digests of the DEF, not one before and one after the check")
+        for line in dict.fromkeys(lines):
+            fields = line.split()
+            if len(fields) != 2 or not re.fullmatch(r"[0-9a-f]{64}", fields[0]):
+                fault(f"{record}: unparsed line: {line}")
+            elif fields[1] != def_path:
+                fault(f"{record}: the spare map of {level} was made from {fields[1]}, not from {def_path}")
+            elif signed and fields[0] != signed:
+                fault(f"{record}: the spare map of {level} was made from a {def_path} with sha256 {fields[0][:16]}, "
+                      f"which its sign-off run did not read")
+
+    # the check's verdict and counts
+    counted = None
+    log = collection.copy(f"{folder}/{level}_coverage.log", f"checks/{level}_coverage.log", made_by)
+    if log is not None:
+        text = open(log, errors="replace").read()
+        verdicts = re.findall(r"^SPARE COVERAGE (PASS|FAIL)\b", text, re.M)
+        checked = re.search(r"^level (\S+): (.+), radius [\d.]+ um$", text, re.M)
+        cells = re.search(r"^spare cells: (\d+),", text, re.M)
+        ties = re.search(r"^tie cells: (\d+)$", text, re.M)
+        if not verdicts:
+            fault(f"{folder}/{level}_coverage.log: no verdict of the spare coverage check")
+        elif verdicts[-1] != "PASS":
+            fault(f"{folder}/{level}_coverage.log: the spare coverage check of {level} ends in FAIL")
+        if not checked:
+            fault(f"{folder}/{level}_coverage.log: no level and DEF of the check")
+        elif checked.group(1) != level or checked.group(2) != def_path:
+            fault(f"{folder}/{level}_coverage.log: the check is of {checked.group(1)} on {checked.group(2)}, "
+                  f"not of {level} on {def_path}")
+        if cells and ties:
+            counted = int(cells.group(1)) + int(ties.group(1))
+        else:
+            fault(f"{folder}/{level}_coverage.log: no count of spare and tie cells")
+
+    source = f"{folder}/{level}_spares.tsv, from {def_path}" + (f" sha256 {signed[:16]}" if signed else "")
+    table = collection.copy(f"{folder}/{level}_spares.tsv", f"{level}/{level}_spares.tsv", made_by, source)
+    if table is None:
+        return None
+    with open(table, newline="") as stream:
+        rows = list(csv.reader(stream, delimiter="\t", quoting=csv.QUOTE_NONE))
+    if not rows or tuple(rows[0]) != SPARE_COLUMNS:
+        fault(f"{folder}/{level}_spares.tsv: the header is not {' '.join(SPARE_COLUMNS)}")
+        return None
+    clusters = set()
+    for number, row in enumerate(rows[1:], 2):
+        problem = None
+        if len(row) != len(SPARE_COLUMNS):
+            problem = f"{len(row)} fields"
+        elif row[7] not in SPARE_STATES:
+            problem = f"state {row[7]}"
+        elif not all(re.fullmatch(r"-?\d+(?:\.\d+)?", value) for value in row[2:4]):
+            problem = f"location {row[2]} {row[3]}"
+        if problem:
+            fault(f"{folder}/{level}_spares.tsv: unparsed line {number} ({problem})")
+            return None
+        clusters.add(row[5])
+    cells = len(rows) - 1
+    if counted is not None and cells != counted:
+        fault(f"{folder}/{level}_spares.tsv: {cells} cells, and the check counted {counted}")
+    return f"{level}: {cells} spare and tie cells in {len(clusters)} clusters, mapped from {def_path}"
+
+
 # commit
 
 def git(repository, *arguments):
@@ -487,6 +565,7 @@ def main():
     parser.add_argument("--flat-target", default="make flat-timing", help="what wrote the flat run")
     parser.add_argument("--views", default="build/handoff_views")
     parser.add_argument("--view-checks", default="build/handoff_checks/checks")
+    parser.add_argument("--spares", help="the folder of each level's spare-cell map, from a release with spares")
     parser.add_argument("--staging", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--target", default="make handoff")
@@ -581,6 +660,12 @@ def main():
             value = value.get("value") if isinstance(value, dict) else value
             summary.append(f"{level}: power {value:.2f} mW")
         collection.copy(report["path"], f"{level}/signoff/report.json", signed)
+
+        # spare cells, from a release that has them
+        if args.spares:
+            mapped = spare_map(collection, level, f"{args.spares}/{level}", f"{build}/final/{level}.def", report)
+            if mapped:
+                summary.append(mapped)
 
     # picture of the top's drop
     if not args.no_picture and reports.get(TOP):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 
@@ -7,12 +8,28 @@ import sys
 OUTSIDE = re.compile(r"(^|\[|;)\s*(source|read_\w+|open|exec|glob|file|load|package|cd)\b")
 
 
+def idle_registers(path):
+    """Spare registers left available, whose clock pins are tied low in the layout."""
+    with open(path, newline="") as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t", quoting=csv.QUOTE_NONE))
+    if not rows or "pins" not in rows[0] or "state" not in rows[0]:
+        raise ValueError(f"{path} is no spare-cell map")
+    pins = set()
+    for row in rows:
+        tied = dict(pin.split("=", 1) for pin in row["pins"].split() if "=" in pin)
+        if row["state"] == "available" and tied.get("CLK", "-") != "-":
+            pins.add(f"{row['instance']}/CLK")
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--status", type=int, default=0)
+    parser.add_argument("--spares", help="the level's spare-cell map, whose idle registers have no clock")
     args = parser.parse_args()
+    idle = idle_registers(args.spares) if args.spares else set()
 
     faults = []
     lines = open(args.sdc).read().splitlines()
@@ -27,6 +44,8 @@ def main():
     section = None
     seen = set()
     listing = False
+    unclocked = None
+    unclocked_lists = []
     for line in open(args.log):
         line = line.rstrip("\n")
         if line.startswith("CHECK "):
@@ -34,6 +53,22 @@ def main():
             seen.add(section)
             continue
         listing = listing and line.startswith("  ")
+
+        # unclocked pins are allowed on idle spare registers of the map alone
+        if unclocked is not None and line.startswith("  "):
+            pin = line.strip()
+            if pin in idle:
+                unclocked["idle"] += 1
+            else:
+                faults.append(f"check_setup: {pin} has no clock and is no idle spare register")
+            continue
+        unclocked = None
+        count = re.match(r"Warning: There are (\d+) unclocked register/latch pins\.$", line)
+        if section == "check_setup" and count and idle:
+            unclocked = {"count": int(count.group(1)), "idle": 0}
+            unclocked_lists.append(unclocked)
+            continue
+
         if line.startswith("FAULT"):
             faults.append(line[6:])
         elif section == "read_sdc" and re.search(r"ERROR|WARNING|not found", line):
@@ -47,6 +82,12 @@ def main():
             print(f"note: {line.strip()[:200]}")
         elif section is None and "ERROR" in line:
             faults.append(f"load: {line.strip()}")
+    for listed in unclocked_lists:
+        if listed["idle"] != listed["count"]:
+            faults.append(f"check_setup: {listed['count']} unclocked register pins, "
+                          f"{listed['idle']} of them on idle spare registers")
+        else:
+            print(f"note: {listed['count']} unclocked register pins, each the tied clock of an idle spare register")
     if "end" not in seen:
         faults.append(f"the session ended early (status {args.status})")
 
