@@ -649,7 +649,8 @@ top or to time it flat.
      - The sensor's LEF, its Liberty at the three corners and its port stub
    * - Spare-cell map
      - From release 1.3, each spare and tie cell with its master, location,
-       orientation, cluster and tied pins (``LEVEL_spares.tsv``)
+       orientation, cluster, tied pins and state (``LEVEL_spares.tsv``),
+       with the coverage check's log on the signed-off DEF
    * - Manifest
      - The release and commit, and every file of the set with its digest and
        the run that made it
@@ -672,7 +673,9 @@ supply straps, the pins and the outline.
 A spare joins the design when its inputs are moved from their tie nets to
 the signals that they need and its output is connected. The spare register's
 CLK moves to the nearest clock-tree leaf net of its clock, and its SE and SI
-to ``scan_en`` and a link of the nearest chain.
+to ``scan_en`` and a link of the nearest chain. Until then a timer reports
+the spare registers' CLK pins as unclocked, and the hand-off's constraint
+read-backs accept exactly those pins, as listed in the map.
 
 The spares are found in each level's spare-cell map. Their instances are
 named ``spare_NN_ROLE`` (``spare_07_nand2_1``), the tie cells

@@ -293,6 +293,12 @@ clean clone, which also checks the rebuilt 1.0 to 1.2 layouts against their
 hashes) has not been made, so 1.3 has no release commit, and
 ``runs/layouts/1.3.sha256`` is not yet written. The recorded runs above were
 made in this checkout's build, on the rebuilt 1.0 to 1.2 chain, whose
-layouts matched their hashes (21 of 21 files). The hand-off of 1.3 is given
-with the release. The weaknesses of the spares themselves are listed in the
+layouts matched their hashes (21 of 21 files). ``make handoff`` on these
+runs gave HANDOFF PASS with 153 files, the 147 of 1.2's set plus the three
+spare-cell maps and their coverage logs, and 8 of 8 planted collector cases
+failed as expected. Its stand-alone constraint read-backs first failed on
+the spare registers' tied clock pins, which they now accept only where the
+map lists an available spare register. The hand-offs of 1.2, 1.1 and 1.0
+were run with the same scripts on the sign-off runs of the release 1.2 run
+and gave HANDOFF PASS with 147 files each, as before. The weaknesses of the spares themselves are listed in the
 release notes.
