@@ -4,7 +4,9 @@ Design checks outside sign-off
 Sign-off judges timing, layout, equivalence and the testbench, but it does not
 shift data through the scan chains, start a simulation from an unknown state,
 or measure the floorplan targets of the requirements. Three scripts cover
-these, three more judge the power recovery of release 1.2, and ``make`` runs them on the current build of each level. Each script
+these, three more judge the power recovery of release 1.2, others the spare
+cells of release 1.3 and the rebuilt chain of releases, and ``make`` runs
+them on the current build of each level. Each script
 prints one line for every item it judges and a closing line, and exits with
 status 1 when an item fails. A missing input, a line it cannot parse or a
 simulation that ends early is a failure too.
@@ -33,9 +35,26 @@ simulation that ends early is a failure too.
    * - ``check-flat-eco2``
      - ``scripts/flat_compare.py``
      - Each flat timing session of 1.2 within 2 ps of 1.1's worst slack
+   * - ``check-spares-<level>_eco3``
+     - ``scripts/spare_coverage.py``
+     - Every register and row site of a 1.3 level within R of a spare
+       cluster, and every spare input on its own cluster's tie net
+   * - ``spare-leakage``
+     - ``flow/common/leakage.tcl``, ``scripts/spare_leakage.py``
+     - The 1.3 spares' leakage at SS and TT against the plan and as a share
+       of the 1.2 own-cell leakage (a report, which fails only on missing
+       or unreadable tables)
+   * - ``check-flat-eco3``
+     - ``scripts/flat_compare.py``
+     - Each flat timing session of 1.3 within 1 ps of 1.2's worst slack
+   * - ``check-layout-chain``
+     - ``scripts/layout_hashes.py``
+     - Every rebuilt layout of the releases below ``RELEASE`` equal to its
+       release's hashes (GDS with its write dates zeroed)
    * - ``check-own``
      -
-     - All of the above
+     - The own checks of ``RELEASE`` (``check-own-1.3`` by default); each of
+       ``check-own-1.0`` to ``check-own-1.2`` keeps what that release ran
    * - ``test-checks``
      -
      - Each script on an input with known faults, which it must report
@@ -43,6 +62,13 @@ simulation that ends early is a failure too.
      -
      - The release 1.2 checks on a layout compared with itself, on the 1.1 top
        and on a flat summary that lost slack, each of which must fail
+   * - ``test-spare-coverage``, ``test-spare-coverage-eco3``,
+       ``test-layout-hashes``
+     -
+     - The coverage check on a small layout with a cluster deleted and with
+       floating inputs, and on each routed 1.3 level without one cluster;
+       the hash check on a moved cell, a changed shape, a cut GDS and a
+       missing hash file, each of which must fail
 
 The latency bound of 18 cycles is judged by sign-off from the figure that the
 testbench prints, so it has no script here.
