@@ -285,6 +285,16 @@ top the sensor's halo in green.
 
 .. image:: images/acl_classifier_eco3_spares.png
 
+Rebuild from a clean clone
+--------------------------
+
+A fresh clone of commit 0c9faeb with an empty ``build/`` rebuilt the whole
+chain (1.0, the 1.1 ECO, the 1.2 ECOs and the 1.3 ECOs) in 10 min with
+``THREADS=4``, without a sign-off. ``make check-layout-chain`` passed
+(9 of 9, 3 of 3 and 9 of 9 files of 1.0, 1.1 and 1.2), and the three 1.3
+DEFs and final netlists came out byte for byte equal to those signed off
+above.
+
 Still open
 ----------
 
