@@ -22,8 +22,10 @@ this chapter holds for 1.2. Its power, supply current, IR drop and slack
 differ, and are given below from its release run (run record *Release 1.2:
 power recovery by ECO*, section Release run). Release 1.3 adds spare cells
 (*Metal-only changes*) and changes no pin, outline, clock tree or port
-budget either. Its power rose by 0.4 uW at the top and its slack moved by at
-most 0.09 ps, so the 1.2 figures below stand for it.
+budget either. In its release run (commit 92ad10b) its power rose by 0.4 uW
+at the top, its slack moved by at most 0.09 ps, and its clock arrivals, skew
+(30.1 ps) and port skew (14.2 ps) lay within 0.05 ps of 1.2's, so the 1.2
+figures below stand for it.
 
 Outline and placement
 ---------------------

@@ -14,11 +14,18 @@ cluster. No cell, wire, pin, clock tree or port budget of 1.2 changed, and
 ``make signoff`` checks against each release's layout hashes. ``make
 handoff`` hands off 1.3 with a spare-cell map of each level.
 
-Each level gave SIGNOFF PASS in its recorded run (run record *Release 1.3:
-spare cells by ECO*), with every slack within 1 ps of 1.2, power within the
-1.2 figure plus the spares' leakage and IR drop unchanged. Its release run,
-``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, has not been
-made yet, so release 1.3 has no release commit.
+Release 1.3 is commit 92ad10b. ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean clone of it rebuilt the chain of layouts (1.0, 1.1, 1.2), found each
+earlier layout equal to its release's hashes (21 of 21 files), and gave
+SIGNOFF PASS at ``field_search_eco3``, ``xp_cache_eco3`` and
+``acl_classifier_eco3`` under the release bars, with the flat timing of the
+three levels and the own checks of 1.3, in one run of 1 h 45 min. ``make
+handoff`` then gave HANDOFF PASS with 153 files (run record *Release 1.3:
+spare cells by ECO*, section Release run). Every slack is within 1 ps of
+1.2, the power is within the 1.2 figure plus the spares' leakage, and the IR
+drop is unchanged. The 1.3 layouts' hashes stand in
+``runs/layouts/1.3.sha256``; ``make check-layout-hashes`` checks a rebuild
+against them.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

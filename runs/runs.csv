@@ -59,3 +59,6 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-24,field_search_eco3,sign-off,23.3,0.0,9.1,0,0,650.9,recorded: SIGNOFF PASS; 9 spare clusters of 17 cells; 153 cells added; 18 nets rerouted; power +0.02 uW
 2026-12-24,xp_cache_eco3,sign-off,72.4,0.0,10.2,0,0,3895.8,recorded: SIGNOFF PASS; 22 spare clusters; 374 cells added; 44 nets rerouted; power +0.15 uW
 2026-12-24,acl_classifier_eco3,sign-off,39.1,0.0,11.8,0,0,3629.1,recorded: SIGNOFF PASS; 36 spare clusters; 612 cells added; 72 nets rerouted; power +0.39 uW; flat +30.8/+11.7 ps
+2026-12-24,field_search_eco3,sign-off,23.3,0.0,9.1,0,0,650.8,make signoff --release from a clean clone of 92ad10b (release 1.3): SIGNOFF PASS; 153 cells added; 18 nets rerouted; power 24.291 mW (runs/spare_cells.rst)
+2026-12-24,xp_cache_eco3,sign-off,72.4,0.0,10.2,0,0,3895.8,make signoff --release from a clean clone of 92ad10b (release 1.3): SIGNOFF PASS; 374 cells added; 44 nets rerouted; power 76.444 mW
+2026-12-24,acl_classifier_eco3,sign-off,39.1,0.0,11.8,0,0,3629.1,make signoff --release from a clean clone of 92ad10b (release 1.3): SIGNOFF PASS; 612 cells added; 72 nets rerouted; power 199.388 mW; flat +30.8/+11.7 ps; chain hashes 21/21; 1 h 45 min

@@ -295,20 +295,120 @@ chain (1.0, the 1.1 ECO, the 1.2 ECOs and the 1.3 ECOs) in 10 min with
 DEFs and final netlists came out byte for byte equal to those signed off
 above.
 
-Still open
-----------
+Release run
+-----------
 
-The release run of 1.3 (``make signoff SIGNOFF_FLAGS=--release`` from a
-clean clone, which also checks the rebuilt 1.0 to 1.2 layouts against their
-hashes) has not been made, so 1.3 has no release commit, and
-``runs/layouts/1.3.sha256`` is not yet written. The recorded runs above were
-made in this checkout's build, on the rebuilt 1.0 to 1.2 chain, whose
-layouts matched their hashes (21 of 21 files). ``make handoff`` on these
-runs gave HANDOFF PASS with 153 files, the 147 of 1.2's set plus the three
-spare-cell maps and their coverage logs, and 8 of 8 planted collector cases
-failed as expected. Its stand-alone constraint read-backs first failed on
-the spare registers' tied clock pins, which they now accept only where the
-map lists an available spare register. The hand-offs of 1.2, 1.1 and 1.0
-were run with the same scripts on the sign-off runs of the release 1.2 run
-and gave HANDOFF PASS with 147 files each, as before. The weaknesses of the spares themselves are listed in the
+Run: ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 92ad10b, with an empty ``build/``, from 03:47:56 to 05:33:22 on
+2026-12-24 (1 h 45 min), followed by ``make layout-hashes RELEASE=1.3`` and
+``make handoff THREADS=2`` in the same clone. It ended with every verdict
+PASS and exit status 0:
+
+* 03:48 to 04:03: the chain of layouts (1.0 from the RTL, the 1.1 ECO, the
+  three 1.2 ECOs and the three 1.3 ECOs), and ``check-layout-chain``: 9 of 9,
+  3 of 3 and 9 of 9 files of 1.0, 1.1 and 1.2 matched their committed hashes.
+* 04:03 to 04:24: ``field_search_eco3`` and ``xp_cache_eco3`` side by side
+  (8 and 21 min).
+* 04:24 to 05:31: ``acl_classifier_eco3`` (67 min; its checks run side by side,
+  and DRC ended last, 61 min in).
+* 05:31 to 05:33: ``flat-timing-eco3`` and ``check-own-1.3``.
+
+The release run of 1.2 signed off seven configurations in 3 h 11 min; this
+one signs off the three of 1.3 and checks the rest by hash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Checks passed
+     - Setup, func SS
+     - Hold, FF
+     - IR drop
+     - Power
+   * - ``field_search_eco3``
+     - PASS
+     - 30 (n/a: antenna, rebuilt, levels, faults)
+     - +23.28 ps
+     - +9.12 ps
+     - 0.62%
+     - 24.29114 mW
+   * - ``xp_cache_eco3``
+     - PASS
+     - 31 (n/a: antenna, rebuilt, levels)
+     - +72.36 ps
+     - +10.24 ps
+     - 0.78%
+     - 76.44374 mW
+   * - ``acl_classifier_eco3``
+     - PASS
+     - 32 (n/a: antenna, rebuilt)
+     - +39.13 ps
+     - +11.78 ps
+     - 1.44%
+     - 199.38784 mW
+
+Each check count is one more than in the recorded runs above: the record
+step, which the release bars add, compared each configuration's figures
+with those recorded and passed. Every figure in the three sign-off reports
+equals that of the recorded runs, except the field partition's mutant
+scores: under the release bars only the top bench counts, and it caught 27
+of 30 (``all``) and 18 of 20 (``control``), the same draw and the same
+survivors as in the release 1.2 run (verification plan, section
+*Mutants*). The verdict lines, from the run's log::
+
+   SIGNOFF PASS field_search_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS xp_cache_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS acl_classifier_eco3: 32 passed; not applicable: antenna, rebuilt
+   FLAT TIMING PASS: 4 sessions, every slack positive, budgets as planned
+   SPARE COVERAGE PASS field_search: 9 clusters hold every register and row site within 38.000 um, 333 spare inputs tied
+   SPARE COVERAGE PASS xp_cache: 22 clusters hold every register and row site within 38.000 um, 814 spare inputs tied
+   SPARE COVERAGE PASS acl_classifier: 36 clusters hold every register and row site within 38.000 um, 1332 spare inputs tied
+   scan flush field_search: 2 of 2 chains pass, 0 faults in the chain report
+   scan flush xp_cache: 4 of 4 chains pass, 0 faults in the chain report
+   scan flush acl_classifier: 8 of 8 chains pass, 0 faults in the chain report
+   flat compare: 6 of 6 within 1 ps
+   four-state files: 2 of 2 scenarios pass
+
+``runs/layouts/1.3.sha256`` was written from this run's nine 1.3 layouts
+(DEF, GDS with write dates zeroed, final netlist of each level). The
+layouts of the recorded runs above, in this checkout's build, match it
+(9 of 9), so the two sets of layouts are the same.
+
+The partitions' eco3 timing views, which the top reads, are written as
+before, each in a session with only its corner's libraries loaded and from
+the constraints without ``set_driving_cell``. In the release run's views of
+the field partition, the first row of the clock-to-output rise table of
+``class_data[0]`` (ps) keeps each corner's own delays:
+
+.. code-block:: text
+
+   ss 204.79,212.87,235.81,325.57,445.03
+   tt 148.55,153.85,168.97,227.77,305.98
+   ff 116.29,120.23,131.05,172.66,228.07
+
+``make picture-eco3`` in the release clone drew the three pictures again,
+byte for byte equal to those committed under ``runs/images/``.
+
+Hand-off
+--------
+
+``make handoff THREADS=2`` in the release clone, from 05:34:06 to 05:36:49,
+read the release run's sign-off folders and gave::
+
+   HANDOFF PASS: release 1.3, 153 files in build/handoff/1.3, listed in MANIFEST.txt
+
+The 153 files are the 147 of 1.2's set and the three spare-cell maps with
+their coverage logs. The clone's tree was clean afterwards but for the new
+hash file. The stand-alone constraint read-backs first failed on the spare
+registers' tied clock pins in this checkout; they now accept such a pin only
+where the map lists an available spare register. The hand-offs of 1.2, 1.1
+and 1.0 were run with the same scripts on the sign-off folders of the
+release 1.2 run, and gave HANDOFF PASS with 147 files each, as before.
+
+Open
+----
+
+Nothing of release 1.3 is open. The pending lists are empty, and no check
+stands as a ``tool:`` row. The weaknesses of the spares are listed in the
 release notes.

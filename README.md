@@ -10,18 +10,20 @@ The droop and temperature sensor is integrated as a black box.
 
 ![Top level, routed](runs/images/acl_classifier_routed.png)
 
-**Status: release 1.2 signed off; release 1.3 built and signed off, its
-release run not yet made.** Release 1.3 adds clusters of spare cells for
-metal-only changes to all three levels, by ECO on the routed 1.2 layouts
-(*Spare cells*): 9 clusters in `field_search`, 22 in `xp_cache` and 36 in
-the top, 17 RVT cells each, with every register and row site within 38 um of
-one. `field_search_eco3`, `xp_cache_eco3` and `acl_classifier_eco3` each gave
-SIGNOFF PASS in a recorded run, with every slack within 1 ps of 1.2
-(run record *Release 1.3: spare cells by ECO*). `make signoff` now signs off
-the newest release alone, after rebuilding the chain of layouts under it and
-checking each earlier layout against its release's hashes; `make signoff
-RELEASE=1.2` (or 1.1, 1.0) signs off an earlier set. The release run of 1.3
-from a clean clone is the next step.
+**Status: release 1.3 signed off.** Release 1.3 is commit 92ad10b: `make
+signoff SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS at
+`field_search_eco3`, `xp_cache_eco3` and `acl_classifier_eco3` under the
+release bars in one run of 1 h 45 min, with the flat timing of the top and
+the own checks, after rebuilding the chain of layouts under it (1.0, 1.1,
+1.2) and finding each earlier layout equal to its release's hashes (21 of
+21 files); `make handoff` then built and read back its hand-off (run record
+*Release 1.3: spare cells by ECO*, section Release run). Release 1.3 adds
+clusters of spare cells for metal-only changes to all three levels, by ECO
+on the routed 1.2 layouts (*Spare cells*): 9 clusters in `field_search`, 22
+in `xp_cache` and 36 in the top, 17 RVT cells each, with every register and
+row site within 38 um of one. Every slack stays within 1 ps of 1.2. `make
+signoff` signs off the newest release alone; `make signoff RELEASE=1.2` (or
+1.1, 1.0) signs off an earlier set.
 
 Release 1.2 is commit 2796ee3: `make
 signoff SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS at all
@@ -53,8 +55,8 @@ results](#targets-and-results).
 
 ## Targets and results
 
-The rows marked release 1.3 come from the recorded sign-off runs of the 1.3
-levels (not yet a release run). The rows marked release 1.2 come from the release 1.2 run (commit 2796ee3),
+The rows marked release 1.3 come from the release 1.3 run (commit 92ad10b),
+whose figures equal those of the recorded runs of the 1.3 levels. The rows marked release 1.2 come from the release 1.2 run (commit 2796ee3),
 the others from the release 1.1 run (commit 79770ca), whose figures the 1.2
 run repeated. There the top's are those of the patched top,
 `acl_classifier_eco1`, and the 1.0 top's stand beside them where they
@@ -70,9 +72,9 @@ were rebuilt. All stand in `runs/signoff.csv` and `runs/runs.csv`.
 | Release 1.2: own-cell leakage at SS at least 40% below 1.1 | 51.6 to 17.9 uW (field_search), 290.8 to 77.0 uW (xp_cache), 300.2 to 75.1 uW (top) | `make check-leakage-eco2` on the routed layouts, release 1.2 run |
 | Release 1.2: power at or below 1.1, slack within 2 ps, IR drop no higher | 24.29, 76.44 and 199.39 mW; setup +23.3, +72.4 and +39.2 ps; hold +9.1, +10.2 and +11.8 ps; flat +30.8/+11.7 ps | `*_eco2` goals and `make check-flat-eco2`, release 1.2 run |
 | Release 1.2: ECO bounds fixed before routing | 3,027, 22,106 and 20,073 swaps; 1,562 hold buffers removed (1,177 left); 2,364 nets rerouted (at most 2,445); 0 cells moved or added; partitions' wiring unchanged | `*_eco2` goals and `[frozen]`, release 1.2 run |
-| Release 1.3: every register and row site within R = 38 um of a spare cluster, no spare input floating | worst 35.2, 36.4 and 35.6 um (row sites; registers 34.5, 35.6 and 34.9 um); 333, 814 and 1,332 inputs tied; fails with one cluster deleted | `make check-spares-LEVEL_eco3`, `make test-spare-coverage-eco3`, recorded 1.3 runs |
-| Release 1.3: ECO bounds fixed before routing | cells added 153, 374 and 612 (bounds 153, 374, 612); nets rerouted 18, 44 and 72 (bounds 18, 44, 72); none removed, resized or moved; partitions' M4 to M6 unchanged | `*_eco3` goals and `[frozen]`, recorded 1.3 runs |
-| Release 1.3: power within 1.2 plus the spares' leakage, IR drop within 0.01 points, every slack within 1 ps | 24.29, 76.44 and 199.39 mW (up 0.02, 0.15 and 0.39 uW); IR drop 0.62%, 0.78% and 1.44%, unchanged; setup at SS +23.3, +72.4 and +39.1 ps; hold at FF +9.1, +10.2 and +11.8 ps; largest slack loss 0.09 ps; flat +30.8/+11.7 ps, 6 of 6 sessions within 1 ps of 1.2 | `*_eco3` goals and `make check-flat-eco3`, recorded 1.3 runs |
+| Release 1.3: every register and row site within R = 38 um of a spare cluster, no spare input floating | worst 35.2, 36.4 and 35.6 um (row sites; registers 34.5, 35.6 and 34.9 um); 333, 814 and 1,332 inputs tied; fails with one cluster deleted | `make check-spares-LEVEL_eco3`, `make test-spare-coverage-eco3`, release 1.3 run |
+| Release 1.3: ECO bounds fixed before routing | cells added 153, 374 and 612 (bounds 153, 374, 612); nets rerouted 18, 44 and 72 (bounds 18, 44, 72); none removed, resized or moved; partitions' M4 to M6 unchanged | `*_eco3` goals and `[frozen]`, release 1.3 run |
+| Release 1.3: power within 1.2 plus the spares' leakage, IR drop within 0.01 points, every slack within 1 ps | 24.29, 76.44 and 199.39 mW (up 0.02, 0.15 and 0.39 uW); IR drop 0.62%, 0.78% and 1.44%, unchanged; setup at SS +23.3, +72.4 and +39.1 ps; hold at FF +9.1, +10.2 and +11.8 ps; largest slack loss 0.09 ps; flat +30.8/+11.7 ps, 6 of 6 sessions within 1 ps of 1.2 | `*_eco3` goals and `make check-flat-eco3`, release 1.3 run |
 | ECO: the alarm hysteresis on the released top | 98 cells added (at most 98), 24 removed (at most 24), 202 nets rerouted (at most 206), 0 cells moved; placement, clock tree, pins, pin order and outline unchanged | `acl_classifier_eco1` goals and `[frozen]` |
 | 595 M lookups per second | 595.2 Mlps | bench `test=workload` |
 | At most 18 cycles header to result | 15 cycles | bench, every result checked |
