@@ -1,7 +1,7 @@
 # Release 1.1: the alarm hysteresis as an ECO on the routed 1.0 top. The RTL
 # and testbench patches apply to a copy of the sources, never to rtl/ or tb/.
 ECO1_SOURCES = build/acl_classifier_eco1/src
-ECO1_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES ?= eco/alarm_hysteresis_rtl.patch eco/alarm_hysteresis_tb.patch
 
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SOURCES)/applied
