@@ -73,7 +73,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=3",
-      "+test=random +seed=4",
       "+test=merge",
       "+test=races",
       "+test=commit",

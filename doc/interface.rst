@@ -329,8 +329,9 @@ s_axi_aclk`_). Registers marked "AXI" are held in the ``s_axi_aclk`` domain.
      - ``ID``
      - RO
      - AXI
-     - 0xAC1C0001
-     - Block identifier
+     - 0xAC1C0002
+     - Block identifier, with the revision in bits 15:0. 0xAC1C0001 before
+       release 1.4
    * - 0x0004
      - ``STATUS``
      - RO
@@ -406,25 +407,95 @@ STATUS fields
 
    * - Bit
      - Name
+     - Access
+     - Reset
      - Meaning
    * - 0
      - ``active_bank``
+     - RO
+     - 0
      - Bank used by headers accepted now
    * - 1
      - ``live``
+     - RO
+     - 0
      - A commit has executed since the last core reset
    * - 2
      - ``commit_busy``
+     - RO
+     - 0
      - A commit would complete with SLVERR now
    * - 3
      - ``rule_busy``
+     - RO
+     - 0
      - A rule write is waiting
    * - 4
      - ``rules_dirty``
+     - RO
+     - 0
      - A rule write has been requested since the last commit
+   * - 5
+     - ``droop_alarm``
+     - RO
+     - 0
+     - ``alarm[0]``, from release 1.4
+   * - 6
+     - ``temp_alarm``
+     - RO
+     - 0
+     - ``alarm[1]``, from release 1.4
+   * - 7
+     - ``alarm_seen``
+     - RC
+     - 0
+     - An alarm bit has been high since the last STATUS read or core reset,
+       from release 1.4
    * - 12:8
      - ``pending``
+     - RO
+     - 0
      - Pending-miss entries in use
+
+The core serves a STATUS read in cycle n+3, where n is the cycle of the read
+address handshake (``s_axi_arvalid`` and ``s_axi_arready`` high). The AXI side
+raises its request at the next ``s_axi_aclk`` edge, and the core performs a
+STATUS read in the first cycle of the request, because nothing holds it
+there. Every bit of STATUS is taken in that cycle.
+
+In releases 1.0 to 1.3 bits 7:5 read 0. Release 1.4 adds the alarm bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Release
+     - Value in a read
+   * - 7:5
+     - 1.0 to 1.3
+     - 0
+   * - 6:5
+     - 1.4
+     - ``alarm`` as driven on the port in the cycle that serves the read
+   * - 7
+     - 1.4
+     - ``alarm_seen`` in the cycle that serves the read
+
+``alarm_seen`` is read-clear (RC). It is set at the end of every cycle in which
+``alarm[0]`` or ``alarm[1]`` is high. A STATUS read clears it at the end of the
+cycle that serves the read, unless an alarm bit is high in that cycle, where
+the set wins. A read served in the cycle in which an alarm rises therefore
+shows the alarm in bit 5 or 6 with ``alarm_seen`` still 0, and the next read
+shows ``alarm_seen`` 1. A read served while an alarm is high, in its last cycle
+included, leaves ``alarm_seen`` set. Reads and writes of other registers leave
+it, and a STATUS write completes with SLVERR and has no effect.
+
+A core reset clears ``alarm_seen``. Because ``alarm`` is low from the cycle
+after ``rst_n`` is first low until its channel has a code again, the first
+STATUS read that completes with OKAY after a core reset shows ``alarm_seen`` 0
+unless an alarm bit has been high since. An AXI reset alone leaves
+``alarm_seen``. A STATUS read that an AXI reset cuts before its response is
+either served, and clears ``alarm_seen`` as any read does, or not started.
 
 Field table commands
 ~~~~~~~~~~~~~~~~~~~~

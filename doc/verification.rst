@@ -14,7 +14,8 @@ reference model, written independently from the same documents, checks the
 lookup semantics with worked examples and generates the directed vectors that
 one run replays.
 Release 1.1 patches the bench for the alarm hysteresis, as described in
-*Functional ECO of release 1.1*, section *Testbench*.
+*Functional ECO of release 1.1*, section *Testbench*. Release 1.4 patches it
+for the alarm bits of STATUS and the new identity (see `Release 1.4 cases`_).
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +333,102 @@ Runs are selected with ``+test=NAME``, and random runs take ``+seed=N``.
 
 Every run also sends headers before its first commit, which must all be misses
 without ID (R13), and holds ``alarm`` to its expected value.
+
+Release 1.4 cases
+-----------------
+
+``eco/status_alarm_tb.patch`` applies after the RTL patch of release 1.4.
+Every read of ``ID`` now expects 0xAC1C0002. The checks of the other STATUS
+fields no longer take bits 7:5 as reserved, because the bench predicts them
+in every run from the ports alone. It takes each STATUS read address
+handshake from the AXI ports, keeps its own ``alarm_seen`` from ``alarm`` in
+every cycle, and compares the bits of the read with ``alarm`` and that
+``alarm_seen`` in cycle n+3 of the handshake, as *Interface of the ACL
+classifier*, section *STATUS fields*, gives it. The serve cycle is taken from
+the handshake, because the bench reaches the design only through its ports
+and the interface fixes the cycle. Where an AXI reset is sampled between the
+handshake and cycle n+3, the read may not have been served, and the bench
+leaves ``alarm_seen`` unjudged until the next read. The resets and AXI runs
+raise ``alarm[0]`` through their threshold writes, so their STATUS reads are
+judged on the alarm bits as well.
+
+``test=status`` adds these cases, with ``alarm`` checked in every cycle
+throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - Identity
+     - ``ID`` reads 0xAC1C0002 before and after a write, which completes
+       with SLVERR
+   * - Walks through the bands
+     - Thresholds 0x180 and 0x280, the droop code alone, then the
+       temperature code, then both, one code at a time from 9 codes outside
+       the band past the set point and back, with two STATUS reads after each
+       step (the first walk with response ready delayed by up to two AXI
+       cycles). Bits 6:5 follow the hysteresis of release 1.1, the first read
+       shows ``alarm_seen`` for an alarm since the last read and clears it, the
+       second read shows it only while an alarm is held.
+   * - Other accesses
+     - With ``alarm_seen`` set and both alarms low, reads of ``ID``,
+       ``OVERRUN``, the four codes and both thresholds, a threshold write and
+       two STATUS writes (SLVERR) leave it set for the next STATUS read.
+   * - AXI reset
+     - An AXI reset alone while ``alarm_seen`` is set, and a STATUS read in
+       the first AXI cycle after it, which still shows the bit. Then a STATUS
+       read cut by an AXI reset 0 to 3 cycles after its handshake, served or
+       not, and the next reads.
+   * - Core reset
+     - A core reset while both alarms are held high, released on one phase of
+       the AXI clock, and one while both are low with ``alarm_seen`` set,
+       released on the other. A STATUS read in the first cycle with ``rst_n``
+       high is refused or reads 0 in bits 7:5, a later one before the codes
+       return reads 0, and the bits come back with the alarms.
+   * - Edge sweeps
+     - After each core reset, for each alarm bit, 7 rises and 7 falls, each
+       caused by a code change at the channel's refresh and so exactly 320
+       cycles after the edge before it. A STATUS read is served from 3 cycles
+       before the edge to 4 after it, a cycle further on each rise and fall,
+       and a second read follows 10 cycles later. Over the two resets every
+       cycle around each edge is reached at the 2:1 clock ratio, among them a
+       read in the cycle in which the alarm rises (the alarm shown with
+       ``alarm_seen`` 0) and one in its last cycle high (the set wins). The
+       run fails if a read was not served at each of the 2 cycles before and
+       after an edge and at the edge itself.
+
+Three fault patches in ``tests/faults`` change ``acl_control_core`` in the
+patched copy, and ``test=status`` fails with each. The sign-off's bench step
+on the patched copy gave these first errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - First error of ``test=status``
+   * - ``eco4_status_clear_wins.patch``
+     - A STATUS read clears ``alarm_seen`` even with an alarm bit high
+     - A read in the last cycle of ``alarm[0]`` high leaves ``alarm_seen`` 0
+       for the read behind it
+   * - ``eco4_status_clear_on_any_read.patch``
+     - A read of any core register clears ``alarm_seen``
+     - The code polls of the droop walk clear the bit before its STATUS read
+   * - ``eco4_status_seen_kept_by_reset.patch``
+     - A core reset leaves ``alarm_seen``
+     - The STATUS read in the first cycle after a core reset shows
+       ``alarm_seen`` 1 (``test=resets`` fails as well)
+
+On the release 1.3 RTL, with the RTL patch taken back, ``test=status`` fails
+first on ``ID`` (0xAC1C0001), and then on bits 7:5 in the first walk.
+``test=resets`` and ``test=axi`` fail on the alarm bits of their STATUS reads
+and on ``ID``, and ``test=random`` on ``ID``. The other runs pass.
+
+The design description of release 1.4 drops ``+test=random +seed=4`` of the
+earlier releases, because the bench step takes at most twelve runs and
+``test=status`` is the thirteenth. ``test=status`` takes about 50,000 cycles
+and under a second.
 
 Field partition bench
 ---------------------

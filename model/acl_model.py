@@ -29,8 +29,28 @@ OP_CLASS_WORD = 4
 
 FIELD_NAMES = ("src_addr", "dst_addr", "src_port", "dst_port")
 
-RELEASES = ("1.0", "1.1")
+# Releases 1.2 and 1.3 changed only the layouts, so they behave as 1.1.
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4")
 ALARM_BAND = 8
+
+STATUS_DROOP_ALARM = 5
+STATUS_TEMP_ALARM = 6
+STATUS_ALARM_SEEN = 7
+
+
+def check_release(release):
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}")
+    return release
+
+
+def from_release(release, first):
+    return RELEASES.index(check_release(release)) >= RELEASES.index(first)
+
+
+def identity(release):
+    """The ID register, whose revision in the low bits rose in release 1.4."""
+    return 0xAC1C0002 if from_release(release, "1.4") else 0xAC1C0001
 
 
 class UnknownEntry(Exception):
@@ -305,19 +325,20 @@ class AlarmModel:
 
     In release 1.0 each bit follows its compare. From release 1.1 a set bit
     holds until its code is ALARM_BAND codes back past the threshold, counted
-    without wrapping.
+    without wrapping. From release 1.4 STATUS also shows the bits and
+    alarm_seen, which a STATUS read clears unless an alarm bit is high in the
+    cycle that serves it.
     """
 
-    def __init__(self, release="1.1"):
-        if release not in RELEASES:
-            raise ValueError(f"unknown release {release}")
-        self.release = release
+    def __init__(self, release="1.4"):
+        self.release = check_release(release)
         self.reset()
 
     def reset(self):
         self.droop_threshold = 0
         self.temp_threshold = 0x3FF
         self.alarm = [False, False]
+        self.alarm_seen = False
 
     def write(self, address, data):
         if address == ADDR_DROOP_THRESHOLD:
@@ -327,13 +348,30 @@ class AlarmModel:
         else:
             raise ValueError(f"no alarm effect at 0x{address:04x}")
 
-    def clock(self, droop_code, temp_code, seen=(True, True)):
-        band = ALARM_BAND if self.release != "1.0" else 0
+    def status_bits(self):
+        """Bits 7:5 of STATUS, for a read that the core serves in this cycle."""
+        if not from_release(self.release, "1.4"):
+            return 0
+        return (self.value() << STATUS_DROOP_ALARM) | (int(self.alarm_seen) << STATUS_ALARM_SEEN)
+
+    def clock(self, droop_code, temp_code, seen=(True, True), status_read=False):
+        # alarm_seen takes the alarm of this cycle, before the alarm moves on
+        if self.value():
+            self.alarm_seen = True
+        elif status_read:
+            self.alarm_seen = False
+        band = ALARM_BAND if from_release(self.release, "1.1") else 0
         droop_limit = self.droop_threshold + (band if self.alarm[0] else 0)
         temp_limit = self.temp_threshold - (band if self.alarm[1] else 0)
         self.alarm = [bool(seen[0]) and droop_code < droop_limit,
                       bool(seen[1]) and temp_code > temp_limit]
         return self.value()
+
+    def read_status(self, droop_code, temp_code, seen=(True, True)):
+        """A STATUS read served in this cycle: its bits 7:5, then the cycle's update."""
+        bits = self.status_bits()
+        self.clock(droop_code, temp_code, seen, status_read=True)
+        return bits
 
     def value(self):
         return int(self.alarm[0]) | (int(self.alarm[1]) << 1)

@@ -11,7 +11,7 @@ import gen_directed  # noqa: E402
 from acl_model import (ADDR_DROOP_THRESHOLD, ADDR_TEMP_THRESHOLD, NO_BOUNDARY,  # noqa: E402
                        AlarmModel, CacheModel, FieldTree, Header, RegisterModel, Rule,
                        TableWriter, branch, build_tree, cache_set, field_cmd, first_match,
-                       make_key)
+                       identity, make_key)
 
 
 def catch_all_table(action=0x5A):
@@ -362,7 +362,7 @@ def temp_walk(alarm, codes):
 
 def test_alarm_reset_values():
     alarm = AlarmModel()
-    assert alarm.release == "1.1"
+    assert alarm.release == "1.4"
     assert (alarm.droop_threshold, alarm.temp_threshold) == (0, 0x3FF)
     assert alarm.clock(0, 0x3FF) == 0
 
@@ -461,7 +461,107 @@ def test_alarm_waits_for_a_code_of_its_channel():
 
 def test_unknown_release_is_refused():
     with pytest.raises(ValueError):
-        AlarmModel("1.2")
+        AlarmModel("1.5")
+    with pytest.raises(ValueError):
+        identity("2.0")
+
+
+@pytest.mark.parametrize("release", ["1.2", "1.3", "1.4"])
+def test_later_releases_keep_the_band(release):
+    alarm = alarm_with(release, 0x180, 0x3FF)
+    assert droop_walk(alarm, [0x17F, 0x187, 0x188]) == [1, 1, 0]
+
+
+# STATUS alarm bits and ID of release 1.4
+
+DROOP_LOW = 0x100
+DROOP_HIGH = 0x300
+
+
+def status_walk(alarm, steps):
+    """Each step is (droop code, read); returns bits 7:5 of every read, as 0bSTD."""
+    reads = []
+    for code, read in steps:
+        if read:
+            reads.append(alarm.read_status(code, 0) >> 5)
+        else:
+            alarm.clock(code, 0)
+    return reads
+
+
+def test_identity_of_each_release():
+    assert [identity(r) for r in ("1.0", "1.1", "1.2", "1.3")] == [0xAC1C0001] * 4
+    assert identity("1.4") == 0xAC1C0002
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1", "1.2", "1.3"])
+def test_status_alarm_bits_read_0_before_1_4(release):
+    alarm = alarm_with(release, 0x200, 0x100)
+    alarm.clock(DROOP_LOW, 0x101)
+    assert alarm.value() == 0b11
+    assert status_walk(alarm, [(DROOP_LOW, True), (DROOP_HIGH, True)]) == [0, 0]
+
+
+def test_status_shows_both_alarms_in_their_bits():
+    alarm = alarm_with("1.4", 0x200, 0x100)
+    alarm.clock(DROOP_HIGH, 0x101)
+    assert alarm.read_status(DROOP_HIGH, 0x101) == 0b010 << 5
+    assert alarm.read_status(DROOP_LOW, 0x101) == 0b110 << 5
+    assert alarm.read_status(DROOP_LOW, 0x0F0) == 0b111 << 5
+    assert alarm.read_status(DROOP_HIGH, 0x0F0) == 0b101 << 5
+    assert alarm.read_status(DROOP_HIGH, 0x0F0) == 0b100 << 5
+    assert alarm.read_status(DROOP_HIGH, 0x0F0) == 0b000
+
+
+def test_read_in_the_cycle_an_alarm_rises():
+    alarm = alarm_with("1.4", 0x200, 0x3FF)
+    # the alarm register rises one cycle after the code drops
+    assert status_walk(alarm, [(DROOP_LOW, False), (DROOP_HIGH, True), (DROOP_HIGH, True),
+                               (DROOP_HIGH, True)]) == [0b001, 0b100, 0b000]
+
+
+def test_read_clears_the_seen_bit():
+    alarm = alarm_with("1.4", 0x200, 0x3FF)
+    steps = [(DROOP_LOW, False), (DROOP_HIGH, False), (DROOP_HIGH, False)]
+    steps += [(DROOP_HIGH, False)] * 10 + [(DROOP_HIGH, True)] + [(DROOP_HIGH, False)] * 3
+    steps += [(DROOP_HIGH, True)]
+    assert status_walk(alarm, steps) == [0b100, 0b000]
+
+
+def test_alarm_held_across_a_read_keeps_the_seen_bit():
+    alarm = alarm_with("1.4", 0x200, 0x3FF)
+    steps = [(DROOP_LOW, False)] * 3 + [(DROOP_LOW, True)] + [(DROOP_LOW, False)] * 2
+    steps += [(DROOP_LOW, True), (DROOP_HIGH, False), (DROOP_HIGH, True), (DROOP_HIGH, True)]
+    assert status_walk(alarm, steps) == [0b101, 0b101, 0b100, 0b000]
+
+
+def test_two_reads_back_to_back():
+    alarm = alarm_with("1.4", 0x200, 0x3FF)
+    steps = [(DROOP_LOW, False), (DROOP_HIGH, False), (DROOP_HIGH, False)]
+    steps += [(DROOP_HIGH, True), (DROOP_HIGH, True)]
+    assert status_walk(alarm, steps) == [0b100, 0b000]
+
+
+def test_read_in_the_last_cycle_of_an_alarm():
+    alarm = alarm_with("1.4", 0x200, 0x3FF)
+    # the code rises while the register is still set, so the read sees the alarm and set wins
+    steps = [(DROOP_LOW, False), (DROOP_HIGH, True), (DROOP_HIGH, True), (DROOP_HIGH, True)]
+    assert status_walk(alarm, steps) == [0b001, 0b100, 0b000]
+
+
+def test_core_reset_clears_the_seen_bit():
+    alarm = alarm_with("1.4", 0x200, 0x3FF)
+    status_walk(alarm, [(DROOP_LOW, False), (DROOP_HIGH, False), (DROOP_HIGH, False)])
+    assert alarm.alarm_seen
+    alarm.reset()
+    alarm.write(ADDR_DROOP_THRESHOLD, 0x200)
+    assert status_walk(alarm, [(DROOP_HIGH, False), (DROOP_HIGH, True)]) == [0b000]
+
+
+def test_seen_bit_without_a_read_stays_set():
+    alarm = alarm_with("1.4", 0x200, 0x3FF)
+    status_walk(alarm, [(DROOP_LOW, False), (DROOP_HIGH, False)] + [(DROOP_HIGH, False)] * 500)
+    assert alarm.status_bits() == 0b100 << 5
 
 
 # directed vectors
