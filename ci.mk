@@ -3,14 +3,15 @@
 SIGNOFF ?= signoff
 CI_LEVELS = field_search xp_cache acl_classifier acl_classifier_eco1
 CI_FUNCTION = lock,design,bench,coverage,mutants
-CI_PARALLEL = $(addprefix function-,$(CI_LEVELS))
-# The four function runs go side by side, and a coverage build of the top's
-# bench takes over 4 GB, so each run is held to two jobs to stay in memory.
+CI_PARALLEL = $(addprefix function-,$(CI_LEVELS)) bench-acl_classifier_eco4
+# The four function runs and the 1.4 bench go side by side, and a coverage
+# build of the top's bench takes over 4 GB, so each run is held to two jobs
+# to stay in memory.
 CI_JOBS ?= 2
 CI_SERIAL = model own-checks flow early-field_search early-xp_cache early-acl_classifier early-acl_classifier_eco1 \
 	lock-eco
 
-# The four levels' bench and mutant runs take minutes each and start
+# The levels' bench and mutant runs take minutes each and start
 # first, side by side; the other steps run one after another meanwhile.
 .PHONY: ci
 ci:
@@ -56,6 +57,14 @@ ci-own-checks:
 $(addprefix ci-function-,$(CI_LEVELS)): ci-function-%:
 	$(if $(filter acl_classifier_eco1,$*),$(MAKE) --no-print-directory eco1-sources)
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out build/ci/signoff-$*
+
+# Release 1.4 changes the top's register map and its bench, so its bench
+# runs here with the lock and design checks; its mutants and coverage run
+# in the sign-off.
+.PHONY: ci-bench-acl_classifier_eco4
+ci-bench-acl_classifier_eco4:
+	$(MAKE) --no-print-directory eco4-sources
+	$(SIGNOFF) run signoff/acl_classifier_eco4.toml --only lock,design,bench -j $(CI_JOBS) --out build/ci/signoff-acl_classifier_eco4
 
 # constraints of each level: the placed partition, the others as synthesized;
 # the top is synthesized against the partitions' views from their clock trees
