@@ -25,7 +25,10 @@ power recovery by ECO*, section Release run). Release 1.3 adds spare cells
 budget either. In its release run (commit 92ad10b) its power rose by 0.4 uW
 at the top, its slack moved by at most 0.09 ps, and its clock arrivals, skew
 (30.1 ps) and port skew (14.2 ps) lay within 0.05 ps of 1.2's, so the 1.2
-figures below stand for it.
+figures below stand for it. Release 1.4 changes the register map in metal
+alone at the top (`Metal-only changes`_). It changes no pin, outline or port
+budget, and the mean clock arrivals from which its constraints count the port
+delays lie within 0.03 ps of 1.3's.
 
 Outline and placement
 ---------------------
@@ -346,6 +349,10 @@ shifted data.
      - 2,660
      - no
 
+In release 1.4 the spare register that the change put to use joined chain 0
+(see `Metal-only changes`_). The chain then holds 5,342 flops, does not
+invert, and takes 5,342 cycles to load.
+
 The chains shift at 200 MHz (5 ns) on every clock. A full load of the
 longest chain takes 5,341 cycles, 26.7 us. The shift mode holds ``scan_en``
 and ``test_mode`` at 1 and the functional mode holds both at 0, each by
@@ -608,9 +615,10 @@ Hand-off
 
 ``make handoff`` collects the hand-off of each level (``field_search``,
 ``xp_cache`` and ``acl_classifier``) in ``build/handoff/<release>/<level>/``,
-from that level's build and its sign-off run. The default is release 1.3, the
-levels with their spare clusters, and ``HANDOFF_RELEASE=1.2``, ``1.1`` or
-``1.0`` builds an earlier set. The chip needs the
+from that level's build and its sign-off run. The default is release 1.3, the newest
+release signed off. ``HANDOFF_RELEASE=1.4`` builds the patched top on the
+1.3 partitions once its sign-off has passed, and ``1.2``, ``1.1`` or ``1.0``
+an earlier set. The chip needs the
 top's set and the sensor views. The partitions' sets are needed to rebuild the
 top or to time it flat.
 
@@ -653,9 +661,16 @@ top or to time it flat.
      - From release 1.3, each spare and tie cell with its master, location,
        orientation, cluster, tied pins and state (``LEVEL_spares.tsv``),
        with the coverage check's log on the signed-off DEF
+   * - Register map
+     - From release 1.4, the top's registers (``acl_classifier_registers.tsv``),
+       one row for each register and each ``STATUS`` field, with offset, bits,
+       access, clock domain, reset and description. It is written from the
+       register tables of *Interface of the ACL classifier*, and the hand-off
+       fails when they disagree with the offsets, access, identity or
+       ``STATUS`` bits of the release's RTL.
    * - Manifest
-     - The release and commit, and every file of the set with its digest and
-       the run that made it
+     - The release and commit, from release 1.4 the register map's ``ID``,
+       and every file of the set with its digest and the run that made it
 
 Metal-only changes
 ------------------
@@ -676,8 +691,9 @@ A spare joins the design when its inputs are moved from their tie nets to
 the signals that they need and its output is connected. The spare register's
 CLK moves to the nearest clock-tree leaf net of its clock, and its SE and SI
 to ``scan_en`` and a link of the nearest chain. Until then a timer reports
-the spare registers' CLK pins as unclocked, and the hand-off's constraint
-read-backs accept exactly those pins, as listed in the map.
+the spare registers' CLK pins as unclocked. The hand-off's constraint
+read-backs accept exactly the CLK pins that the map lists as tied low on an
+available register, and fail a register in use that has no clock.
 
 The spares are found in each level's spare-cell map. Their instances are
 named ``spare_NN_ROLE`` (``spare_07_nand2_1``), the tie cells
@@ -693,3 +709,100 @@ moved, added or removed cell or fill fails, and its equivalence check runs
 against the patched RTL. A change inside ``field_search`` changes all four
 instances and the partition's views, so the top is timed flat again with
 them.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the first metal-only change, made at the top alone
+(*Metal-only change of release 1.4*). ``ID`` reads 0xAC1C0002, and
+``STATUS`` gains ``droop_alarm`` (bit 5), ``temp_alarm`` (bit 6) and the
+read-clear ``alarm_seen`` (bit 7), as *Interface of the ACL classifier*
+(sections AXI4-Lite register map and STATUS fields) specifies. The change
+uses 15 spare cells of the top, 4 of cluster 09 and 11 of cluster 20, which
+the top's spare-cell map of 1.4 lists as in use. The other 525 spare cells
+of the top are still available, and every register and row site still lies
+within 38 um of one.
+
+The spare register ``spare_20_flop_0`` holds ``alarm_seen``. Its CLK is on
+the clock-tree leaf net ``clknet_leaf_166_clk``, and the register is linked
+into chain 0 between ``u_control.u_core.commit_guard[4]`` and
+``u_control.u_core.rule_wr_valid``, so chain 0 is one register longer (5,342
+flops). The top's other 35 spare registers keep their tied clocks, and they
+are the 35 unclocked pins that the top's constraint read-backs accept.
+
+The masks below differ between the 1.3 and 1.4 streams of the top, as
+``make check-masks-eco4`` compares them. Every difference lies in one window
+from (247.929, 67.755) to (262.455, 127.540) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Polygons that differ
+     - Area (um2)
+   * - V1
+     - 21/0
+     - 79
+     - 0.026
+   * - M2
+     - 20/0
+     - 151
+     - 1.014
+   * - V2
+     - 25/0
+     - 242
+     - 0.078
+   * - M3
+     - 30/0
+     - 121
+     - 2.746
+   * - V3
+     - 35/0
+     - 17
+     - 0.007
+   * - M4
+     - 40/0
+     - 9
+     - 0.496
+
+M1 and every layer from V4 up are unchanged. The new V1 vias land inside the
+cells' M1 pins, so M1 keeps its drawn shapes. The sign-off configuration of
+1.4 freezes V4 to V9, M5 to M9 and Pad against the 1.3 layout, together with
+the base layers, pins, pin order and outline. The partitions' streams, which
+the top's stream holds, are the 1.3 files.
+
+The chip must take these files of the 1.4 set again, in place of 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Change against 1.3
+   * - Top GDS and DEF
+     - The new wiring and vias above
+   * - Top netlists, with and without supply connections
+     - The 15 spares connected and the nets that the patch moved
+   * - Top SPEF
+     - Extracted from the 1.4 routing
+   * - Top Liberty (SS, TT, FF)
+     - The same pins and arcs. The setup of ``s_axi_aresetn`` to
+       ``s_axi_aclk`` grows by up to 51.9 ps at SS (36.1 ps at TT, 26.1 ps
+       at FF), because its worst path now ends at ``s_axi_rdata[0]`` through
+       the two spare gates of identity bit 0. Every other arc moves by less
+       than 1 ps.
+   * - Top constraints (each mode and corner)
+     - The same port budgets. Each port delay moves by at most 0.03 ps with
+       the mean clock arrival that it is counted from.
+   * - Top reports
+     - From the sign-off run of 1.4
+   * - Top spare-cell map
+     - The 15 spares in use
+   * - Register map
+     - New in 1.4
+
+The top's LEF is the same file as in 1.3, so its pins, outline, blockages
+and supply pins are unchanged. The partitions' GDS, DEF, LEF, Liberty,
+netlists, SPEF, constraints and spare-cell maps are the 1.3 files, and so
+are the sensor views and the partition budgets. A chip that has integrated
+1.3 keeps all of these.

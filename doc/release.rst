@@ -1,6 +1,31 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with a changed register map, made in metal alone
+at the top with the spare cells of 1.3 (*Metal-only change of release
+1.4*). ``ID`` reads 0xAC1C0002, and ``STATUS`` gains ``droop_alarm``,
+``temp_alarm`` and the read-clear ``alarm_seen`` (bits 5 to 7). The
+partitions are those of 1.3, with their layouts, views and sign-off runs.
+
+Contents
+~~~~~~~~
+
+``make handoff`` builds ``build/handoff/1.4/``. It holds the kinds of files
+of the 1.3 set, with the patched top in place of the 1.3 top, the flat timing
+of the patched top with the 1.3 partitions, and the top's spare-cell map with
+its 15 spares in use. The set adds the top's register map
+(``acl_classifier/acl_classifier_registers.tsv``), written from the register
+tables of the interface specification. The hand-off fails when those tables
+disagree with the offsets, access, identity or ``STATUS`` bits of the patched
+RTL that the top was signed off with, or when the specification has changed
+since the map was written. The sets of 1.0 to 1.3 carry no register map,
+because the specification now describes the registers of 1.4. The
+integration notes (*Metal-only changes*) list which files of the set the chip
+must take again.
+
 Release 1.3
 -----------
 
@@ -12,7 +37,8 @@ own tie cells, so that every register and row site lies within 38 um of a
 cluster. No cell, wire, pin, clock tree or port budget of 1.2 changed, and
 ``make`` still rebuilds 1.0, 1.1 and 1.2 exactly before the 1.3 ECOs, which
 ``make signoff`` checks against each release's layout hashes. ``make
-handoff`` hands off 1.3 with a spare-cell map of each level.
+handoff HANDOFF_RELEASE=1.3`` hands off 1.3 with a spare-cell map of each
+level.
 
 Release 1.3 is commit 92ad10b. ``make signoff SIGNOFF_FLAGS=--release`` from
 a clean clone of it rebuilt the chain of layouts (1.0, 1.1, 1.2), found each
@@ -55,7 +81,8 @@ changing function, clock trees, pins, outlines or the partitions' port
 budgets. LVT cells with slack to spare became RVT cells of the same
 footprint at all three levels, and the top lost the hold buffers whose paths
 keep the hold guard band without them. ``make`` still rebuilds 1.0 and 1.1
-exactly before the 1.2 ECOs, and ``make handoff`` hands off 1.2.
+exactly before the 1.2 ECOs, and ``make handoff HANDOFF_RELEASE=1.2`` hands
+off 1.2.
 
 Release 1.2 is commit 2796ee3. ``make signoff SIGNOFF_FLAGS=--release`` in
 a fresh clone of it, with an empty ``build/``, rebuilt 1.0, the 1.1 ECO and
@@ -144,10 +171,11 @@ alarm hysteresis ECO*).
 Contents
 ~~~~~~~~
 
-``make handoff`` builds ``build/handoff/1.1/``. It holds the same kinds of
-files as the 1.0 set below, with the patched top in place of the 1.0 top and
-the 1.0 partitions unchanged, the flat timing reports of the patched top with
-the 1.0 partitions, and a manifest that names commit and runs.
+``make handoff HANDOFF_RELEASE=1.1`` builds ``build/handoff/1.1/``. It
+holds the same kinds of files as the 1.0 set below, with the patched top in
+place of the 1.0 top and the 1.0 partitions unchanged, the flat timing
+reports of the patched top with the 1.0 partitions, and a manifest that names
+commit and runs.
 
 Figures
 ~~~~~~~

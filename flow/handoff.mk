@@ -4,11 +4,13 @@
 # input is missing, has changed since its sign-off run, or any verdict is
 # not PASS.
 #
-# Release 1.3, the spare clusters of all three levels, is the default, and
-# its set adds each level's spare-cell map. HANDOFF_RELEASE=1.2 builds the
-# power recovery ECO of all three levels, 1.1 the patched top with the 1.0
-# partitions, and 1.0 the 1.0 set. Each release has its own views, checks
-# and collection folders, so every set can be kept.
+# Release 1.3, the spare clusters of all three levels, is the default, the
+# newest release signed off. HANDOFF_RELEASE=1.4, the metal-only change of
+# the top on the 1.3 partitions, adds the top's register map to the
+# spare-cell maps, 1.2 builds the power recovery ECO of all three levels,
+# 1.1 the patched top with the 1.0 partitions, and 1.0 the 1.0 set. Each
+# release has its own views, checks and collection folders, so every set
+# can be kept.
 HANDOFF_RELEASE ?= 1.3
 
 # The top's sign-off run and configuration of a release share one name.
@@ -41,6 +43,13 @@ HANDOFF_FLOW_VARIABLES.1.3 = ASAP7_USE_VT='LVT RVT' PARTITION_VIEWS=$(CURDIR)/$(
 	ADDITIONAL_GDS='$(foreach level,$(ECO3_PARTITIONS),$(CURDIR)/$(ECO3_DIR)/$(level)/final/$(level).gds)'
 HANDOFF_SPARES.1.3 = yes
 
+# Release 1.4, the patched top on the 1.3 partitions, is defined with its
+# ECO. Its register map is held to the patched RTL that its top was signed
+# off with, and its spare register in use must have its clock in the
+# read-backs.
+HANDOFF_REGISTERS.1.4 = $(ECO4_SOURCES)/rtl
+HANDOFF_SPARES_USED.1.4 = $(ECO4_REGISTERS)
+
 HANDOFF_TOP_RUN = $(HANDOFF_TOP_RUN.$(HANDOFF_RELEASE))
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_RESULTS.$(HANDOFF_RELEASE))
 HANDOFF_FLAT = $(HANDOFF_FLAT.$(HANDOFF_RELEASE))
@@ -50,6 +59,8 @@ HANDOFF_PARTITION_SUFFIX = $(HANDOFF_PARTITION_SUFFIX.$(HANDOFF_RELEASE))
 HANDOFF_PARTITION_BUILDS = $(or $(HANDOFF_PARTITION_BUILDS.$(HANDOFF_RELEASE)),build)
 HANDOFF_FLOW_VARIABLES = $(HANDOFF_FLOW_VARIABLES.$(HANDOFF_RELEASE))
 HANDOFF_SPARES = $(HANDOFF_SPARES.$(HANDOFF_RELEASE))
+HANDOFF_REGISTERS = $(HANDOFF_REGISTERS.$(HANDOFF_RELEASE))
+HANDOFF_SPARES_USED = $(HANDOFF_SPARES_USED.$(HANDOFF_RELEASE))
 ifeq ($(HANDOFF_TOP_RUN),)
 ifneq ($(filter handoff% test-handoff%,$(MAKECMDGOALS)),)
 $(error hand-off: no release $(HANDOFF_RELEASE))
@@ -62,7 +73,8 @@ HANDOFF_COLLECT_INPUTS = --release $(HANDOFF_RELEASE) --signoff build/signoff --
 	--top-build $(HANDOFF_TOP_BUILD) --partition-suffix "$(HANDOFF_PARTITION_SUFFIX)" \
 	--partition-builds $(HANDOFF_PARTITION_BUILDS) \
 	--flat $(HANDOFF_FLAT) --flat-log $(HANDOFF_FLAT).log --flat-target "make $(HANDOFF_FLAT_TARGET)" \
-	--views $(HANDOFF_DIR) --view-checks $(HANDOFF_WORK)/checks $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARE_DIR))
+	--views $(HANDOFF_DIR) --view-checks $(HANDOFF_WORK)/checks $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARE_DIR)) \
+	$(if $(HANDOFF_REGISTERS),--registers $(HANDOFF_REGISTER_DIR))
 HANDOFF_COLLECT = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_collect.py
 
 .PHONY: handoff test-handoff-collect
@@ -73,10 +85,11 @@ handoff: handoff-views
 
 # The collector on copies of the project, one with no fault and one for
 # each planted fault of tests/cases/handoff_collect_*. A case that needs a
-# define of a later release, such as the spare maps, is skipped.
+# define of a later release, such as the spare or register maps, is skipped.
 test-handoff-collect: handoff-views
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_cases.py --cases 'tests/cases/handoff_collect_*' \
 		--scratch $(HANDOFF_COLLECT_WORK)/cases --define top_signoff=build/signoff/$(HANDOFF_TOP_RUN) \
 		$(foreach level,field_search xp_cache,--define $(level)_signoff=build/signoff/$(level)$(HANDOFF_PARTITION_SUFFIX)) \
 		$(if $(HANDOFF_SPARES),--define spares=$(HANDOFF_SPARE_DIR) --define top_def=$(call handoff_spare_def,$(HANDOFF_TOP))) \
+		$(if $(HANDOFF_REGISTERS),--define registers=$(HANDOFF_REGISTER_DIR)) \
 		-- $(HANDOFF_COLLECT_INPUTS)

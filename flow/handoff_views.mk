@@ -157,6 +157,30 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spare_rules,$(level))))
 endif
 HANDOFF_SPARE_MAPS = $(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_spare_digests,$(level))))
 
+# The top's register map comes from the register tables of the interface
+# specification, and fails where they disagree with the decode, identity or
+# STATUS bits of the release's RTL.
+HANDOFF_REGISTER_DIR = $(HANDOFF_WORK)/registers
+HANDOFF_REGISTER_DOC = doc/interface.rst
+HANDOFF_REGISTER_MAP = $(HANDOFF_REGISTER_DIR)/$(HANDOFF_TOP)_registers.tsv
+HANDOFF_REGISTER_INPUTS = $(HANDOFF_REGISTER_DOC) $(addprefix $(HANDOFF_REGISTERS)/,acl_control_axi.sv acl_control_core.sv)
+
+ifneq ($(HANDOFF_REGISTERS),)
+$(HANDOFF_WORK)/inputs/registers.stat: FORCE
+	@mkdir -p $(@D)
+	@for file in $(HANDOFF_REGISTER_INPUTS); do \
+		test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; \
+	done
+	@sha256sum $(HANDOFF_REGISTER_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_REGISTER_MAP): $(HANDOFF_WORK)/inputs/registers.stat $(HANDOFF_SCRIPTS)/register_map.py
+	@mkdir -p $(@D)
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/register_map.py --doc $(HANDOFF_REGISTER_DOC) --rtl $(HANDOFF_REGISTERS) \
+		--out $@ > $(@D)/$(HANDOFF_TOP)_registers.log; status=$$?; \
+		cat $(@D)/$(HANDOFF_TOP)_registers.log; exit $$status
+endif
+
 # stand-alone constraints: the mode's constraints as the routed layout
 # evaluates them, with each port delay counted from the mean arrival
 define handoff_sdc_rules
@@ -226,7 +250,7 @@ HANDOFF_CHECKS = $(HANDOFF_WORK)/checks/views.log $(foreach sdc,$(HANDOFF_SDCS),
 
 .PHONY: handoff-views
 handoff-views: $(HANDOFF_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner))) $(HANDOFF_SDCS) \
-		$(HANDOFF_SPARE_MAPS)
+		$(HANDOFF_SPARE_MAPS) $(if $(HANDOFF_REGISTERS),$(HANDOFF_REGISTER_MAP))
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(HANDOFF_CHECKS) || status=1; \
 	for check in $(HANDOFF_CHECKS); do \
@@ -278,9 +302,43 @@ define handoff_spare_clock_case
 	@echo "spare_clock: reported, $$(grep -c "^FAULT" $(HANDOFF_TEST)/spare_clock.log) FAULT lines"
 endef
 
+# The top's func ss read-back again, with the clock of each spare register
+# that the release has put to use taken out of a copy of its session, so
+# that the register must be reported. Each must be in use on a clock-tree
+# net in the top's map first.
+HANDOFF_TOP_SDC = $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).func.ss.sdc
+HANDOFF_TOP_SESSION = $(HANDOFF_WORK)/checks/$(notdir $(HANDOFF_TOP_SDC)).log
+define handoff_spare_used_case
+	@for register in $(HANDOFF_SPARES_USED); do \
+		awk -F'\t' -v register=$$register '$$1 == register && $$8 == "in use" && $$7 ~ /(^| )CLK=clknet_/ { found = 1 } \
+			END { exit !found }' $(call handoff_spare_map,$(HANDOFF_TOP)) || \
+			{ echo "spare_in_use: $$register is not in use on a clock-tree net in the top's map"; exit 1; }; \
+	done
+	@awk -v registers="$(HANDOFF_SPARES_USED)" 'BEGIN { count = split(registers, names, " ") } \
+		/^Warning: There are [0-9]+ unclocked register\/latch pins\.$$/ && !done { \
+			print "Warning: There are " $$4 + count " unclocked register/latch pins."; \
+			for (i = 1; i <= count; i++) print "  " names[i] "/CLK"; done = 1; next } \
+		{ print } END { exit !done }' $(HANDOFF_TOP_SESSION).session > $(HANDOFF_TEST)/spare_in_use.session || \
+		{ echo "spare_in_use: no unclocked pins in $(HANDOFF_TOP_SESSION).session"; exit 1; }
+	@if $(PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --sdc $(HANDOFF_TOP_SDC) --log $(HANDOFF_TEST)/spare_in_use.session \
+		--spares $(call handoff_spare_map,$(HANDOFF_TOP)) > $(HANDOFF_TEST)/spare_in_use.log 2>&1; then \
+		cat $(HANDOFF_TEST)/spare_in_use.log; echo "spare_in_use: the check passed a spare register in use without a clock"; exit 1; fi
+	@for register in $(HANDOFF_SPARES_USED); do \
+		grep -q "^FAULT check_setup: $$register/CLK has no clock and is no idle spare register" $(HANDOFF_TEST)/spare_in_use.log || \
+			{ cat $(HANDOFF_TEST)/spare_in_use.log; echo "spare_in_use: not reported: $$register/CLK"; exit 1; }; \
+	done
+	@echo "spare_in_use: reported, $$(grep -c "^FAULT" $(HANDOFF_TEST)/spare_in_use.log) FAULT lines"
+endef
+
+# the register map's generator on a specification whose tables disagree
+# with the release's RTL
+handoff_register_case = $(PYTHON) $(HANDOFF_SCRIPTS)/register_map.py --doc tests/cases/handoff_registers_mismatch/interface.rst \
+	--rtl $(HANDOFF_REGISTERS) --out $(HANDOFF_TEST)/handoff_registers_mismatch.tsv
+
 .PHONY: test-handoff-checks
 test-handoff-checks: $(HANDOFF_TEST_SDC) $(call handoff_view,$(HANDOFF_TOP)).lef $(call handoff_view,$(HANDOFF_TOP))_ss.lib $(HANDOFF_WORK)/$(HANDOFF_TOP)/ports_ss.txt \
-		$(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_SESSION))
+		$(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_SESSION)) $(if $(HANDOFF_SPARES_USED),$(HANDOFF_TOP_SESSION)) \
+		$(if $(HANDOFF_REGISTERS),$(HANDOFF_WORK)/inputs/registers.stat)
 	@mkdir -p $(HANDOFF_TEST)
 	@sed -f tests/cases/handoff_lef_abstract/abstract.sed $(HANDOFF_WORK)/$(HANDOFF_TOP)/abstract.lef \
 		> $(HANDOFF_TEST)/handoff_lef_abstract.lef
@@ -306,3 +364,5 @@ test-handoff-checks: $(HANDOFF_TEST_SDC) $(call handoff_view,$(HANDOFF_TOP)).lef
 		--liberty $(HANDOFF_TEST)/handoff_liberty_arc.lib --timing $(HANDOFF_WORK)/$(HANDOFF_TOP)/ports_ss.txt \
 		--limit $(HANDOFF_ARC_LIMIT) --load $(HANDOFF_PORT_LOAD))
 	$(if $(HANDOFF_SPARES),$(handoff_spare_clock_case))
+	$(if $(HANDOFF_SPARES_USED),$(handoff_spare_used_case))
+	$(if $(HANDOFF_REGISTERS),$(call handoff_expect,handoff_registers_mismatch,$(handoff_register_case)))

@@ -34,6 +34,9 @@ FIGURES = ("setup_slack_ns", "hold_slack_ns", "power_mw", "ir_drop_pct")
 PICTURE_BOXES = ("field_search", "xp_cache", SENSOR, "fakeram")
 SPARE_COLUMNS = ("instance", "master", "x_um", "y_um", "orientation", "cluster", "pins", "state")
 SPARE_STATES = ("available", "in use", "tie")
+INTERFACE = "doc/interface.rst"
+REGISTER_COLUMNS = ("offset", "name", "bits", "access", "domain", "reset", "description")
+REGISTER_ACCESS = ("RO", "WO", "RW", "RC")
 
 faults = []
 
@@ -483,13 +486,13 @@ def spare_map(collection, level, folder, def_path, report):
                       f"which its sign-off run did not read")
 
     # the check's verdict and counts
-    counted = None
+    counted = counted_in_use = None
     log = collection.copy(f"{folder}/{level}_coverage.log", f"checks/{level}_coverage.log", made_by)
     if log is not None:
         text = open(log, errors="replace").read()
         verdicts = re.findall(r"^SPARE COVERAGE (PASS|FAIL)\b", text, re.M)
         checked = re.search(r"^level (\S+): (.+), radius [\d.]+ um$", text, re.M)
-        cells = re.search(r"^spare cells: (\d+),", text, re.M)
+        cells = re.search(r"^spare cells: (\d+), \d+ available, (\d+) in use$", text, re.M)
         ties = re.search(r"^tie cells: (\d+)$", text, re.M)
         if not verdicts:
             fault(f"{folder}/{level}_coverage.log: no verdict of the spare coverage check")
@@ -502,6 +505,7 @@ def spare_map(collection, level, folder, def_path, report):
                   f"not of {level} on {def_path}")
         if cells and ties:
             counted = int(cells.group(1)) + int(ties.group(1))
+            counted_in_use = int(cells.group(2))
         else:
             fault(f"{folder}/{level}_coverage.log: no count of spare and tie cells")
 
@@ -528,9 +532,89 @@ def spare_map(collection, level, folder, def_path, report):
             return None
         clusters.add(row[5])
     cells = len(rows) - 1
+    in_use = sum(1 for row in rows[1:] if row[7] == "in use")
     if counted is not None and cells != counted:
         fault(f"{folder}/{level}_spares.tsv: {cells} cells, and the check counted {counted}")
-    return f"{level}: {cells} spare and tie cells in {len(clusters)} clusters, mapped from {def_path}"
+    if counted_in_use is not None and in_use != counted_in_use:
+        fault(f"{folder}/{level}_spares.tsv: {in_use} cells in use, and the check counted {counted_in_use}")
+    used = f", {in_use} in use" if in_use else ""
+    return f"{level}: {cells} spare and tie cells in {len(clusters)} clusters{used}, mapped from {def_path}"
+
+
+# register map
+
+def register_map(collection, folder, report, source_state):
+    """The top's register map, made from the interface specification and held to the RTL that the top's run read."""
+    made_by = "make handoff-views"
+    name = f"{TOP}_registers"
+    log = collection.copy(f"{folder}/{name}.log", f"checks/{name}.log", made_by)
+    made_from = None
+    if log is not None:
+        text = open(log, errors="replace").read()
+        verdicts = re.findall(r"^REGISTER MAP (PASS|FAIL)\b", text, re.M)
+        if not verdicts:
+            fault(f"{folder}/{name}.log: no verdict of the register map")
+        elif verdicts[-1] != "PASS":
+            fault(f"{folder}/{name}.log: the register map ends in FAIL")
+        sources = re.findall(r"^source (\S+) sha256 ([0-9a-f]{64})$", text, re.M)
+        if [path for path, _ in sources] != [INTERFACE]:
+            fault(f"{folder}/{name}.log: the register map was not made from {INTERFACE} alone")
+        else:
+            made_from = sources[0][1]
+            if collection.need(INTERFACE) and digest(collection.source(INTERFACE)) != made_from:
+                fault(f"{folder}/{name}.log: {INTERFACE} has changed since the register map was made from it")
+        rtl = re.findall(r"^rtl (\S+) sha256 ([0-9a-f]{64})$", text, re.M)
+        if not rtl:
+            fault(f"{folder}/{name}.log: the register map was held to no RTL")
+        for path, sha in rtl:
+            signed = report["inputs"].get(path)
+            if signed is None:
+                fault(f"{folder}/{name}.log: the register map was held to {path}, which the sign-off run of {TOP} did not read")
+            elif signed != sha:
+                fault(f"{folder}/{name}.log: the register map was held to a {path} with sha256 {sha[:16]}, "
+                      f"which the sign-off run of {TOP} did not read")
+
+    source = f"{folder}/{name}.tsv, from {INTERFACE}" + (f" sha256 {made_from[:16]}" if made_from else "") + source_state
+    table = collection.copy(f"{folder}/{name}.tsv", f"{TOP}/{name}.tsv", made_by, source)
+    if table is None:
+        return None
+    with open(table, newline="") as stream:
+        rows = list(csv.reader(stream, delimiter="\t", quoting=csv.QUOTE_NONE))
+    if not rows or tuple(rows[0]) != REGISTER_COLUMNS:
+        fault(f"{folder}/{name}.tsv: the header is not {' '.join(REGISTER_COLUMNS)}")
+        return None
+    registers, fields, identity = {}, 0, None
+    for row in rows[1:]:
+        problem = None
+        if len(row) != len(REGISTER_COLUMNS):
+            problem = f"{len(row)} fields"
+        elif not re.fullmatch(r"0x[0-9A-F]{4}", row[0]) or int(row[0], 16) % 4:
+            problem = f"offset {row[0]}"
+        elif not re.fullmatch(r"[A-Z][A-Z0-9_]*(\.[a-z][a-z0-9_]*)?", row[1]):
+            problem = f"name {row[1]}"
+        elif not re.fullmatch(r"\d+(:\d+)?", row[2]) or max(int(bit) for bit in row[2].split(":")) > 31:
+            problem = f"bits {row[2]}"
+        elif row[3] not in REGISTER_ACCESS:
+            problem = f"access {row[3]}"
+        elif not re.fullmatch(r"-|0x[0-9A-F]{8}", row[5]):
+            problem = f"reset {row[5]}"
+        elif "." in row[1] and registers.get(row[1].split(".")[0]) != row[0]:
+            problem = f"field of no register at {row[0]}"
+        elif "." not in row[1] and (row[2] != "31:0" or row[1] in registers):
+            problem = f"register {row[1]} of bits {row[2]}" if row[2] != "31:0" else f"second register {row[1]}"
+        if problem:
+            fault(f"{folder}/{name}.tsv: unparsed row {' '.join(row)[:80]} ({problem})")
+            return None
+        if "." in row[1]:
+            fields += 1
+        else:
+            registers[row[1]] = row[0]
+        if row[1] == "ID":
+            identity = row[5]
+    if identity in (None, "-"):
+        fault(f"{folder}/{name}.tsv: no ID register with its value")
+        return None
+    return f"ID {identity}, {len(registers)} registers and {fields} fields, from {INTERFACE}"
 
 
 # commit
@@ -566,6 +650,7 @@ def main():
     parser.add_argument("--views", default="build/handoff_views")
     parser.add_argument("--view-checks", default="build/handoff_checks/checks")
     parser.add_argument("--spares", help="the folder of each level's spare-cell map, from a release with spares")
+    parser.add_argument("--registers", help="the folder of the top's register map, from a release that has one")
     parser.add_argument("--staging", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--target", default="make handoff")
@@ -675,6 +760,17 @@ def main():
             if (TOP, net) in ir_results:
                 drop_picture(collection, ir_results[(TOP, net)], f"{builds[TOP]}/final/{TOP}.def", lefs)
 
+    # register map of the top, from a release that has one
+    registers = None
+    if args.registers and reports.get(TOP):
+        state = git(args.repository, "status", "--porcelain", "--", INTERFACE)
+        origin = f" at {revision[:12] if revision else '?'}"
+        if state:
+            origin += f", changed in the work tree ({state.split()[0]})"
+        registers = register_map(collection, args.registers, reports[TOP], origin)
+        if registers:
+            summary.append(f"{TOP}: register map, {registers}")
+
     # read-backs of the views
     view_checks(collection, args.views, args.view_checks)
 
@@ -702,6 +798,8 @@ def main():
     flat_summary = collection.source(f"{args.flat}/summary.txt")
     if os.path.isfile(flat_summary):
         header.append(f"{args.flat_target}\t{args.flat}/summary.txt written {utc(os.path.getmtime(flat_summary))}")
+    if registers:
+        header.append(f"register map\t{TOP}/{TOP}_registers.tsv, {registers}")
     header += [f"note\t{note}" for note in notes]
     rows = ["\t".join(("path", "sha256", "bytes", "made by", "source"))]
     for destination, sha, size, made_by, source in sorted(collection.rows):

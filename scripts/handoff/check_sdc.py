@@ -8,18 +8,22 @@ import sys
 OUTSIDE = re.compile(r"(^|\[|;)\s*(source|read_\w+|open|exec|glob|file|load|package|cd)\b")
 
 
-def idle_registers(path):
-    """Spare registers left available, whose clock pins are tied low in the layout."""
+def spare_registers(path):
+    """Clock pins of the map's spare registers: idle ones on their cluster's tie low, and those in use."""
     with open(path, newline="") as stream:
         rows = list(csv.DictReader(stream, delimiter="\t", quoting=csv.QUOTE_NONE))
-    if not rows or "pins" not in rows[0] or "state" not in rows[0]:
+    if not rows or not {"instance", "cluster", "pins", "state"} <= set(rows[0]):
         raise ValueError(f"{path} is no spare-cell map")
-    pins = set()
+    idle, used = set(), {}
     for row in rows:
         tied = dict(pin.split("=", 1) for pin in row["pins"].split() if "=" in pin)
-        if row["state"] == "available" and tied.get("CLK", "-") != "-":
-            pins.add(f"{row['instance']}/CLK")
-    return pins
+        if "CLK" not in tied:
+            continue
+        if row["state"] == "available" and tied["CLK"] == f"spare_{row['cluster']}_low":
+            idle.add(f"{row['instance']}/CLK")
+        elif row["state"] == "in use":
+            used[f"{row['instance']}/CLK"] = tied["CLK"]
+    return idle, used
 
 
 def main():
@@ -29,7 +33,7 @@ def main():
     parser.add_argument("--status", type=int, default=0)
     parser.add_argument("--spares", help="the level's spare-cell map, whose idle registers have no clock")
     args = parser.parse_args()
-    idle = idle_registers(args.spares) if args.spares else set()
+    idle, used = spare_registers(args.spares) if args.spares else (set(), {})
 
     faults = []
     lines = open(args.sdc).read().splitlines()
@@ -88,6 +92,9 @@ def main():
                           f"{listed['idle']} of them on idle spare registers")
         else:
             print(f"note: {listed['count']} unclocked register pins, each the tied clock of an idle spare register")
+    for pin, net in sorted(used.items()):
+        if "check_setup" in seen and not any(pin in fault for fault in faults):
+            print(f"note: spare register pin {pin} is in use and clocked, on {net}")
     if "end" not in seen:
         faults.append(f"the session ended early (status {args.status})")
 
