@@ -10,6 +10,14 @@ at the top with the spare cells of 1.3 (*Metal-only change of release
 ``temp_alarm`` and the read-clear ``alarm_seen`` (bits 5 to 7). The
 partitions are those of 1.3, with their layouts, views and sign-off runs.
 
+Release 1.4 is not signed off. Its whole sign-off run in the work tree, at
+commit 1e6ce3b, passed 29 checks. It failed gate simulation, where the bench's
+``status`` test fails from two random start states on both the resynthesized
+and the routed netlist, and the goals, where shift-mode setup at SS is
+1.860497 ns against the goal of 1.911957 ns (run record *Release 1.4:
+metal-only change of the register map*). No release run has been made, and
+``make signoff`` and ``make handoff`` default to release 1.3.
+
 Contents
 ~~~~~~~~
 

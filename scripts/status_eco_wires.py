@@ -64,7 +64,9 @@ def main():
     timing = read_timing(args.after)
     start_timing = read_timing(args.before)
     stages = collections.defaultdict(list)
-    for net, driver, load, gate, wire in timing["stage"]:
+    for row in timing["stage"]:
+        net, driver, load = row[:3]
+        gate, wire = row[3:5] if len(row) >= 5 else ("-", "unconstrained")
         stages[net].append((load, gate, wire))
 
     lines = ["ECO wires: routed length added, the worst stage delay at SS from the sign-off parasitics "

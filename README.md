@@ -50,7 +50,19 @@ alarm bits, made as a functional ECO on the routed top of release 1.0
 (*Functional ECO of release 1.1*). Release 1.0 is commit eed43c5 (RTL frozen
 at commit 4373275). `make` still rebuilds 1.0 and 1.1 exactly, and `make
 handoff HANDOFF_RELEASE=1.2`, `1.1` and `1.0` give their hand-offs.
-`make handoff` hands off 1.3. The pending list is empty. See [Targets and
+`make handoff` hands off 1.3. The pending list is empty.
+
+Release 1.4, a metal-only change of the top's register map made with the
+1.3 spare cells (*Metal-only change of release 1.4*), is built and judged by
+`make signoff RELEASE=1.4` but is **not signed off**. Its whole sign-off run in
+the work tree passes 29 checks and fails two (the record check has no row,
+as the run was not recorded): gate simulation of the bench's
+`status` test fails from two of the random start states, on the
+resynthesized netlist as on the routed one, and the shift-mode setup goal
+(1.3 less 2 ps) is missed by 51.5 ps on the `s_axi_aresetn` path to
+`s_axi_rdata[0]`. It changes 15 spares and the masks V1 to V3 and M2 to M4,
+with no cell changed (run record *Release 1.4: metal-only change of the
+register map*). See [Targets and
 results](#targets-and-results).
 
 ## Targets and results
@@ -194,9 +206,11 @@ Other targets:
 | `make check-leakage-eco2`, `make power-breakdown` | Own-cell leakage of the 1.1 and 1.2 levels at SS and TT, and the sign-off's power by group, unit and class |
 | `make signoff` | Every level of 1.0 from a clean checkout to GDS, then the ECOs of 1.1, 1.2 and 1.3; the earlier releases' layouts checked against `runs/layouts/*.sha256`; then the sign-off command for the three 1.3 configurations, their flat timing and the own checks of 1.3 (`RELEASE=1.2`, `1.1` or `1.0` for an earlier release's set, `SIGNOFF_FLAGS=--release` for the release bars) |
 | `make route-LEVEL_eco3`, `make signoff-LEVEL_eco3`, `make flat-timing-eco3` | The release 1.3 spare-cell ECO of a level on its routed 1.2 layout, its sign-off, and flat timing of the three levels with their spares |
+| `make route-acl_classifier_eco4`, `make signoff-acl_classifier_eco4`, `make flat-timing-eco4` | The release 1.4 metal-only change on the routed 1.3 top (plan, spare reconnection, routing of the patch's nets, extraction and GDS), its sign-off with the 1.3 partitions, and flat timing of the three levels |
+| `make eco4-compare`, `make eco4-config`, `make eco4-report`, `make check-masks-eco4`, `make picture-eco4` | The registers that the 1.4 RTL changes, its `[frozen]` table and bounds from the plan, the patch's timing and wire lengths against the plan, the masks that differ from 1.3, and the picture of the change |
 | `make check-own` | The own checks of `RELEASE` (1.3 by default: spare coverage, scan flush, layout targets, the spares' leakage, flat timing against 1.2, and the four-state and field command checks on the release's RTL); `check-own-1.2` and earlier are those that each release ran |
 | `make flat-timing` | Flat timing of the top with the partitions' signed-off netlists and parasitics |
-| `make handoff` | The hand-off folder `build/handoff/1.3/` after `make signoff`, with its read-backs and the spare-cell maps; `HANDOFF_RELEASE=1.2`, `1.1` and `1.0` give theirs |
+| `make handoff` | The hand-off folder `build/handoff/1.3/` after `make signoff`, with its read-backs and the spare-cell maps; `HANDOFF_RELEASE=1.4` (once signed off), `1.2`, `1.1` and `1.0` give theirs |
 | `make hold-classes-LEVEL` | Hold buffers of a routed level by the class of path they delay |
 
 `build/` holds every output and is never committed.
