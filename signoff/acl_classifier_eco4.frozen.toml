@@ -5,7 +5,7 @@
 start = "build/eco3/acl_classifier/final/acl_classifier.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the STATUS and identity change reconnects 15 spare cells of clusters 09 and 20, placed in release 1.3, with new wiring below the held layers"
+reason = "the STATUS and identity change reconnects 16 spare cells of clusters 09 and 20, placed in release 1.3, with new wiring below the held layers"
 
 # the change's own bounds, fixed by its plan before routing
 [[goal]]
@@ -26,4 +26,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32  # every net whose pins the patch table changes, new nets included
+max = 38  # every net whose pins the patch table changes, new nets included
