@@ -348,7 +348,11 @@ classifier*, section *STATUS fields*, gives it. The serve cycle is taken from
 the handshake, because the bench reaches the design only through its ports
 and the interface fixes the cycle. Where an AXI reset is sampled between the
 handshake and cycle n+3, the read may not have been served, and the bench
-leaves ``alarm_seen`` unjudged until the next read. The resets and AXI runs
+leaves ``alarm_seen`` unjudged until the next read, or until an alarm or a
+core reset makes it known again. That state is a flag of the bench's own,
+not an x value: the gate-level simulator is two-state and turns an assigned x
+into a random 0 or 1, which made the first whole sign-off of release 1.4 fail
+on two random starts of the gate simulation. The resets and AXI runs
 raise ``alarm[0]`` through their threshold writes, so their STATUS reads are
 judged on the alarm bits as well.
 

@@ -1,17 +1,19 @@
 --- a/tb/acl_classifier_tb.sv
 +++ b/tb/acl_classifier_tb.sv
-@@ -182,6 +182,28 @@
+@@ -182,6 +182,30 @@
    logic [9:0] alarm_code_now[2] = '{10'h000, 10'h000};
    logic [9:0] alarm_threshold_now[2] = '{10'h000, 10'h3FF};
  
 +  // STATUS alarm bits. The core serves a STATUS read in the third cycle after its address
-+  // handshake. alarm_seen_expected is x where an AXI reset may have cut a read before the core
-+  // served it.
++  // handshake. alarm_seen_unknown is set where an AXI reset may have cut a read before the
++  // core served it. It is a flag of its own, not an x, so that a two-state simulator keeps it.
 +  localparam int STATUS_SERVE_DELAY = 3;
 +  logic alarm_seen_expected = 1'b0;
++  bit alarm_seen_unknown = 1'b0;
 +  bit status_served;
 +  longint status_serve_cycles[$];
-+  logic [2:0] status_alarm_expected[longint];
++  // {alarm_seen unknown, alarm_seen, alarm} of each read served
++  logic [3:0] status_alarm_expected[longint];
 +  longint axi_reset_edge = -10;
 +  logic [1:0] alarm_before = 2'b00;
 +  longint alarm_rise_cycle[2] = '{-1, -1};
@@ -29,7 +31,7 @@
    // per-cycle checks, on the values that the rising edge samples
    always @(posedge clk) begin
      result_t result;
-@@ -315,6 +337,38 @@
+@@ -315,6 +339,43 @@
          end
        end
  
@@ -54,21 +56,26 @@
 +      status_served = status_serve_cycles.size() > 0 && status_serve_cycles[0] == cycle;
 +      if (status_served) begin
 +        void'(status_serve_cycles.pop_front());
-+        status_alarm_expected[cycle] = {alarm_seen_expected, alarm};
++        status_alarm_expected[cycle] = {alarm_seen_unknown, alarm_seen_expected, alarm};
 +      end
-+      if (rst_n !== 1'b1)
++      if (rst_n !== 1'b1) begin
 +        alarm_seen_expected = 1'b0;
-+      else if (alarm !== 2'b00)
++        alarm_seen_unknown = 1'b0;
++      end else if (alarm !== 2'b00) begin
 +        alarm_seen_expected = 1'b1;
-+      else if (status_served && axi_reset_edge > cycle - STATUS_SERVE_DELAY)
-+        alarm_seen_expected = alarm_seen_expected === 1'b0 ? 1'b0 : 1'bx;
-+      else if (status_served)
++        alarm_seen_unknown = 1'b0;
++      end else if (status_served && axi_reset_edge > cycle - STATUS_SERVE_DELAY) begin
++        // a cut read may or may not have cleared it; a clear one stays clear
++        alarm_seen_unknown = alarm_seen_unknown || alarm_seen_expected === 1'b1;
++      end else if (status_served) begin
 +        alarm_seen_expected = 1'b0;
++        alarm_seen_unknown = 1'b0;
++      end
 +
        board.process(cycle);
  
        if (error_count >= ERROR_STOP)
-@@ -454,8 +508,31 @@
+@@ -454,8 +515,31 @@
      if (core_address(address))
        core_requests++;
      u_axi.read(address, data, response, responded, handshake, completed);
@@ -80,7 +87,7 @@
 +  function automatic void check_status_alarm(logic [31:0] status, logic [1:0] response,
 +                                             longint handshake);
 +    longint served;
-+    logic [2:0] expected;
++    logic [3:0] expected;
 +    served = handshake + STATUS_SERVE_DELAY;
 +    if (!status_alarm_expected.exists(served)) begin
 +      board.bench_error($sformatf("no STATUS read handshake seen at the ports in cycle %0d",
@@ -91,16 +98,16 @@
 +    status_alarm_expected.delete(served);
 +    if (response !== RESP_OKAY)
 +      return;
-+    if (status[6:5] !== expected[1:0] || (expected[2] !== 1'bx && status[7] !== expected[2]))
-+      fail($sformatf("cycle %0d: STATUS %08h served in cycle %0d: alarm_seen %b, temp_alarm %b, droop_alarm %b, expected %b, %b, %b",
-+                     cycle, status, served, status[7], status[6], status[5], expected[2],
-+                     expected[1], expected[0]));
++    if (status[6:5] !== expected[1:0] || (!expected[3] && status[7] !== expected[2]))
++      fail($sformatf("cycle %0d: STATUS %08h served in cycle %0d: alarm_seen %b, temp_alarm %b, droop_alarm %b, expected %s, %b, %b",
++                     cycle, status, served, status[7], status[6], status[5],
++                     expected[3] ? "either" : (expected[2] ? "1" : "0"), expected[1], expected[0]));
 +  endfunction
 +
    task automatic write_expect(logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
                                logic [1:0] expected);
      logic [1:0] response;
-@@ -2209,6 +2286,274 @@
+@@ -2209,6 +2293,274 @@
      run_hysteresis();
    endtask
  
@@ -375,7 +382,7 @@
    task automatic run_overrun();
      acl_plan plan;
      start_run(12);
-@@ -2538,6 +2883,7 @@
+@@ -2538,6 +2890,7 @@
        "resets": run_resets();
        "axi": run_axi();
        "sensor": run_sensor();
