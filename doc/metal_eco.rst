@@ -57,7 +57,7 @@ Gate-level patch
 
 ``flow/status_eco/patch.tsv`` is the patch. Each row names a pin and the net
 that it moves to. A net named ``eco4_*`` is new, and only spare outputs may
-drive one. The patch uses 15 spares, 11 of cluster 20 beside the core's
+drive one. The patch uses 16 spares, 12 of cluster 20 beside the core's
 request logic and 4 of cluster 09 beside the AXI read data:
 
 .. list-table::
@@ -69,7 +69,7 @@ request logic and 4 of cluster 09 beside the AXI read data:
      - Output
    * - Served ``STATUS`` read, perform and request_status
      - 20 ``nor2_0``
-     - ``_06765_`` (not perform, the root of its buffer tree),
+     - ``net1332`` (not perform, after the first buffer of its tree),
        ``net4633`` (not request_status)
      - ``eco4_status_read``
    * - ``alarm_seen`` held unless the read is served
@@ -105,13 +105,25 @@ request logic and 4 of cluster 09 beside the AXI read data:
      - 20 ``aoi21_0``, then ``xor2_0`` with B on the tie high as an inverter
      - ``eco1_net_97``, ``eco4_status_read``, ``_13829_``
      - ``eco4_status_6`` to ``core_response_data[6]``/D
+   * - Identity read
+     - 20 ``nand2_0``, B moved to the tie high so that the cell is an
+       inverter
+     - ``_05725_`` (QN of ``u_axi.access_identity``)
+     - ``eco4_identity_read``
+   * - Rule word read with no identity read
+     - 09 ``inv_1``, then ``nor2_0``
+     - ``net5448`` (the rule word read term of the selects),
+       ``eco4_identity_read``
+     - ``eco4_rule_read`` to ``_23390_``/B, ``_23393_``/E and ``_23397_``/C
    * - Identity bit 0 cleared
-     - 09 ``inv_0``, then ``nor2_0``
-     - ``_13543_`` (the old read data), ``_13542_`` (the identity read)
-     - ``eco4_identity_0`` to ``s_axi_rdata[0]``/D
+     - none: two pins of the bit move
+     - ``spare_09_low``, ``net5672`` (the field data select with no identity
+       read)
+     - ``_23410_``/E, ``_23399_``/B1
    * - Identity bit 1 set
-     - 09 ``aoi21_0``, A2 on the tie high, then ``inv_1``
-     - ``_13542_``, ``_13562_`` (one term of the read data)
+     - 09 ``aoi21_0``, then ``inv_0``
+     - ``net2565`` (the local read term), ``eco4_identity_read``,
+       ``_13562_`` (one term of the read data)
      - ``eco4_identity_1`` to ``_23436_``/C
 
 The read data of each ``core_response_data`` bit enters its register through
@@ -119,16 +131,35 @@ an enable multiplexer that holds the register outside a served read, and the
 old data is 0 whenever ``request_status`` is high. The patch therefore ORs
 each new term, gated by the served read, into the register's old input net,
 which it cuts from D. Synthesis folded the identity into one net,
-``_13542_``, which is high on an identity read and sets every identity bit
-that is 1 through the last gate of each read-data bit. For bit 0 that term
-cannot be moved to a tie, because the field and rule terms of the same gate
-are not gated by the identity read: the patch re-derives the bit as its old
-input with the term taken out (``_13543_`` and not ``_13542_``). Bit 1
-gains the term at the OR4 input ``C`` of its read data, ahead of the reset
-gate, since an OR after that gate would add two stages to the bit's setup
-path from the core reset, which had 58.7 ps at SS in 1.3, and the term at
-``C`` had 113.6 ps. The equivalence check proves each register's new input
-against the patched RTL.
+``_13542_`` (the identity read and the local read term ``net2565``), which
+sets every identity bit that is 1 through the last gate of each read-data
+bit, the OR5 ``_23410_`` for bit 0. The bits that are 1 in the identity take
+their rule word and field data terms from selects that are not gated by the
+identity read, and bit 0 shares them, so moving ``_23410_``/E to the tie low
+alone would leave those terms on an identity read. The patch gates them
+instead: the rule word read term ``net5448`` of the three gates that start
+those selects (``_23390_``, ``_23393_`` and ``_23397_``) is replaced by the
+same term with no identity read, and bit 0's field data term takes the field
+select of the bits that are 0 in the identity, ``net5672``, which already
+excludes the identity read. The bits that are 1 in the identity keep their
+value, since their identity term is still in place. No gate is added after
+the OR5, whose input from ``s_axi_aresetn`` is 1.3's worst setup path in
+shift mode, 1913.96 ps at SS, with 2 ps to spare under the goal. An earlier
+version of the patch that cut the OR5 output with an inverter and a NOR2
+lost 53.5 ps on that path.
+
+Bit 1 gains the identity read at the OR4 input ``C`` of its read data, ahead
+of the reset gate, since an OR after that gate would add two stages to the
+bit's setup path from the core reset, which had 58.7 ps at SS in 1.3, and
+the term at ``C`` had 113.6 ps. Its identity term is the local read term
+``net2565`` with the identity register's own output, not ``_13542_``: the
+AND2 that makes ``_13542_`` drives ten pins, and the first version of the
+patch, which took it, left the shift path from ``s_axi_aresetn`` 9.9 ps short
+of the goal. ``_13541_``, the buffered
+identity register output beside the read data, runs on M5 to M7, so the
+identity read comes from the register's QN through a spare of cluster 20,
+37.6 um away and within the NAND2's reach. The equivalence check proves each
+register's new input against the patched RTL.
 
 The registers keep their synchronous reset. ``alarm_seen`` is cleared through
 the NOR of its next state with the core reset (``net4323``, a buffer of
@@ -186,11 +217,11 @@ within reach of the driver, and the plan fails on one.
      - Estimate (um)
      - R (um)
      - SS delay (ps)
-   * - ``_06765_``
-     - AO21x1 (L)
-     - 4.4
-     - 53.0
-     - 42.5
+   * - ``net1332``
+     - BUFx2 (L)
+     - 4.9
+     - 80.7
+     - 43.3
    * - ``net4633``
      - BUFx2
      - 5.1
@@ -216,15 +247,20 @@ within reach of the driver, and the plan fails on one.
      - 9.1, 11.0, 10.3
      - 43.2
      - 40.3, 43.7, 38.2
-   * - ``_13543_``
-     - OR5x1 (L)
-     - 5.6
-     - 26.2
-     - 63.8
-   * - ``_13542_``
-     - AND2x2
-     - 3.3
-     - 59.0
+   * - ``_05725_``
+     - SDFHx1 (QN)
+     - 4.0
+     - 38.0
+     - 108.5
+   * - ``net2565``, ``net5448``
+     - BUFx2
+     - 4.6, 3.9
+     - 62.6
+     - 55.6, 54.7
+   * - ``net5672``
+     - BUFx3
+     - 9.8
+     - 79.6
      - 57.5
    * - ``_13562_``
      - AO222x2
@@ -281,28 +317,35 @@ within reach of the driver, and the plan fails on one.
      - 10.9
      - 30.9
      - 59.1
-   * - ``eco4_identity_0_n``, ``eco4_identity_0``
+   * - ``eco4_identity_read``
+     - NAND2x1
+     - 37.6
+     - 43.2
+     - 83.3
+   * - ``eco4_rule_read_n``, ``eco4_rule_read``
      - INVx2, NOR2x1
-     - 2.1, 3.4
+     - 2.3, 4.5
      - 78.7, 46.5
-     - 18.5, 26.3
+     - 18.7, 33.5
    * - ``eco4_identity_1_n``, ``eco4_identity_1``
      - AOI21x1, INVx2
-     - 3.9, 19.5
+     - 1.5, 17.1
      - 44.9, 78.7
-     - 32.8, 31.0
+     - 29.8, 29.2
 
 Every wire lies within its driver's reach, so no spare buffer is needed.
-``_13562_`` is the closest, 0.8 um short of its R.
+``_13562_`` is the closest, 0.8 um short of its R, and ``eco4_identity_read``
+is 5.6 um short of its R with 83.3 ps of the 84 ps budget.
 
 Masks
 -----
 
 The new wiring is guided onto M2 and M3, and the patch's nets keep their
-existing wires, which for seven of them (the clock leaf, both alarm nets,
-``net3815``, ``net4323``, ``net4633`` and ``_13542_``) include M4. The router
-keeps its top layer at M4 for that reason, and it lays some of the new
-wiring on M4 as well, for seven nets. M4 and V3 are therefore in the plan,
+existing wires, which for twelve of them (the clock leaf, both alarm nets,
+``_13542_``, ``net1332``, ``net2565``, ``net3815``, ``net4323``, ``net4633``,
+``net5299``, ``net5448`` and ``net5672``) include M4. The router keeps its
+top layer at M4 for that reason, and it lays some of the new wiring on M4 as
+well, for nine nets in the routed change. M4 and V3 are therefore in the plan,
 and no wire above M4 changes. The planned masks
 are V1, M2, V2, M3, V3 and M4. The new V1 vias land inside the cells' M1
 pins, so M1 keeps its drawn shapes. The sign-off's ``[frozen]`` table holds
@@ -314,10 +357,12 @@ Bounds
 ------
 
 The bounds are fixed here, before routing. No cell is added, removed, resized
-or moved. ``nets_rerouted`` is at most 32: every net whose pins the patch
-table changes, that is the 15 new nets, the 14 nets that gain a pin or lose
-one to a new net, and the three tie nets that lose pins (``spare_09_high``,
-``spare_20_high`` and ``spare_20_low``). The plan counts them from the table
+or moved. ``nets_rerouted`` is at most 38: every net whose pins the patch
+table changes, that is the 16 new nets, the 18 nets that gain a pin or lose
+one (``_13542_`` and ``net5299`` only lose one), and the four tie nets of the
+two clusters, two that lose pins (``spare_09_high``, ``spare_20_low``) and
+two that gain one (``spare_09_low``, ``spare_20_high``). The plan counts
+them from the table
 and ``make eco4-config`` writes the bound with the ``[frozen]`` table.
 
 Stages
