@@ -718,8 +718,8 @@ Release 1.4 is the first metal-only change, made at the top alone
 ``STATUS`` gains ``droop_alarm`` (bit 5), ``temp_alarm`` (bit 6) and the
 read-clear ``alarm_seen`` (bit 7), as *Interface of the ACL classifier*
 (sections AXI4-Lite register map and STATUS fields) specifies. The change
-uses 15 spare cells of the top, 4 of cluster 09 and 11 of cluster 20, which
-the top's spare-cell map of 1.4 lists as in use. The other 525 spare cells
+uses 16 spare cells of the top, 4 of cluster 09 and 12 of cluster 20, which
+the top's spare-cell map of 1.4 lists as in use. The other 524 spare cells
 of the top are still available, and every register and row site still lies
 within 38 um of one.
 
@@ -782,7 +782,7 @@ The chip must take these files of the 1.4 set again, in place of 1.3's:
    * - Top GDS and DEF
      - The new wiring and vias above
    * - Top netlists, with and without supply connections
-     - The 15 spares connected and the nets that the patch moved
+     - The 16 spares connected and the nets that the patch moved
    * - Top SPEF
      - Extracted from the 1.4 routing
    * - Top Liberty (SS, TT, FF)
@@ -797,7 +797,7 @@ The chip must take these files of the 1.4 set again, in place of 1.3's:
    * - Top reports
      - From the sign-off run of 1.4
    * - Top spare-cell map
-     - The 15 spares in use
+     - The 16 spares in use
    * - Register map
      - New in 1.4
 

@@ -10,13 +10,13 @@ at the top with the spare cells of 1.3 (*Metal-only change of release
 ``temp_alarm`` and the read-clear ``alarm_seen`` (bits 5 to 7). The
 partitions are those of 1.3, with their layouts, views and sign-off runs.
 
-Release 1.4 is not signed off. Its whole sign-off run in the work tree, at
-commit 1e6ce3b, passed 29 checks. It failed gate simulation, where the bench's
-``status`` test fails from two random start states on both the resynthesized
-and the routed netlist, and the goals, where shift-mode setup at SS is
-1.860497 ns against the goal of 1.911957 ns (run record *Release 1.4:
-metal-only change of the register map*). No release run has been made, and
-``make signoff`` and ``make handoff`` default to release 1.3.
+Release 1.4 is not released yet. Its whole sign-off run in the work tree,
+at commit 4cbd99c with the bench of commit bad9b39 and with the record
+written, gave SIGNOFF PASS at ``acl_classifier_eco4`` (31 checks, goals 16
+of 16), and its own checks (``make check-own-1.4``) pass (run record
+*Release 1.4: metal-only change of the register map*). No release run has
+been made, so there is no layout hash file of 1.4, and ``make signoff`` and
+``make handoff`` default to release 1.3.
 
 Contents
 ~~~~~~~~
@@ -24,7 +24,7 @@ Contents
 ``make handoff`` builds ``build/handoff/1.4/``. It holds the kinds of files
 of the 1.3 set, with the patched top in place of the 1.3 top, the flat timing
 of the patched top with the 1.3 partitions, and the top's spare-cell map with
-its 15 spares in use. The set adds the top's register map
+its 16 spares in use. The set adds the top's register map
 (``acl_classifier/acl_classifier_registers.tsv``), written from the register
 tables of the interface specification. The hand-off fails when those tables
 disagree with the offsets, access, identity or ``STATUS`` bits of the patched

@@ -55,6 +55,20 @@ acl_classifier_eco3,setup_slack_ns,0.039126
 acl_classifier_eco3,synth_cells,15693
 acl_classifier_eco3,timed_endpoints,24688
 acl_classifier_eco3,wire_length_um,189292
+acl_classifier_eco4,bench_lookup_mlps,595.2
+acl_classifier_eco4,bench_max_latency_cycles,15
+acl_classifier_eco4,cell_area_um2,3629.14
+acl_classifier_eco4,core_area_um2,94252.6
+acl_classifier_eco4,die_area_um2,97031.4
+acl_classifier_eco4,excepted_endpoints,0
+acl_classifier_eco4,exceptions,4
+acl_classifier_eco4,hold_slack_ns,0.011775
+acl_classifier_eco4,period_ns,0.84
+acl_classifier_eco4,power_mw,199.39
+acl_classifier_eco4,setup_slack_ns,0.039126
+acl_classifier_eco4,synth_cells,15785
+acl_classifier_eco4,timed_endpoints,24692
+acl_classifier_eco4,wire_length_um,189524
 field_search,bench_lookup_mlps,595.2
 field_search,bench_max_latency_cycles,15
 field_search,cell_area_um2,632.859

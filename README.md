@@ -54,15 +54,13 @@ handoff HANDOFF_RELEASE=1.2`, `1.1` and `1.0` give their hand-offs.
 
 Release 1.4, a metal-only change of the top's register map made with the
 1.3 spare cells (*Metal-only change of release 1.4*), is built and judged by
-`make signoff RELEASE=1.4` but is **not signed off**. Its whole sign-off run in
-the work tree passes 29 checks and fails two (the record check has no row,
-as the run was not recorded): gate simulation of the bench's
-`status` test fails from two of the random start states, on the
-resynthesized netlist as on the routed one, and the shift-mode setup goal
-(1.3 less 2 ps) is missed by 51.5 ps on the `s_axi_aresetn` path to
-`s_axi_rdata[0]`. It changes 15 spares and the masks V1 to V3 and M2 to M4,
-with no cell changed (run record *Release 1.4: metal-only change of the
-register map*). See [Targets and
+`make signoff RELEASE=1.4`. Its whole sign-off run in the work tree, with
+the record written, gives SIGNOFF PASS at `acl_classifier_eco4` (31 checks,
+every goal within 2 ps of 1.3's slacks and 10 uW of its power). It changes
+16 spares and the masks V1 to V3 and M2 to M4, with no cell changed (run
+record *Release 1.4: metal-only change of the register map*). It is **not
+released yet**: no release run from a clean clone has been made, so `make
+signoff` and `make handoff` still default to release 1.3. See [Targets and
 results](#targets-and-results).
 
 ## Targets and results
