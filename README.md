@@ -58,9 +58,9 @@ Release 1.4, a metal-only change of the top's register map made with the
 the record written, gives SIGNOFF PASS at `acl_classifier_eco4` (31 checks,
 every goal within 2 ps of 1.3's slacks and 10 uW of its power). It changes
 16 spares and the masks V1 to V3 and M2 to M4, with no cell changed (run
-record *Release 1.4: metal-only change of the register map*). It is **not
-released yet**: no release run from a clean clone has been made, so `make
-signoff` and `make handoff` still default to release 1.3. See [Targets and
+record *Release 1.4: metal-only change of the register map*). `make
+signoff` and `make handoff` default to release 1.4 from this commit on; its
+release run from a clean clone is not recorded here yet. See [Targets and
 results](#targets-and-results).
 
 ## Targets and results
@@ -202,13 +202,13 @@ Other targets:
 | `make model` | The cache's protocol models (outside CI) |
 | `make route-LEVEL_eco2`, `make signoff-LEVEL_eco2`, `make flat-timing-eco2` | The release 1.2 power recovery ECO of `field_search`, `xp_cache` or `acl_classifier` on its routed 1.1 layout, its sign-off, and flat timing of the three ECO'd levels |
 | `make check-leakage-eco2`, `make power-breakdown` | Own-cell leakage of the 1.1 and 1.2 levels at SS and TT, and the sign-off's power by group, unit and class |
-| `make signoff` | Every level of 1.0 from a clean checkout to GDS, then the ECOs of 1.1, 1.2 and 1.3; the earlier releases' layouts checked against `runs/layouts/*.sha256`; then the sign-off command for the three 1.3 configurations, their flat timing and the own checks of 1.3 (`RELEASE=1.2`, `1.1` or `1.0` for an earlier release's set, `SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Every level of 1.0 from a clean checkout to GDS, then the ECOs of 1.1, 1.2, 1.3 and 1.4; the earlier releases' layouts checked against `runs/layouts/*.sha256`; then the sign-off command for the three 1.4 configurations (`field_search_eco3`, `xp_cache_eco3`, `acl_classifier_eco4`), their flat timing and the own checks of 1.4 (`RELEASE=1.3`, `1.2`, `1.1` or `1.0` for an earlier release's set, `SIGNOFF_FLAGS=--release` for the release bars) |
 | `make route-LEVEL_eco3`, `make signoff-LEVEL_eco3`, `make flat-timing-eco3` | The release 1.3 spare-cell ECO of a level on its routed 1.2 layout, its sign-off, and flat timing of the three levels with their spares |
 | `make route-acl_classifier_eco4`, `make signoff-acl_classifier_eco4`, `make flat-timing-eco4` | The release 1.4 metal-only change on the routed 1.3 top (plan, spare reconnection, routing of the patch's nets, extraction and GDS), its sign-off with the 1.3 partitions, and flat timing of the three levels |
 | `make eco4-compare`, `make eco4-config`, `make eco4-report`, `make check-masks-eco4`, `make picture-eco4` | The registers that the 1.4 RTL changes, its `[frozen]` table and bounds from the plan, the patch's timing and wire lengths against the plan, the masks that differ from 1.3, and the picture of the change |
-| `make check-own` | The own checks of `RELEASE` (1.3 by default: spare coverage, scan flush, layout targets, the spares' leakage, flat timing against 1.2, and the four-state and field command checks on the release's RTL); `check-own-1.2` and earlier are those that each release ran |
+| `make check-own` | The own checks of `RELEASE` (1.4 by default: spare coverage with the used spares marked, scan flush with the new register, layout targets, flat timing against 1.3, the four-state and field command checks on the release's RTL, and the mask comparison); `check-own-1.3` and earlier are those that each release ran |
 | `make flat-timing` | Flat timing of the top with the partitions' signed-off netlists and parasitics |
-| `make handoff` | The hand-off folder `build/handoff/1.3/` after `make signoff`, with its read-backs and the spare-cell maps; `HANDOFF_RELEASE=1.4` (once signed off), `1.2`, `1.1` and `1.0` give theirs |
+| `make handoff` | The hand-off folder `build/handoff/1.4/` after `make signoff`, with its read-backs, the spare-cell maps with the used spares marked and the top's register map; `HANDOFF_RELEASE=1.3`, `1.2`, `1.1` and `1.0` give theirs |
 | `make hold-classes-LEVEL` | Hold buffers of a routed level by the class of path they delay |
 
 `build/` holds every output and is never committed.
