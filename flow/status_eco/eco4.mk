@@ -126,7 +126,10 @@ $(ECO4_DIR)/final/acl_classifier.gds: $(ECO4_LAYOUT_RESULTS)/6_1_eco_routed.def
 .PHONY: route-acl_classifier_eco4 signoff-acl_classifier_eco4
 route-acl_classifier_eco4: $(ECO4_DIR)/final/acl_classifier.gds
 
-signoff-acl_classifier_eco4: route-acl_classifier_eco4
+# The configuration reads the patched sources and bench and their
+# resynthesis besides the layout, and the layout stage needs neither, so
+# the sign-off asks for them itself.
+signoff-acl_classifier_eco4: route-acl_classifier_eco4 eco4-sources synth-acl_classifier_eco4
 	$(SIGNOFF) run signoff/acl_classifier_eco4.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/acl_classifier_eco4
 
 # The [frozen] table and bounds follow from the plan; the committed copy
