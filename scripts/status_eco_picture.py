@@ -76,7 +76,7 @@ def main():
     # window round the used spares, the new wiring and the sensor's halo
     xs = [p[0] / units for _, points in new for p in points]
     ys = [p[1] / units for _, points in new for p in points]
-    for name in used:
+    for name in sorted(used):
         master, x, y, _ = placed[name]
         xs += [x, x + size[master][0]]
         ys += [y, y + size[master][1]]
@@ -129,7 +129,7 @@ def main():
                 canvas.dot(px, py, colour)
 
     # the used spares on top of their wiring
-    for name in used:
+    for name in sorted(used):
         master, x, y, _ = placed[name]
         width, height = size[master]
         rectangle(x, y, x + width, y + height, USED, True)
