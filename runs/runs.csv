@@ -64,3 +64,6 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-24,acl_classifier_eco3,sign-off,39.1,0.0,11.8,0,0,3629.1,make signoff --release from a clean clone of 92ad10b (release 1.3): SIGNOFF PASS; 612 cells added; 72 nets rerouted; power 199.388 mW; flat +30.8/+11.7 ps; chain hashes 21/21; 1 h 45 min
 2026-12-24,acl_classifier_eco4,sign-off,39.1,0.0,11.8,0,0,3629.1,whole sign-off run in the work tree at 1e6ce3b (release 1.4 change): SIGNOFF FAIL on gatesim (status test from seeds 2 and 3) and the shift SS setup goal (1.8605 against 1.9120 ns); 0 cells changed; 32 nets rerouted; power 199.390 mW; masks V1-V3 M2-M4 (runs/status_alarm_eco.rst)
 2026-12-24,acl_classifier_eco4,sign-off,39.1,0.0,11.8,0,0,3629.1,whole sign-off run in the work tree at 4cbd99c with the bench of bad9b39 (release 1.4 change): SIGNOFF PASS with the record written; shift SS setup 1.9133 ns (1.3: 1.9140); 0 cells changed; 38 nets rerouted; power 199.390 mW; masks V1-V3 M2-M4; not a release run (runs/status_alarm_eco.rst)
+2026-12-24,field_search_eco3,sign-off,23.3,0.0,9.1,0,0,650.8,make signoff --release from a clean clone of 7e8bf26 (release 1.4): SIGNOFF PASS; layout of release 1.3; power 24.291 mW (runs/status_alarm_eco.rst)
+2026-12-24,xp_cache_eco3,sign-off,72.4,0.0,10.2,0,0,3895.8,make signoff --release from a clean clone of 7e8bf26 (release 1.4): SIGNOFF PASS; layout of release 1.3; power 76.444 mW
+2026-12-24,acl_classifier_eco4,sign-off,39.1,0.0,11.8,0,0,3629.1,make signoff --release from a clean clone of 7e8bf26 (release 1.4): SIGNOFF PASS; 0 cells changed; 38 nets rerouted; shift SS setup 1.9133 ns; power 199.390 mW; masks V1-V3 M2-M4; flat 6/6 within 2 ps; chain hashes 30/30; 1 h 26 min

@@ -7,8 +7,10 @@ and routed on the lowest layers with every other net held. All figures below
 are from the layout of commit 4cbd99c with the bench of commit bad9b39, whose
 routed DEF has the SHA-256 prefix ``aa69e65307c56419``, and from its whole
 sign-off run in the work tree with the record written
-(``make signoff-acl_classifier_eco4 THREADS=4 SIGNOFF_FLAGS=--record``),
-which is not a release run. The 1.3 figures are those of the 1.3 release run.
+(``make signoff-acl_classifier_eco4 THREADS=4 SIGNOFF_FLAGS=--record``).
+The release run of commit 7e8bf26 (`Release run`_) rebuilt the same layout
+from a clean clone and gave the same figures. The 1.3 figures are those of
+the 1.3 release run.
 
 .. code-block:: text
 
@@ -26,7 +28,7 @@ which is not a release run. The 1.3 figures are those of the 1.3 release run.
 
 The record check is not applicable in a run that writes the record; the
 rows of ``acl_classifier_eco4`` in ``runs/signoff.csv`` are this run's, and
-a later run is compared with them. Release 1.4 has had no release run.
+the release run was compared with them (record 16 of 16).
 
 Earlier runs
 ------------
@@ -246,17 +248,98 @@ with exit status 0):
    MASK DIFF PASS: 6 masks change, M2 V1 V2 M3 V3 M4
    mask comparison: M4, left out of the plan, is reported
 
+Release run
+-----------
+
+Run: ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 7e8bf26, with an empty ``build/`` and an empty ``HOME``, from
+18:12:44 to 19:38:31 on 2026-12-24 (1 h 25 min 47 s), followed by ``make
+layout-hashes``, ``make handoff THREADS=2`` and ``make picture-eco4`` in the
+same clone. ``make signoff`` defaults to release 1.4 from commit 6f9a2bb on.
+It ended with every verdict PASS and exit status 0:
+
+* 18:13 to 18:20: the chain of layouts (1.0 from the RTL, the 1.1 ECO, the
+  three 1.2 ECOs, the three 1.3 ECOs and the 1.4 change), and
+  ``check-layout-chain``: 9 of 9, 3 of 3, 9 of 9 and 9 of 9 files of 1.0,
+  1.1, 1.2 and 1.3 matched their committed hashes.
+* 18:20 to 18:42: ``field_search_eco3`` and ``xp_cache_eco3`` side by side
+  (12 and 21 min).
+* 18:42 to 19:37: the patched sources and their synthesis, then
+  ``acl_classifier_eco4`` (DRC ended last, 47 min into its run).
+* 19:37 to 19:38: ``flat-timing-eco4`` and ``check-own-1.4``.
+
+The verdict lines, from the run's log::
+
+   SIGNOFF PASS field_search_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS xp_cache_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS acl_classifier_eco4: 32 passed; not applicable: antenna, rebuilt
+   FLAT TIMING PASS: 4 sessions, every slack positive, budgets as planned
+   flat compare: 6 of 6 within 2 ps
+   scan flush acl_classifier: 8 of 8 chains pass, 0 faults in the chain report
+   SPARE COVERAGE PASS acl_classifier: 36 clusters hold every register and row site within 38.000 um, 1332 spare inputs tied
+   four-state files: 2 of 2 scenarios pass
+   field commands acl_classifier_eco4: 12 of 12 runs pass
+   MASK DIFF PASS: 6 masks change, M2 V1 V2 M3 V3 M4
+
+The record step, which the release bars add, compared each configuration's
+figures with its recorded rows and passed (16 of 16 items at each), so the
+top's check count is one more than above. Every figure of the top's report
+equals that of the recorded 1.4 run above, except the time that the RTL
+simulation took, and the partitions' slacks, power and IR drop equal those
+of the 1.3 release run. Under the release bars the top bench caught 27 of 30 mutants
+(``all``) and 18 of 20 (``control``), the same survivors (4, 11 and 25, and
+106) as the verification plan explains (section *Cache and top mutants*).
+The routed DEF of the release run has the same SHA-256 as that of the work
+tree (prefix ``aa69e65307c56419``), and so does the resynthesised netlist.
+
+``runs/layouts/1.4.sha256`` was written from this run's three 1.4 layouts
+(DEF, GDS with write dates zeroed, final netlist of the top); the
+partitions' layouts of 1.4 are those of 1.3, which the chain check above
+matched against ``runs/layouts/1.3.sha256``.
+
+Two earlier attempts at this run were stopped. The first ran in a clone
+where the locked limits could not be compared (the lock check reported not
+applicable), and was stopped once it had passed the chain and the field
+partition. The second, of commit 6f9a2bb, stopped at the top's sign-off on
+missing files: its configuration reads the patched sources and bench and
+their resynthesis, which the layout stage does not make, and the work tree
+had them from earlier steps. Commit 7e8bf26 makes the top's sign-off target
+ask for them, and a partial run of the equivalence, RTL, design and size
+checks in the second clone then passed before this run began.
+
+``make picture-eco4`` in the release clone drew the picture of the change
+with 51 pixels different from the one committed then, where two used spares'
+frames overlap: the picture script drew the used spares in set order, which
+follows Python's hash seed. Commit 7ad6acb draws them in name order; the
+picture then came out the same under three hash seeds, on the release
+clone's DEF and on the work tree's, and is the one committed below.
+
+Hand-off
+--------
+
+``make handoff THREADS=2`` in the release clone, to 19:42:14 (1 min 46 s),
+read the release run's sign-off folders and gave::
+
+   HANDOFF PASS: release 1.4, 155 files in build/handoff/1.4, listed in MANIFEST.txt
+
+The 155 files are the 153 of 1.3's set, the top's register map
+(``acl_classifier/acl_classifier_registers.tsv``) and its check log. The
+hand-off's collection cases passed (11 of 11). The top's Liberty of 1.4,
+read at the index points of 1.3's tables, differs from 1.3's by up to 2.1
+ps at SS on the clock-to-output of ``s_axi_rdata[14]`` (1.2 ps at TT, 0.8
+ps at FF) and by up to 1.1 ps on ``s_axi_rdata[4]``; every other arc moves
+by less than 1 ps. That comparison is a one-off reading of the two files,
+not a check of the project. The clone's tree was clean afterwards but for
+the new hash file.
+
 Open
 ----
 
-* Release 1.4 has had no release run, so ``runs/layouts/1.4.sha256`` and
-  the 1.4 hand-off do not exist yet, and ``make signoff`` and ``make
-  handoff`` still default to release 1.3. The next steps are ``make signoff
-  RELEASE=1.4 THREADS=4 SIGNOFF_FLAGS=--release`` from a clean clone, the
-  layout hashes of that run, and ``make handoff HANDOFF_RELEASE=1.4``.
 * The stage of ``eco4_identity_read`` is 98.2 ps at SS, over the 84 ps
   budget of the reach rule. The plan's estimate of it (83.3 ps, one x1 load)
   was within the budget, so the plan did not flag it; the plan counts one
-  load where this wire has two.
+  load where this wire has two. Its wire (39.9 um) is within R (43.2 um),
+  and its paths have 980 ps of setup slack.
+* No pending row and no ``tool:`` row.
 
 .. image:: images/acl_classifier_eco4_change.png
