@@ -615,10 +615,9 @@ Hand-off
 
 ``make handoff`` collects the hand-off of each level (``field_search``,
 ``xp_cache`` and ``acl_classifier``) in ``build/handoff/<release>/<level>/``,
-from that level's build and its sign-off run. The default is release 1.3, the newest
-release signed off. ``HANDOFF_RELEASE=1.4`` builds the patched top on the
-1.3 partitions once its sign-off has passed, and ``1.2``, ``1.1`` or ``1.0``
-an earlier set. The chip needs the
+from that level's build and its sign-off run. The default is release 1.4,
+the patched top on the 1.3 partitions, the newest release signed off.
+``HANDOFF_RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` builds an earlier set. The chip needs the
 top's set and the sensor views. The partitions' sets are needed to rebuild the
 top or to time it flat.
 
@@ -731,7 +730,7 @@ flops). The top's other 35 spare registers keep their tied clocks, and they
 are the 35 unclocked pins that the top's constraint read-backs accept.
 
 The masks below differ between the 1.3 and 1.4 streams of the top, as
-``make check-masks-eco4`` compares them. Every difference lies in one window
+``make check-masks-eco4`` compares them in the release 1.4 run. Every difference lies in one window
 from (247.929, 67.755) to (262.455, 127.540) um.
 
 .. list-table::
@@ -743,28 +742,28 @@ from (247.929, 67.755) to (262.455, 127.540) um.
      - Area (um2)
    * - V1
      - 21/0
-     - 79
-     - 0.026
+     - 78
+     - 0.025
    * - M2
      - 20/0
-     - 151
-     - 1.014
+     - 204
+     - 1.180
    * - V2
      - 25/0
-     - 242
-     - 0.078
+     - 309
+     - 0.100
    * - M3
      - 30/0
-     - 121
-     - 2.746
+     - 164
+     - 3.880
    * - V3
      - 35/0
-     - 17
-     - 0.007
+     - 38
+     - 0.016
    * - M4
      - 40/0
-     - 9
-     - 0.496
+     - 17
+     - 0.595
 
 M1 and every layer from V4 up are unchanged. The new V1 vias land inside the
 cells' M1 pins, so M1 keeps its drawn shapes. The sign-off configuration of
@@ -786,11 +785,12 @@ The chip must take these files of the 1.4 set again, in place of 1.3's:
    * - Top SPEF
      - Extracted from the 1.4 routing
    * - Top Liberty (SS, TT, FF)
-     - The same pins and arcs. The setup of ``s_axi_aresetn`` to
-       ``s_axi_aclk`` grows by up to 51.9 ps at SS (36.1 ps at TT, 26.1 ps
-       at FF), because its worst path now ends at ``s_axi_rdata[0]`` through
-       the two spare gates of identity bit 0. Every other arc moves by less
-       than 1 ps.
+     - The same pins and arcs. Read at the 1.3 tables' index points, the
+       clock-to-output of ``s_axi_rdata[14]`` grows by up to 2.1 ps at SS
+       (1.2 ps at TT, 0.8 ps at FF) and that of ``s_axi_rdata[4]`` by up to
+       1.1 ps at SS; every other arc, the setup and hold of
+       ``s_axi_aresetn`` included, moves by less than 1 ps at every
+       corner.
    * - Top constraints (each mode and corner)
      - The same port budgets. Each port delay moves by at most 0.03 ps with
        the mean clock arrival that it is counted from.

@@ -10,13 +10,27 @@ at the top with the spare cells of 1.3 (*Metal-only change of release
 ``temp_alarm`` and the read-clear ``alarm_seen`` (bits 5 to 7). The
 partitions are those of 1.3, with their layouts, views and sign-off runs.
 
-Release 1.4 is not released yet. Its whole sign-off run in the work tree,
-at commit 4cbd99c with the bench of commit bad9b39 and with the record
-written, gave SIGNOFF PASS at ``acl_classifier_eco4`` (31 checks, goals 16
-of 16), and its own checks (``make check-own-1.4``) pass (run record
-*Release 1.4: metal-only change of the register map*). No release run has
-been made, so there is no layout hash file of 1.4, and ``make signoff`` and
-``make handoff`` default to release 1.3.
+Release 1.4 is commit 7e8bf26. ``make signoff THREADS=4
+SIGNOFF_FLAGS=--release`` from a clean clone of it rebuilt the chain of
+layouts (1.0, 1.1, 1.2, 1.3), found each earlier layout equal to its
+release's hashes (30 of 30 files), and gave SIGNOFF PASS at
+``field_search_eco3``, ``xp_cache_eco3`` and ``acl_classifier_eco4`` under
+the release bars, with the flat timing of the three levels and the own
+checks of 1.4, in one run of 1 h 26 min. ``make handoff`` then gave
+HANDOFF PASS with 155 files (run record *Release 1.4: metal-only change of
+the register map*, sections Release run and Hand-off). The change uses 16
+spare cells (4 of cluster 09, 12 of cluster 20) and 38 nets, with no cell
+added, removed, resized or moved, and changes the masks V1, M2, V2, M3, V3
+and M4. Against 1.3, setup in shift mode at SS is 0.7 ps lower (1913.3 ps),
+every other slack goal and the IR drop are unchanged, and the power is 2.2
+uW higher. The 1.4 layouts' hashes stand in ``runs/layouts/1.4.sha256``.
+``make signoff`` and ``make handoff`` default to release 1.4.
+
+One weakness stands: the stage of the ECO net ``eco4_identity_read`` (a
+spare NAND2 driving 39.9 um and two loads) is 98.2 ps at SS, over the 84 ps
+budget from which the reach rule is drawn, because the plan's estimate
+counts one load. Its wire is within the driver's reach (43.2 um), and its
+paths have 980 ps of setup slack.
 
 Contents
 ~~~~~~~~

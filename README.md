@@ -10,7 +10,24 @@ The droop and temperature sensor is integrated as a black box.
 
 ![Top level, routed](runs/images/acl_classifier_routed.png)
 
-**Status: release 1.3 signed off.** Release 1.3 is commit 92ad10b: `make
+**Status: release 1.4 signed off.** Release 1.4 is commit 7e8bf26: `make
+signoff THREADS=4 SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF
+PASS at `field_search_eco3`, `xp_cache_eco3` and `acl_classifier_eco4` under
+the release bars in one run of 1 h 26 min, with the flat timing of the
+three levels and the own checks, after rebuilding the chain of layouts under
+it (1.0 to 1.3) and finding each earlier layout equal to its release's
+hashes (30 of 30 files); `make handoff` then built and read back its
+hand-off of 155 files (run record *Release 1.4: metal-only change of the
+register map*, section Release run). Release 1.4 changes the top's register
+map in metal alone with the 1.3 spare cells (*Metal-only change of release
+1.4*): `ID` reads 0xAC1C0002 and `STATUS` gains `droop_alarm`, `temp_alarm`
+and the read-clear `alarm_seen`. It uses 16 spares and 38 nets, changes the
+masks V1 to V3 and M2 to M4, and changes no cell; every slack is within 1
+ps of 1.3 and the power 2.2 uW above it. `make signoff` signs off the
+newest release alone; `make signoff RELEASE=1.3` (or 1.2, 1.1, 1.0) signs
+off an earlier set.
+
+Release 1.3 is commit 92ad10b: `make
 signoff SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS at
 `field_search_eco3`, `xp_cache_eco3` and `acl_classifier_eco3` under the
 release bars in one run of 1 h 45 min, with the flat timing of the top and
@@ -21,9 +38,7 @@ the own checks, after rebuilding the chain of layouts under it (1.0, 1.1,
 clusters of spare cells for metal-only changes to all three levels, by ECO
 on the routed 1.2 layouts (*Spare cells*): 9 clusters in `field_search`, 22
 in `xp_cache` and 36 in the top, 17 RVT cells each, with every register and
-row site within 38 um of one. Every slack stays within 1 ps of 1.2. `make
-signoff` signs off the newest release alone; `make signoff RELEASE=1.2` (or
-1.1, 1.0) signs off an earlier set.
+row site within 38 um of one. Every slack stays within 1 ps of 1.2.
 
 Release 1.2 is commit 2796ee3: `make
 signoff SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS at all
@@ -49,22 +64,15 @@ hysteresis ECO*, and *Releases*). It adds a hysteresis of 8 codes to both
 alarm bits, made as a functional ECO on the routed top of release 1.0
 (*Functional ECO of release 1.1*). Release 1.0 is commit eed43c5 (RTL frozen
 at commit 4373275). `make` still rebuilds 1.0 and 1.1 exactly, and `make
-handoff HANDOFF_RELEASE=1.2`, `1.1` and `1.0` give their hand-offs.
-`make handoff` hands off 1.3. The pending list is empty.
+handoff HANDOFF_RELEASE=1.3`, `1.2`, `1.1` and `1.0` give their hand-offs.
+`make handoff` hands off 1.4. The pending list is empty.
 
-Release 1.4, a metal-only change of the top's register map made with the
-1.3 spare cells (*Metal-only change of release 1.4*), is built and judged by
-`make signoff RELEASE=1.4`. Its whole sign-off run in the work tree, with
-the record written, gives SIGNOFF PASS at `acl_classifier_eco4` (31 checks,
-every goal within 2 ps of 1.3's slacks and 10 uW of its power). It changes
-16 spares and the masks V1 to V3 and M2 to M4, with no cell changed (run
-record *Release 1.4: metal-only change of the register map*). `make
-signoff` and `make handoff` default to release 1.4 from this commit on; its
-release run from a clean clone is not recorded here yet. See [Targets and
-results](#targets-and-results).
+See [Targets and results](#targets-and-results).
 
 ## Targets and results
 
+The rows marked release 1.4 come from the release 1.4 run (commit 7e8bf26),
+whose figures equal those of the recorded run of `acl_classifier_eco4`.
 The rows marked release 1.3 come from the release 1.3 run (commit 92ad10b),
 whose figures equal those of the recorded runs of the 1.3 levels. The rows marked release 1.2 come from the release 1.2 run (commit 2796ee3),
 the others from the release 1.1 run (commit 79770ca), whose figures the 1.2
@@ -85,6 +93,9 @@ were rebuilt. All stand in `runs/signoff.csv` and `runs/runs.csv`.
 | Release 1.3: every register and row site within R = 38 um of a spare cluster, no spare input floating | worst 35.2, 36.4 and 35.6 um (row sites; registers 34.5, 35.6 and 34.9 um); 333, 814 and 1,332 inputs tied; fails with one cluster deleted | `make check-spares-LEVEL_eco3`, `make test-spare-coverage-eco3`, release 1.3 run |
 | Release 1.3: ECO bounds fixed before routing | cells added 153, 374 and 612 (bounds 153, 374, 612); nets rerouted 18, 44 and 72 (bounds 18, 44, 72); none removed, resized or moved; partitions' M4 to M6 unchanged | `*_eco3` goals and `[frozen]`, release 1.3 run |
 | Release 1.3: power within 1.2 plus the spares' leakage, IR drop within 0.01 points, every slack within 1 ps | 24.29, 76.44 and 199.39 mW (up 0.02, 0.15 and 0.39 uW); IR drop 0.62%, 0.78% and 1.44%, unchanged; setup at SS +23.3, +72.4 and +39.1 ps; hold at FF +9.1, +10.2 and +11.8 ps; largest slack loss 0.09 ps; flat +30.8/+11.7 ps, 6 of 6 sessions within 1 ps of 1.2 | `*_eco3` goals and `make check-flat-eco3`, release 1.3 run |
+| Release 1.4: metal-only change, bounds fixed before routing | 0 cells added, removed, resized or moved (bounds 0); 38 nets rerouted (bound 38, the patch's nets); 16 spares used (4 of cluster 09, 12 of cluster 20); masks V1, M2, V2, M3, V3 and M4 change, V4 and up held | `acl_classifier_eco4` goals and `[frozen]`, `make check-masks-eco4`, release 1.4 run |
+| Release 1.4: power within 1.3 plus 0.01 mW, IR drop within 0.01 points, every slack goal within 2 ps of 1.3, flat timing within 2 ps | 199.39003 mW (up 2.2 uW); IR drop 1.44%, unchanged; setup at SS +39.1 ps (func) and 1913.3 ps (shift, 1.3: 1914.0); hold +11.8 ps at FF and +30.9 ps at SS, unchanged; flat 6 of 6 sessions within 2 ps of 1.3 | `acl_classifier_eco4` goals and `make check-flat-eco4`, release 1.4 run |
+| Release 1.4: every ECO wire within the reach R of its driver | every wire within R; one stage (`eco4_identity_read`, 98.2 ps at SS) over the 84 ps budget from which R is drawn, listed as a weakness | `make eco4-report` on the recorded 1.4 run (run record *Release 1.4: metal-only change of the register map*, section ECO wires) |
 | ECO: the alarm hysteresis on the released top | 98 cells added (at most 98), 24 removed (at most 24), 202 nets rerouted (at most 206), 0 cells moved; placement, clock tree, pins, pin order and outline unchanged | `acl_classifier_eco1` goals and `[frozen]` |
 | 595 M lookups per second | 595.2 Mlps | bench `test=workload` |
 | At most 18 cycles header to result | 15 cycles | bench, every result checked |
