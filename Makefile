@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= $(shell command -v openroad)
 
 include tools/tools.mk
+include flow/grade.mk
 
 .PHONY: all synth floorplan place cts route views check picture ci-flow FORCE
 all: place
@@ -21,35 +22,35 @@ picture: $(addprefix picture-,$(LEVELS))
 
 # stage inputs
 RTL_FILES ?= $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
-SETTINGS = flow/common/asap7.mk flow/$(1)/config.mk tools/tools.mk
-SYNTH_INPUTS = $(RTL_FILES) sdc/$(1).sdc sdc/partition_budgets.tcl tools/synth.tcl $(call SETTINGS,$(1))
-FLOORPLAN_INPUTS = build/$(1)/synth/$(1).v sdc/$(1).sdc sdc/partition_budgets.tcl $(call SETTINGS,$(1)) \
+SETTINGS = flow/common/asap7.mk flow/$(1)/config.mk tools/tools.mk $(GRADE_SETTINGS)
+SYNTH_INPUTS = $(RTL_FILES) sdc/$(1).sdc $(GRADE_SDC) sdc/partition_budgets.tcl $(GRADE_BUDGETS) tools/synth.tcl $(call SETTINGS,$(1))
+FLOORPLAN_INPUTS = $(GRADE_DIR)/$(1)/synth/$(1).v sdc/$(1).sdc $(GRADE_SDC) sdc/partition_budgets.tcl $(GRADE_BUDGETS) $(call SETTINGS,$(1)) \
 	flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/macros.tcl \
 	flow/common/pins.tcl flow/common/pdn.tcl flow/$(1)/macros.tcl
-PLACE_INPUTS = build/$(1)/stamps/$(VARIANT)/floorplan.sum flow/common/scan_stitch.tcl flow/common/post_place.tcl \
+PLACE_INPUTS = $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/floorplan.sum flow/common/scan_stitch.tcl flow/common/post_place.tcl \
 	flow/common/reports.tcl
-CTS_INPUTS = build/$(1)/stamps/$(VARIANT)/place.sum flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+CTS_INPUTS = $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/place.sum flow/common/pre_cts.tcl flow/common/post_cts.tcl \
 	flow/common/sram_clock.tcl flow/common/scan_reorder.tcl
-ROUTE_INPUTS = build/$(1)/stamps/$(VARIANT)/cts.sum flow/common/post_grt.tcl
-FINAL_INPUTS = build/$(1)/stamps/$(VARIANT)/route.sum flow/common/final_report.tcl
+ROUTE_INPUTS = $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/cts.sum flow/common/post_grt.tcl
+FINAL_INPUTS = $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/route.sum flow/common/final_report.tcl
 
-results = build/$(1)/results/asap7/$(1)/$(VARIANT)
-reports = build/$(1)/reports/asap7/$(1)/$(VARIANT)
+results = $(GRADE_DIR)/$(1)/results/asap7/$(1)/$(VARIANT)
+reports = $(GRADE_DIR)/$(1)/reports/asap7/$(1)/$(VARIANT)
 
 # the stock flow, run stage by stage and one step at a time, since its
 # steps of one call depend on each other; this file decides what is stale
 flow = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=$(VARIANT) \
+	$(GRADE_FLOW) \
+	WORK_HOME=$(CURDIR)/$(GRADE_DIR)/$(1) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-	SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/$(1).v \
-	SYNTH_DIR=$(CURDIR)/build/$(1)/synth
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(GRADE_DIR)/$(1)/synth/$(1).v \
+	SYNTH_DIR=$(CURDIR)/$(GRADE_DIR)/$(1)/synth
 
 # a view of the level for the top: abstract, or one corner's timing
-views_run = $(call flow,$(1)) VIEW_KIND=$(2) VIEW_SDC=$(CURDIR)/build/$(1)/views/$(1).sdc \
-	VIEW_DIR=$(CURDIR)/build/$(1)/views RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	RUN_LOG_NAME_STEM=views_$(2) run > build/$(1)/views/$(2).log 2>&1 \
-	|| { tail -20 build/$(1)/views/$(2).log; exit 1; }
+views_run = $(call flow,$(1)) VIEW_KIND=$(2) VIEW_SDC=$(CURDIR)/$(GRADE_DIR)/$(1)/views/$(1).sdc \
+	VIEW_DIR=$(CURDIR)/$(GRADE_DIR)/$(1)/views RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	RUN_LOG_NAME_STEM=views_$(2) run > $(GRADE_DIR)/$(1)/views/$(2).log 2>&1 \
+	|| { tail -20 $(GRADE_DIR)/$(1)/views/$(2).log; exit 1; }
 
 SIGNOFF ?= signoff
 # more sign-off options, such as --release or --record
@@ -61,125 +62,129 @@ SIGNOFF_FLAGS ?=
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
-	@echo "$(filter-out THREADS=% VARIANT=% SIGNOFF_FLAGS=% RELEASE=%,$(MAKEOVERRIDES))" >> $@.new
+	@echo "$(filter-out THREADS=% VARIANT=% SIGNOFF_FLAGS=% RELEASE=% GRADE=%,$(MAKEOVERRIDES))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
 define level_rules
 
-build/$(1)/stamps/synth.sum: FORCE
+$(GRADE_DIR)/$(1)/stamps/synth.sum: FORCE $(if $(GRADE),| $(GRADE_SOURCES)/applied)
 	$$(call stamp,$$(call SYNTH_INPUTS,$(1)))
 
-build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.sum
+$(GRADE_DIR)/$(1)/synth/$(1).v: $(GRADE_DIR)/$(1)/stamps/synth.sum
 	$$(call flow,$(1)) -f $(CURDIR)/tools/tools.mk gate-netlist
-	@grep -h "FLOW-040" build/$(1)/synth/synth.log || true
+	@grep -h "FLOW-040" $(GRADE_DIR)/$(1)/synth/synth.log || true
 
-build/$(1)/stamps/$(VARIANT)/floorplan.sum: FORCE | build/$(1)/synth/$(1).v
+$(GRADE_DIR)/$(1)/stamps/$(VARIANT)/floorplan.sum: FORCE | $(GRADE_DIR)/$(1)/synth/$(1).v
 	$$(call stamp,$$(call FLOORPLAN_INPUTS,$(1)))
 
-$(call results,$(1))/2_floorplan.odb: build/$(1)/stamps/$(VARIANT)/floorplan.sum
+$(call results,$(1))/2_floorplan.odb: $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/floorplan.sum
 	@mkdir -p $(call results,$(1))
-	cp build/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
-	cp sdc/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+	cp $(GRADE_DIR)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp sdc/$(1)$(GRADE_SUFFIX).sdc $(call results,$(1))/1_2_yosys.sdc
+	$(if $(GRADE),cp sdc/$(1).sdc $(call results,$(1))/)
 	cp sdc/partition_budgets.tcl $(call results,$(1))/
+	$(if $(GRADE),cp sdc/partition_budgets_$(GRADE).tcl $(call results,$(1))/)
 	$$(call flow,$(1)) do-1_synth do-floorplan
 
-build/$(1)/stamps/$(VARIANT)/place.sum: FORCE | $(call results,$(1))/2_floorplan.odb
+$(GRADE_DIR)/$(1)/stamps/$(VARIANT)/place.sum: FORCE | $(call results,$(1))/2_floorplan.odb
 	$$(call stamp,$$(call PLACE_INPUTS,$(1)))
 
-$(call results,$(1))/3_3_place_gp.odb: build/$(1)/stamps/$(VARIANT)/place.sum
+$(call results,$(1))/3_3_place_gp.odb: $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/place.sum
 	$$(call flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(call results,$(1))/3_place.odb: $(call results,$(1))/3_3_place_gp.odb
 	$$(call flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-build/$(1)/stamps/$(VARIANT)/cts.sum: FORCE | $(call results,$(1))/3_place.odb
+$(GRADE_DIR)/$(1)/stamps/$(VARIANT)/cts.sum: FORCE | $(call results,$(1))/3_place.odb
 	$$(call stamp,$$(call CTS_INPUTS,$(1)))
 
-$(call results,$(1))/4_cts.odb: build/$(1)/stamps/$(VARIANT)/cts.sum
+$(call results,$(1))/4_cts.odb: $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/cts.sum
 	$$(call flow,$(1)) do-4_1_cts do-4_cts
 
-build/$(1)/stamps/$(VARIANT)/route.sum: FORCE | $(call results,$(1))/4_cts.odb
+$(GRADE_DIR)/$(1)/stamps/$(VARIANT)/route.sum: FORCE | $(call results,$(1))/4_cts.odb
 	$$(call stamp,$$(call ROUTE_INPUTS,$(1)))
 
-$(call results,$(1))/5_1_grt.odb: build/$(1)/stamps/$(VARIANT)/route.sum
+$(call results,$(1))/5_1_grt.odb: $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/route.sum
 	$$(call flow,$(1)) do-5_1_grt
 	@head -3 $(call reports,$(1))/5_1_grt_summary.txt
 
 $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
 	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-build/$(1)/stamps/$(VARIANT)/final.sum: FORCE | $(call results,$(1))/5_route.odb
+$(GRADE_DIR)/$(1)/stamps/$(VARIANT)/final.sum: FORCE | $(call results,$(1))/5_route.odb
 	$$(call stamp,$$(call FINAL_INPUTS,$(1)))
 
-$(call results,$(1))/6_final.odb: build/$(1)/stamps/$(VARIANT)/final.sum
+$(call results,$(1))/6_final.odb: $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/final.sum
 	$$(call flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	@head -5 $(call reports,$(1))/6_final_summary.txt
 
 # the routed block at the paths of its sign-off configuration
-build/$(1)/final/$(1).gds: $(call results,$(1))/6_final.odb
+$(GRADE_DIR)/$(1)/final/$(1).gds: $(call results,$(1))/6_final.odb
 	$$(call flow,$(1)) do-gds
 	@mkdir -p $$(@D)
-	cp $(call results,$(1))/6_final.def build/$(1)/final/$(1).def
+	cp $(call results,$(1))/6_final.def $(GRADE_DIR)/$(1)/final/$(1).def
 	cp $(call results,$(1))/6_final.gds $$@
 
-build/$(1)/final/$(1).png: build/$(1)/final/$(1).gds
+$(GRADE_DIR)/$(1)/final/$(1).png: $(GRADE_DIR)/$(1)/final/$(1).gds
 	QT_QPA_PLATFORM=offscreen $$(call flow,$(1)) OPENROAD_EXE=$(OPENROAD) \
-		PICTURE_DEF=$(CURDIR)/build/$(1)/final/$(1).def PICTURE_FILE=$(CURDIR)/$$@ \
-		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final run > build/$(1)/final/picture.log 2>&1
+		PICTURE_DEF=$(CURDIR)/$(GRADE_DIR)/$(1)/final/$(1).def PICTURE_FILE=$(CURDIR)/$$@ \
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final run > $(GRADE_DIR)/$(1)/final/picture.log 2>&1
 
 # views from the routed block once it exists, else from the clock tree
-build/$(1)/views/$(1).sdc: sdc/$(1).sdc sdc/partition_budgets.tcl
+$(GRADE_DIR)/$(1)/views/$(1).sdc: sdc/$(1).sdc $(GRADE_SDC) sdc/partition_budgets.tcl $(GRADE_BUDGETS)
 	@mkdir -p $$(@D)
 	cp sdc/partition_budgets.tcl $$(@D)/
-	sed '/^set_driving_cell/d' $$< > $$@
+	$(if $(GRADE),cp sdc/partition_budgets_$(GRADE).tcl $$(@D)/)
+	$(if $(GRADE),sed '/^set_driving_cell/d' sdc/$(1).sdc > $$(@D)/$(1)_base.sdc)
+	$(if $(GRADE),sed 's/$(1)\.sdc\]/$(1)_base.sdc]/' $(GRADE_SDC),sed '/^set_driving_cell/d' $$<) > $$@
 
-build/$(1)/views/$(1).lef: $(call results,$(1))/4_cts.odb $(wildcard $(call results,$(1))/6_final.odb) \
-		build/$(1)/views/$(1).sdc flow/common/views.tcl
+$(GRADE_DIR)/$(1)/views/$(1).lef: $(call results,$(1))/4_cts.odb $(wildcard $(call results,$(1))/6_final.odb) \
+		$(GRADE_DIR)/$(1)/views/$(1).sdc flow/common/views.tcl
 	$$(call views_run,$(1),abstract)
 
-build/$(1)/views/$(1)_%.lib: $(call results,$(1))/4_cts.odb $(wildcard $(call results,$(1))/6_final.odb) \
-		build/$(1)/views/$(1).sdc flow/common/views.tcl
+$(GRADE_DIR)/$(1)/views/$(1)_%.lib: $(call results,$(1))/4_cts.odb $(wildcard $(call results,$(1))/6_final.odb) \
+		$(GRADE_DIR)/$(1)/views/$(1).sdc flow/common/views.tcl
 	$$(call views_run,$(1),$$*)
 
 # flow checks and equivalence at global placement
-build/$(1)/gp_checked: $(call results,$(1))/3_3_place_gp.odb flow/common/flow_checks.tcl tools/tools.mk tools/drop_ports.py
+$(GRADE_DIR)/$(1)/gp_checked: $(call results,$(1))/3_3_place_gp.odb flow/common/flow_checks.tcl tools/tools.mk tools/drop_ports.py
 	$$(call flow,$(1)) CHECK_STAGE=3_3_place_gp \
-		RUN_SCRIPT=$(CURDIR)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_3_checks run > build/$(1)/gp_checks.log 2>&1 \
-		|| { grep FAULT build/$(1)/gp_checks.log; exit 1; }
-	@tail -1 build/$(1)/gp_checks.log
+		RUN_SCRIPT=$(CURDIR)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_3_checks run > $(GRADE_DIR)/$(1)/gp_checks.log 2>&1 \
+		|| { grep FAULT $(GRADE_DIR)/$(1)/gp_checks.log; exit 1; }
+	@tail -1 $(GRADE_DIR)/$(1)/gp_checks.log
 	$$(call flow,$(1)) -f $(CURDIR)/tools/tools.mk EQUIV_STAGE=3_3_place_gp gate-equivalence
-	cp $(call results,$(1))/3_3_place_gp.def build/$(1)/global_placed.def
+	cp $(call results,$(1))/3_3_place_gp.def $(GRADE_DIR)/$(1)/global_placed.def
 	touch $$@
 
-build/$(1)/placed.def: $(call results,$(1))/3_place.odb
+$(GRADE_DIR)/$(1)/placed.def: $(call results,$(1))/3_place.odb
 	cp $(call results,$(1))/3_place.def $$@
 
-build/$(1)/placed.png: build/$(1)/placed.def
+$(GRADE_DIR)/$(1)/placed.png: $(GRADE_DIR)/$(1)/placed.def
 	QT_QPA_PLATFORM=offscreen $$(call flow,$(1)) OPENROAD_EXE=$(OPENROAD) \
 		PICTURE_DEF=$(CURDIR)/$$< PICTURE_FILE=$(CURDIR)/$$@ \
-		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run > build/$(1)/picture.log 2>&1
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run > $(GRADE_DIR)/$(1)/picture.log 2>&1
 
 .PHONY: synth-$(1) floorplan-$(1) gp-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) views-$(1) signoff-$(1)
 .PHONY: check-$(1) picture-$(1)
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): $(GRADE_DIR)/$(1)/synth/$(1).v
 floorplan-$(1): $(call results,$(1))/2_floorplan.odb
-gp-$(1): build/$(1)/gp_checked
-place-$(1): build/$(1)/placed.def check-$(1) picture-$(1)
+gp-$(1): $(GRADE_DIR)/$(1)/gp_checked
+place-$(1): $(GRADE_DIR)/$(1)/placed.def check-$(1) picture-$(1)
 cts-$(1): $(call results,$(1))/4_cts.odb
 grt-$(1): $(call results,$(1))/5_1_grt.odb
-route-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).png
-views-$(1): build/$(1)/views/$(1).lef $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib)
-picture-$(1): build/$(1)/placed.png
+route-$(1): $(GRADE_DIR)/$(1)/final/$(1).gds $(GRADE_DIR)/$(1)/final/$(1).png
+views-$(1): $(GRADE_DIR)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(GRADE_DIR)/$(1)/views/$(1)_$(corner).lib)
+picture-$(1): $(GRADE_DIR)/$(1)/placed.png
 
 # the level from its sources to GDS and views, then the whole sign-off
 signoff-$(1): route-$(1)
 	$(MAKE) --no-print-directory views-$(1)
-	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
+	$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_DIR)/signoff/$(1)
 
-check-$(1): build/$(1)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/config.mk --limits signoff/$(1).limits.toml \
-		--def build/$(1)/placed.def --netlist build/$(1)/synth/$(1).v
+check-$(1): $(GRADE_DIR)/$(1)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/config.mk --limits signoff/$(1)$(GRADE_SUFFIX).limits.toml \
+		--def $(GRADE_DIR)/$(1)/placed.def --netlist $(GRADE_DIR)/$(1)/synth/$(1).v
 
 endef
 

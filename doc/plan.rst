@@ -436,3 +436,214 @@ The output valid registers in the east strip take ``rst_n`` directly, so that
 no result leaves in the cycle after ``rst_n`` falls, and from a west pin that
 path ran about 600 um round the cache and missed by 130 ps at placement.
 From the south pin every ``rst_n`` load lies within about 350 um.
+
+The 1.25 GHz grade
+------------------
+
+Release 1.5 adds a faster grade of the same block: the 1.4 RTL, function,
+register map and 15-cycle latency at 1.25 GHz (800 ps at SS, 625 M lookups
+per second). Every level is implemented again from RTL into its 1.19 GHz
+outline, and the top keeps the 1.4 pin names, layers and positions and the
+sensor's place, so that the chip can take either grade in the same place.
+The 1.19 GHz releases stay as they are. The grade is a setting of the same
+flow (``GRADE=1g25``): its constraints are ``sdc/LEVEL_1g25.sdc``, which set
+the periods and budgets and then read the level's own constraints, its flow
+settings are ``flow/grades/1g25.mk``, and it builds under ``build/1g25``.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Frequency
+   * - ``clk``
+     - 800 ps
+     - 1.25 GHz
+   * - ``s_axi_aclk``
+     - 1,600 ps
+     - 625 MHz
+   * - ``sensor_clk``
+     - 12,800 ps (``clk`` / 16, edges 1, 2 and 33 as before)
+     - 78.125 MHz
+
+Uncertainty stays at 25 ps for setup and 8 ps for hold, and shift mode at
+5 ns on every clock, so the shift constraints of both grades are the same.
+
+Top port budgets keep their share of their clock period, rounded up to the
+next picosecond: ``hdr_*`` 324 ps, ``res_*`` and ``mres_*`` 400 ps,
+``s_axi_*`` 724 ps, ``alarm`` 439 ps, and ``rst_n``, scan and test ports
+400 ps (2.5 ns in shift mode).
+
+The sensor's views give a setup of 60 ps and a hold of 25 ps on ``en`` and
+``ch_sel``, and 245 to 260 ps from clock to ``code`` and ``valid``, with no
+minimum period or pulse width. At 12.8 ns these arcs leave over 12 ns, so
+timing does not limit the sensor. The views say nothing about the sensor's
+own conversion at 78.125 MHz, which is 5% above the 74.4 MHz that the
+requirements state. The integration notes ask the sensor's owners to confirm
+that the sensor converts, and draws its 0.4 mA, at 78.125 MHz, and that the
+alarm thresholds and the hysteresis of 8 codes keep their meaning when codes
+come 5% faster.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The shares stay at 30% of the period inside the driving partition, 40% for
+the top's wire and repeaters and 30% inside the receiving partition: 240,
+320 and 240 ps, so 560 ps lie outside either side of a partition port (3.5 ns
+in shift mode). The least delay outside a partition input changes from 0 to
+15 ps (``sdc/partition_budgets_1g25.tcl``), at both corners and in both
+modes, and the least delay outside an output stays 0.
+
+The figure comes from the routed 1.4 top timed flat at FF. Measured from the
+mean clock arrival at the partition's registers, the earliest signal at a
+functional partition input arrives 22.6 ps after it (``u_xp_cache``
+``fill_action[0]``), and 33.5 to 62.9 ps at the field instances. A scan
+input arrives as early as 5.8 ps. At 15 ps the functional inputs keep 7.6 ps
+in hand. Where the top gives less, as on the scan inputs, the hold check in
+the partition's timing view asks the top's hold repair for the rest, and
+flat timing holds the top to it. These budgets are frozen before the grade's
+first layout and flat timing must meet with them unchanged.
+
+Limiting paths
+~~~~~~~~~~~~~~
+
+The routed 1.4 layouts, timed at SS in functional mode with the grade's
+constraints and their own parasitics, give the starting point. Their cells
+are LVT with RVT where the 1.2 power recovery found slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst setup at 800 ps
+     - Path
+     - Port paths
+   * - ``field_search``
+     - -13.5 ps
+     - level 2 SRAM read to ``index2[1]`` through 18 gates of compare
+     - +12.6 ps, ``cfg_valid`` to ``u_command.op[1]``
+   * - ``xp_cache``
+     - +41.4 ps
+     - to ``s10_hit``
+     - +60.7 ps, ``lookup_key[9]`` to ``in_key[9]``
+   * - ``acl_classifier``
+     - -1.2 ps
+     - ``clk`` to ``s_axi_aclk`` read data (``s_axi_rdata[9]``), and
+       -0.9 ps into ``u_proto_table.row[15][2]``
+     - +25.1 ps, ``rst_n`` to ``u_field_dst_addr``
+
+Each class of the 1.19 GHz closure record and what is expected to buy it
+back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cost at 840 ps
+     - Remedy at 800 ps
+     - Expected gain
+   * - SRAM read and compare paths (field partition)
+     - none then; -13.5 ps at 800 ps
+     - SLVT on the compare gates, whose 540 ps of logic is 17 gates of
+       about 30 ps
+     - 40 to 80 ps
+   * - Input capture registers clocked 27 to 50 ps before the mean arrival
+     - 27 ps (field), 39 ps (cache), 50 ps (top)
+     - none forced: an early capture clock is what lets these inputs meet
+       hold with few buffers, so moving it later costs hold buffers on
+       the same path. The repair's own small clock changes may use it
+       where hold allows.
+     - 0 to 15 ps
+   * - Hold buffers on partition input paths
+     - 44 ps (field), 61 ps (cache)
+     - the least input delay of 15 ps, which removes about 15 ps of hold
+       delay at FF, or about 30 ps at SS, on each port path
+     - 20 to 40 ps
+   * - ``cfg_valid`` fan-out of 44 in the field partition
+     - 29 ps
+     - SLVT and sizing on the inverter tree, which the repair builds
+     - 5 to 10 ps
+   * - The top's ``rst_n`` fan-out (six buffers, an AND3 and a hold buffer)
+     - 203 ps and 56 ps
+     - SLVT on the chain, whose budget inside falls by 20 ps with the
+       port's; the path had +30 ps
+     - 30 to 50 ps
+
+RTL
+~~~
+
+The grade is built from the 1.4 RTL, the frozen sources with the release
+1.1 and 1.4 patches applied to a copy. An RTL change is made only with the
+placed or routed timing report that calls for it, after the remedies above
+were tried on that path. It is a further patch in ``eco/`` on that copy,
+with the specification and the model first, the latency within 18 cycles
+and the locked bench passing unchanged.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is the base, as in the 1.19 GHz grade, and gives the registers, the
+clock trees, ties and fill. Synthesis maps into LVT alone. Timing repair
+at placement, after the clock tree and at global route may change a cell to
+its SLVT twin of the same footprint where a path needs it. SLVT must stay
+within 25% of each level's cells, counted by the own targets check. After
+routing, cells with slack to spare go back from SLVT to LVT and from LVT to
+RVT, keeping 20 ps of setup slack at SS and the hold margin of 10 ps, as
+the 1.2 recovery did.
+
+Power
+~~~~~
+
+The sign-off power of 1.4 splits into the cells' and SRAMs' switching and
+internal power, which rises with the clock by 840 / 800 = 1.05, and their
+leakage and the 2.5 mW counted for each SRAM, which do not. With 3% more
+cells from the tighter repair, the estimate at 1.25 GHz is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1.4 at 1.19 GHz
+     - Estimate at 1.25 GHz
+     - Goal
+   * - ``field_search``
+     - 24.29 mW
+     - 25.0 mW
+     - at most 25.5 mW
+   * - ``xp_cache``
+     - 76.44 mW
+     - 79.2 mW
+     - at most 80.5 mW
+   * - ``acl_classifier`` (whole block)
+     - 199.39 mW
+     - 205.9 mW
+     - at most 209.0 mW
+
+The goals leave about 2% for SLVT leakage and extra buffers. They are
+goals of the grade's sign-off configurations and are not locked.
+
+Spares
+~~~~~~
+
+Each level gets clusters of spare cells as in 1.3 (*Spare cells*), placed
+with the cells rather than by a later ECO. The reach R now counts the
+driver's loads, since a changed net often drives two. With the 80 ps budget
+of the 800 ps period (10%), the slowest single-stage spare (NAND3x1) reaches
+35 um with one x1 load, 30 um with two, 25 um with three and 20 um with
+four. The grade's clusters are laid out for two loads, R = 30 um, on a
+lattice of 26 um.
+
+The spare register's clock pin is a sink of the clock tree from the start,
+with its data and scan inputs tied and its scan enable tied low. A
+metal-only change can then use it without touching the tree, and its clock
+arrives balanced like any other register's, where a register hung later on
+the nearest leaf took whatever arrival that leaf had.
+
+Order of work
+~~~~~~~~~~~~~
+
+A revised plan, bound or limit is committed before the run that uses it, and
+each run that decides something has a run record.

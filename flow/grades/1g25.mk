@@ -1,0 +1,32 @@
+# The 1.25 GHz grade: a level's own settings, then what the grade changes
+include $(dir $(lastword $(MAKEFILE_LIST)))../$(GRADE_LEVEL)/config.mk
+
+# clocks and budgets at an 800 ps core period
+export SDC_FILE = $(PROJECT_DIR)/sdc/$(DESIGN_NAME)_1g25.sdc
+
+# Each partition keeps its 1.19 GHz die and core exactly, rather than an
+# outline derived again from the grade's own cell area.
+ifeq ($(GRADE_LEVEL),field_search)
+export DIE_AREA = 0 0 111.888 99.36
+export CORE_AREA = 2.16 2.16 109.728 97.2
+endif
+ifeq ($(GRADE_LEVEL),xp_cache)
+export DIE_AREA = 0 0 101.952 220.32
+export CORE_AREA = 2.16 2.16 99.792 218.16
+endif
+ifneq ($(GRADE_LEVEL),acl_classifier)
+export PRE_FLOORPLAN_TCL =
+export CORE_UTILIZATION =
+endif
+
+# Vt plan: LVT is the base and gives the flops, clock buffers, ties and
+# fill; synthesis maps into LVT alone, and timing repair may change a cell
+# to its SLVT twin of the same footprint where a path needs it. The share
+# of SLVT cells is counted by the own targets check (at most 25%).
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_DONT_USE_CELLS += *_ASAP7_75t_SL
+
+# the top places the grade's partitions
+ifeq ($(GRADE_LEVEL),acl_classifier)
+export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/final/$(level).gds)
+endif
