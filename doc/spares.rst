@@ -203,6 +203,129 @@ The slowest single-stage gate, NAND3x1, sets R = 38 um. The two-stage cells
 (XOR2x1 and AO22x1) reach less, and a change that needs one of them farther
 away adds the cluster's BUFx2, which reaches 62 um.
 
+Reach by fanout
+~~~~~~~~~~~~~~~
+
+The rule counts every load that the spare gate drives. A gate with n loads
+is timed as above with n x1 load pins at the wire's far end, which gives the
+longest Elmore delay for a given wire length however the wire branches. R at
+fanout n is the least reach of the single-stage cells with n loads.
+``scripts/spare_reach.py`` computes it with the Liberty lookup and wire
+model of the spare plan, at the same 40 ps slew, and ``make spare-reach``
+writes it to ``build/checks/spare_reach.json``, from which a spare placement
+reads R for a fanout. BUFx2 is listed for the repeater case but does not set R.
+
+.. list-table:: Reach in um at SS by the number of x1 loads (``make spare-reach``)
+   :header-rows: 1
+
+   * - Cell
+     - 84 ps, 1 load
+     - 2 loads
+     - 3 loads
+     - 4 loads
+     - 80 ps, 1 load
+     - 2 loads
+     - 3 loads
+     - 4 loads
+   * - INVx2
+     - 78
+     - 73
+     - 68
+     - 63
+     - 74
+     - 69
+     - 64
+     - 59
+   * - NAND2x1
+     - 43
+     - 38
+     - 33
+     - 28
+     - 40
+     - 35
+     - 30
+     - 25
+   * - NOR2x1
+     - 46
+     - 41
+     - 36
+     - 31
+     - 43
+     - 38
+     - 33
+     - 28
+   * - NAND3x1
+     - 38
+     - 33
+     - 28
+     - 23
+     - 35
+     - 30
+     - 25
+     - 20
+   * - NOR3x1
+     - 44
+     - 39
+     - 34
+     - 29
+     - 41
+     - 36
+     - 31
+     - 26
+   * - AOI21x1
+     - 44
+     - 39
+     - 34
+     - 29
+     - 41
+     - 36
+     - 31
+     - 26
+   * - OAI21x1
+     - 45
+     - 39
+     - 34
+     - 29
+     - 42
+     - 37
+     - 31
+     - 27
+   * - AOI22x1
+     - 43
+     - 38
+     - 33
+     - 28
+     - 40
+     - 35
+     - 30
+     - 25
+   * - BUFx2
+     - 62
+     - 57
+     - 52
+     - 47
+     - 58
+     - 53
+     - 48
+     - 43
+   * - R
+     - 38
+     - 33
+     - 28
+     - 23
+     - 35
+     - 30
+     - 25
+     - 20
+
+R at one load is 38 um, as before. Each further load takes about 5 um off
+every cell's reach, so R is 33 um at two loads, 28 um at three and 23 um at
+four. At 80 ps, 10% of the 800 ps core period of the 1.25 GHz grade, R is
+35, 30, 25 and 20 um. NAND3x1 sets R at every fanout and at both budgets.
+The clusters of 1.3 are placed for one load, so a wire with more loads must
+lie within R at its own fanout, or a spare BUFx2 (47 um at four loads and
+84 ps) is added to it.
+
 Placement
 ---------
 

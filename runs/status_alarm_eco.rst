@@ -191,6 +191,101 @@ SS and 30.7 ps of hold at FF, but the stage is beyond the rule and is
 listed here as such; a spare buffer of cluster 09 or a spare nearer the
 register would bring it within.
 
+Reach at fanout
+---------------
+
+The reach rule of 1.3 counted one x1 load, and six of the 32 ECO wires drive
+two to four. *Spare cells*, section *Reach by fanout*, now gives R for each
+fanout (38, 33, 28 and 23 um for one to four loads at 84 ps), and every ECO
+wire of this run was held to R at its own fanout by ``scripts/spare_reach.py``
+with the reach cells and slew of the spare plan, reading the ECO report
+(``build/acl_classifier_eco4/eco/wires.txt``) and the list of each wire's
+driver and new loads beside it (``stages.tsv``). Where a net gains pins, only
+the loads that the change adds are counted, because its other loads keep the
+wiring of 1.3. The sign-off stage delay includes them. The run ended with
+exit status 1:
+
+.. code-block:: text
+
+   net                      driver                 loads routed um   R um  verdict  stage ps
+   eco1_net_97              INVx1_ASAP7_75t_R          2      16.8     33  within       72.3
+   eco4_alarm_seen_n        SDFHx1_ASAP7_75t_R         3       4.4     28  within          -
+   eco4_identity_read       NAND2x1_ASAP7_75t_R        2      39.9     33  over         98.2
+   eco4_status_read         NOR2x1_ASAP7_75t_R         4      10.4     23  within       54.7
+   stages over 84 ps at SS: eco4_identity_read 98.2 ps
+   RECHECK FAIL: 1 of 32 ECO wires over R at their fanout: eco4_identity_read
+
+The wires with more than one load, against the reach that the plan held them
+to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Loads
+     - Routed (um)
+     - R of the plan, one load (um)
+     - R at its fanout (um)
+     - Verdict
+     - Stage at SS (ps)
+   * - ``eco1_net_28``
+     - INVx1
+     - 2
+     - 5.4
+     - 46.9
+     - 33
+     - within
+     - 65.1
+   * - ``eco1_net_97``
+     - INVx1
+     - 2
+     - 16.8
+     - 46.9
+     - 33
+     - within
+     - 72.3
+   * - ``eco4_alarm_seen_n``
+     - SDFHx1
+     - 3
+     - 4.4
+     - 38.0
+     - 28
+     - within
+     - not reported
+   * - ``eco4_identity_read``
+     - NAND2x1
+     - 2
+     - 39.9
+     - 43.2
+     - 33
+     - over
+     - 98.2
+   * - ``eco4_rule_read``
+     - NOR2x1
+     - 3
+     - 5.0
+     - 46.5
+     - 28
+     - within
+     - 30.8
+   * - ``eco4_status_read``
+     - NOR2x1
+     - 4
+     - 10.4
+     - 46.5
+     - 23
+     - within
+     - 54.7
+
+The other 26 wires drive one load each and lie within 38 um, the longest
+being ``eco4_identity_1`` at 17.4 um. ``eco4_identity_read`` is the only
+wire over R at its fanout, by 6.9 um, and its stage is the only one over the
+budget. It is also over the NAND2x1's own reach at two loads (38 um), the
+kind of reach that the plan held each wire to at one load. The report gives
+no stage delay for the three wires driven by a register or for the clock
+leaf, so those four were held to R by length alone.
+
 Spare register and its leaf
 ---------------------------
 
@@ -339,7 +434,8 @@ Open
   budget of the reach rule. The plan's estimate of it (83.3 ps, one x1 load)
   was within the budget, so the plan did not flag it; the plan counts one
   load where this wire has two. Its wire (39.9 um) is within R (43.2 um),
-  and its paths have 980 ps of setup slack.
+  and its paths have 980 ps of setup slack. At its fanout of two it is over
+  R (33 um), as `Reach at fanout`_ shows.
 * No pending row and no ``tool:`` row.
 
 .. image:: images/acl_classifier_eco4_change.png
