@@ -32,6 +32,45 @@ budget from which the reach rule is drawn, because the plan's estimate
 counts one load. Its wire is within the driver's reach (43.2 um), and its
 paths have 980 ps of setup slack.
 
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the release 1.4 run and equal those of the recorded
+run of ``acl_classifier_eco4``. The ECO wires were measured on the recorded
+run (run record *Release 1.4: metal-only change of the register map*,
+section ECO wires).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Run
+   * - Metal-only change, bounds fixed before routing
+     - 0 cells added, removed, resized or moved (bounds 0). 38 nets rerouted
+       (bound 38, the patch's nets). 16 spares used, 4 of cluster 09 and 12
+       of cluster 20. Masks V1, M2, V2, M3, V3 and M4 change, and V4 and up
+       are held.
+     - ``acl_classifier_eco4`` goals and ``[frozen]``,
+       ``make check-masks-eco4``, release 1.4 run
+   * - Power within 1.3 plus 0.01 mW, IR drop within 0.01 points, every
+       slack goal within 2 ps of 1.3, flat timing within 2 ps
+     - 199.39003 mW (up 2.2 uW). IR drop 1.44%, unchanged. Setup at SS
+       +39.1 ps in func mode and 1913.3 ps in shift mode (1.3: 1914.0 ps).
+       Hold +11.8 ps at FF and +30.9 ps at SS, unchanged. Flat timing 6 of 6
+       sessions within 2 ps of 1.3.
+     - ``acl_classifier_eco4`` goals and ``make check-flat-eco4``, release
+       1.4 run
+   * - Every ECO wire within the reach R of its driver
+     - Every wire within R. One stage (``eco4_identity_read``, 98.2 ps at
+       SS) is over the 84 ps budget from which R is drawn, as described
+       above.
+     - ``make eco4-report`` on the recorded 1.4 run
+
+The picture of the change, ``runs/images/acl_classifier_eco4_change.png``,
+shows the used spares, the other spares, the new wiring by layer and the
+sensor's halo.
+
 Contents
 ~~~~~~~~
 
@@ -75,6 +114,45 @@ drop is unchanged. The 1.3 layouts' hashes stand in
 ``runs/layouts/1.3.sha256``; ``make check-layout-hashes`` checks a rebuild
 against them.
 
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the release 1.3 run and equal those of the recorded
+runs of the 1.3 levels. Each row gives ``field_search``, ``xp_cache`` and
+the top in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Run
+   * - Every register and row site within R = 38 um of a spare cluster, no
+       spare input floating
+     - Worst 35.2, 36.4 and 35.6 um from a row site (34.5, 35.6 and 34.9 um
+       from a register). 333, 814 and 1,332 inputs tied. The check fails
+       with one cluster deleted.
+     - ``make check-spares-LEVEL_eco3``, ``make test-spare-coverage-eco3``,
+       release 1.3 run
+   * - ECO bounds fixed before routing
+     - Cells added 153, 374 and 612 (bounds 153, 374 and 612). Nets rerouted
+       18, 44 and 72 (bounds 18, 44 and 72). None removed, resized or moved.
+       The partitions' M4 to M6 are unchanged.
+     - ``*_eco3`` goals and ``[frozen]``, release 1.3 run
+   * - Power within 1.2 plus the spares' leakage, IR drop within 0.01
+       points, every slack within 1 ps
+     - 24.29, 76.44 and 199.39 mW (up 0.02, 0.15 and 0.39 uW). IR drop
+       0.62%, 0.78% and 1.44%, unchanged. Setup at SS +23.3, +72.4 and +39.1
+       ps. Hold at FF +9.1, +10.2 and +11.8 ps. The largest slack loss is
+       0.09 ps. Flat timing +30.8 ps (setup) and +11.7 ps (hold), 6 of 6
+       sessions within 1 ps of 1.2.
+     - ``*_eco3`` goals and ``make check-flat-eco3``, release 1.3 run
+
+Pictures of the 1.3 levels' spare clusters with their reach (the top with
+the sensor's halo): ``runs/images/acl_classifier_eco3_spares.png``,
+``runs/images/field_search_eco3_spares.png`` and
+``runs/images/xp_cache_eco3_spares.png``.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -108,12 +186,15 @@ off 1.2.
 
 Release 1.2 is commit 2796ee3. ``make signoff SIGNOFF_FLAGS=--release`` in
 a fresh clone of it, with an empty ``build/``, rebuilt 1.0, the 1.1 ECO and
-the 1.2 ECOs and gave SIGNOFF PASS at all seven configurations under the
-release bars, with the three flat steps and the own checks, in 3 h 11 min;
-``make handoff`` then built and read back the 1.2 hand-off (run record
-*Release 1.2: power recovery by ECO*, section Release run). The figures
-below come from that run, and equal those of each level's recorded
-sign-off.
+the 1.2 ECOs and gave SIGNOFF PASS at all seven configurations
+(``field_search``, ``xp_cache``, ``acl_classifier``,
+``acl_classifier_eco1``, ``field_search_eco2``, ``xp_cache_eco2`` and
+``acl_classifier_eco2``) under the release bars, with the three flat steps
+and the own checks, in 3 h 11 min; ``make handoff`` then built and read back
+the 1.2 hand-off (run record *Release 1.2: power recovery by ECO*, section
+Release run). The figures below come from that run, and equal those of each
+level's recorded sign-off. The run gave the figures of 1.0 and 1.1 again,
+flat timing included.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +230,41 @@ sign-off.
 
 The top removed 1,562 of its 2,739 hold buffers, 968 of them on AXI-to-core
 crossings, and rerouted 2,364 nets; no cell moved. The partitions changed no
-wire. Flat timing across the three levels gave setup +30.8 ps at SS and hold
-+11.7 ps at FF, within 2 ps of 1.1 in every session.
+wire. The sign-off power of the top fell from 200.06 to 199.39 mW. Flat
+timing across the three levels gave setup +30.8 ps at SS and hold +11.7 ps
+at FF, within 2 ps of 1.1 in every session.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the release 1.2 run. Each row gives ``field_search``,
+``xp_cache`` and the top in that order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Run
+   * - Own-cell leakage at SS at least 40% below 1.1
+     - 51.6 to 17.9 uW, 290.8 to 77.0 uW and 300.2 to 75.1 uW
+     - ``make check-leakage-eco2`` on the routed layouts, release 1.2 run
+   * - Power at or below 1.1, slack within 2 ps, IR drop no higher
+     - 24.29, 76.44 and 199.39 mW. Setup +23.3, +72.4 and +39.2 ps. Hold
+       +9.1, +10.2 and +11.8 ps. Flat timing +30.8 ps (setup) and +11.7 ps
+       (hold).
+     - ``*_eco2`` goals and ``make check-flat-eco2``, release 1.2 run
+   * - ECO bounds fixed before routing
+     - 3,027, 22,106 and 20,073 swaps. 1,562 hold buffers removed, 1,177
+       left. 2,364 nets rerouted (at most 2,445). No cell moved or added.
+       The partitions' wiring is unchanged.
+     - ``*_eco2`` goals and ``[frozen]``, release 1.2 run
+
+Pictures of the 1.2 levels' threshold flavours and removed hold buffers:
+``runs/images/acl_classifier_eco2_vt.png``,
+``runs/images/field_search_eco2_vt.png`` and
+``runs/images/xp_cache_eco2_vt.png``. The routed 1.2 top is
+``runs/images/acl_classifier_eco2_routed.png``.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -187,8 +301,10 @@ on the routed top of 1.0 (*Functional ECO of release 1.1*), so the partitions
 are those of 1.0, with their layouts, views and sign-off runs, and ``make``
 still rebuilds 1.0 exactly before the ECO. It was built and signed off in one
 ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
-``build/``, followed by ``make handoff`` (see the run record *Release 1.1: the
-alarm hysteresis ECO*).
+``build/``, which gave SIGNOFF PASS at ``field_search``, ``xp_cache``,
+``acl_classifier`` and ``acl_classifier_eco1`` under the release bars, with
+the flat timing of both tops and the own checks. ``make handoff`` followed
+(see the run record *Release 1.1: the alarm hysteresis ECO*).
 
 Contents
 ~~~~~~~~
@@ -236,12 +352,20 @@ Figures
 
 The ECO added 98 cells and removed 24 (bounds 98 and 24), rerouted 202 nets
 (bound 206) and moved no cell, and the released placement, clock tree, pins,
-pin order and outline are unchanged. Flat timing of the patched top with the
-1.0 partitions passed in both modes, with setup +31.0 ps at SS and hold
-+7.8 ps at FF. The workload still runs at 595.2 M lookups per second with at
-most 15 cycles from header to result. The 1.0 top was signed off again in the
-same run with its 1.0 figures, and the own checks passed on both tops. The
-figures come from the release 1.1 sign-off at commit 79770ca.
+pin order and outline are unchanged (``acl_classifier_eco1`` goals and
+``[frozen]``). Every bench run passes on the patched RTL and netlists, and
+the bench fails ``test=sensor`` with the compare of 1.0 (bench, gate
+simulation and faults steps of ``acl_classifier_eco1``). Flat timing of
+the patched top with the 1.0 partitions passed in both modes, with setup
++31.0 ps at SS and hold +7.8 ps at FF. The workload still runs at 595.2 M
+lookups per second with at most 15 cycles from header to result. The 1.0 top
+was signed off again in the same run with its 1.0 figures, and the own checks
+passed on both tops. The figures come from the release 1.1 sign-off at
+commit 79770ca, and the release 1.2 run gave them again.
+
+Pictures of the patched top and its ECO region from the release 1.1 run:
+``runs/images/acl_classifier_eco1_routed.png`` and
+``runs/images/acl_classifier_eco1_region.png``.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -271,7 +395,8 @@ Release 1.0
 Release 1.0 of the ACL classifier is the state of commit eed43c5, with the
 RTL frozen at commit 4373275. It was built and signed off in one
 ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty
-``build/``, followed by ``make handoff`` (see *Release sign-off*).
+``build/``, followed by ``make handoff`` (see the run record *Release
+sign-off from a clean checkout*).
 
 Contents
 ~~~~~~~~
@@ -349,7 +474,14 @@ table. The workload runs at 595.2 M lookups per second with at most 15 cycles
 from header to result. The own checks passed: scan flush of all 14 chains,
 the four-state reset check on the RTL and the netlist, and the layout targets.
 Each design review fault patch failed its bench run. The figures come from
-the release sign-off at commit eed43c5.
+the release sign-off at commit eed43c5. The release 1.1 and 1.2 runs
+rebuilt the same layouts and gave the same figures for the partitions and
+the 1.0 top.
+
+Pictures of the routed levels from the release 1.0 run:
+``runs/images/acl_classifier_routed.png``,
+``runs/images/field_search_routed.png`` and
+``runs/images/xp_cache_routed.png``.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -359,18 +491,46 @@ Known weaknesses
   bench, catches all 30 in the recorded run and in CI. Survivors that no
   port shows are listed with their reasons in the verification plan, section
   Mutants. Those reasons are reading of the RTL; the sign-off's proofs did
-  not decide them in time.
-* Hold buffers: the top still carries 2,739. About 1,100 sit on AXI to core
-  crossings that keep over 50 ps of hold slack at FF, a surplus of the
+  not decide them in time. The survivors at the release bars are these:
+
+  * ``field_search``: the four ``field_search_command`` mutants (the
+    staging word 7 gate, the command fields captured every cycle, and
+    ``command_valid`` inverted or stuck at 1 in the write request), which
+    the partition's own bench catches, and ``valid[2]`` inverted at the
+    root, which only a root write during a lookup of its bank would show.
+    The interface forbids such a write.
+  * ``xp_cache``: a lost reset of one set's valid bits (the first commit
+    clears them before any hit) and a pending entry freed early (no
+    resolution stays two cycles).
+  * ``acl_classifier``: set-hash bit 5 (every set moves alike for lookups
+    and fills), bit 26 of a rule's protocol word (unused by the format), two
+    field command mutants seen from the top (a write a cycle late, or the
+    same data written again) and the protocol command bank register (it
+    already holds the shadow bank).
+* Hold buffers: the top still carries 2,739, half of its earlier count,
+  since the scan chains follow the clock leaves. About 1,100 sit on AXI to
+  core crossings that keep over 50 ps of hold slack at FF, a surplus of the
   global-route repair (see the run record *Hold buffers by class*).
 * The worst setup path of every level is an input port whose capturing
-  register is clocked 27 to 50 ps before the level's mean arrival (see the
-  run record *Closure: the limiting paths*).
+  register is clocked 27 to 50 ps before the level's mean arrival:
+  ``rst_n`` into ``u_result.held_mres_valid`` at the top, ``lookup_key[9]``
+  into ``in_key[9]`` in the cache and ``cfg_valid`` into
+  ``u_command.op[1]`` in the field partition. The hold limits are a shift
+  step between two protocol table leaves at the top, ``lookup_bank`` into
+  the cache, and a staging word into a field SRAM against its 50 ps hold.
+  The run record *Closure: the limiting paths* gives each path and what
+  would widen it.
 * SRAM timing rests on typical-only views with a 10% derate and is an
   estimate.
-* The block places 63,126 cells against about 110,000 and holds 30 SRAM
-  macros against 27, and the outline is 1.75:1 against about 2:1 (see the
-  plan, sections Size and Floorplan).
+* The block places 63,126 cells against about 110,000, because the field
+  partition keeps its search state in its memories and nothing was added to
+  reach a size. It holds 30 SRAM macros against 27, since the cache has 11
+  ways where the estimate assumed 8. Eleven ways brought the cache nearest
+  its planned 22,000 cells at trial synthesis. The outline is 1.75:1
+  against about 2:1, because it is derived from its contents. The cache and
+  the channel below it set the height, and the field columns, east column,
+  cache and east strip set the width. Reaching 2:1 would add about 60 um of
+  empty width (see the plan, sections Size and Floorplan).
 * The field partition drops a command sent in the second cycle after reset;
   that the top never sends one then rests on reading the control's reset.
 * The top's Liberty view has no derates in it. The chip must apply its own
@@ -385,3 +545,58 @@ Open
 Nothing is on the pending list. Not part of 1.0: a scan test pattern set
 (the project flushes every chain, but writes no ATPG patterns), metal fill,
 and the hold repair change above.
+
+Make targets
+------------
+
+Each release's ECO has targets of its own, besides ``make signoff``,
+``make handoff`` and ``make check-own``, which take the release from
+``RELEASE`` and ``HANDOFF_RELEASE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make flat-timing``
+     - Flat timing of the 1.0 top with the partitions' signed-off netlists
+       and parasitics
+   * - ``make route-acl_classifier_eco1``
+     - The release 1.1 ECO on the routed 1.0 top: patched sources,
+       synthesis, plan, edit, routing of the touched nets, extraction and GDS
+   * - ``make signoff-acl_classifier_eco1``, ``make flat-timing-eco1``
+     - The sign-off of the patched top, and flat timing of it with the 1.0
+       partitions
+   * - ``make route-LEVEL_eco2``, ``make signoff-LEVEL_eco2``,
+       ``make flat-timing-eco2``
+     - The release 1.2 power recovery ECO of ``field_search``, ``xp_cache``
+       or ``acl_classifier`` on its routed 1.1 layout, its sign-off, and flat
+       timing of the three ECO'd levels
+   * - ``make check-leakage-eco2``, ``make power-breakdown``
+     - Own-cell leakage of the 1.1 and 1.2 levels at SS and TT, and the
+       sign-off's power by group, unit and class
+   * - ``make route-LEVEL_eco3``, ``make signoff-LEVEL_eco3``,
+       ``make flat-timing-eco3``
+     - The release 1.3 spare-cell ECO of a level on its routed 1.2 layout,
+       its sign-off, and flat timing of the three levels with their spares
+   * - ``make route-acl_classifier_eco4``,
+       ``make signoff-acl_classifier_eco4``, ``make flat-timing-eco4``
+     - The release 1.4 metal-only change on the routed 1.3 top (plan, spare
+       reconnection, routing of the patch's nets, extraction and GDS), its
+       sign-off with the 1.3 partitions, and flat timing of the three levels
+   * - ``make eco4-compare``, ``make eco4-config``, ``make eco4-report``,
+       ``make check-masks-eco4``, ``make picture-eco4``
+     - The registers that the 1.4 RTL changes, its ``[frozen]`` table and
+       bounds from the plan, the patch's timing and wire lengths against the
+       plan, the masks that differ from 1.3, and the picture of the change
+   * - ``make check-own``
+     - The own checks of ``RELEASE``. Those of 1.4 are spare coverage with
+       the used spares marked, scan flush with the new register, layout
+       targets, flat timing against 1.3, the four-state and field command
+       checks on the release's RTL, and the mask comparison.
+       ``check-own-1.3`` and earlier are those that each release ran.
+   * - ``make handoff HANDOFF_RELEASE=1.4``
+     - The hand-off folder ``build/handoff/1.4/`` after ``make signoff``,
+       with its read-backs, the spare-cell maps with the used spares marked
+       and the top's register map. ``HANDOFF_RELEASE=1.3``, ``1.2``, ``1.1``
+       and ``1.0`` give theirs.

@@ -409,6 +409,13 @@ follows Python's hash seed. Commit 7ad6acb draws them in name order; the
 picture then came out the same under three hash seeds, on the release
 clone's DEF and on the work tree's, and is the one committed below.
 
+Later the legend band was found to cover the top of the layout, where cells
+that cross the window's edge ran into it. The picture script now cuts cells
+at the window's edge and draws the legend in a band of its own below the
+layout (1200 x 1142 pixels). Drawn again from the same DEFs, the layout area
+equals the earlier picture pixel for pixel and the picture is the same under
+three hash seeds.
+
 Hand-off
 --------
 

@@ -19,9 +19,11 @@ MACRO = (150, 150, 150)
 USED = (220, 30, 30)
 SPARE = (250, 170, 60)
 HALO = (40, 80, 220)
+RULE = (90, 90, 90)
 LAYERS = {"M1": (140, 60, 170), "M2": (30, 150, 60), "M3": (20, 120, 200), "M4": (160, 90, 20)}
 FILLERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SENSOR_HALO_UM = 4.0
+LEGEND_HEIGHT = 72
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 
@@ -88,16 +90,20 @@ def main():
     left, right = min(xs) - args.margin, max(xs) + args.margin
     bottom, top = min(ys) - args.margin, max(ys) + args.margin
     scale = args.width / (right - left)
-    canvas = Canvas(args.width, int((top - bottom) * scale) + 64)
+    layout_height = int((top - bottom) * scale)
+    canvas = Canvas(args.width, layout_height + LEGEND_HEIGHT)
 
     def pixel(x, y):
-        return int((x - left) * scale), int((top - y) * scale) + 64
+        return int((x - left) * scale), int((top - y) * scale)
 
+    # Cells that cross the window's edge are cut at it, so that none reaches
+    # into the legend band below the layout.
     def rectangle(x0, y0, x1, y1, rgb, filled):
         x_left, y_bottom = pixel(x0, y0)
         x_right, y_top = pixel(x1, y1)
         if filled:
-            canvas.box(x_left, y_top, max(x_right, x_left + 1), max(y_bottom, y_top + 1), rgb)
+            y_bottom = min(max(y_bottom, y_top + 1), layout_height)
+            canvas.box(x_left, y_top, max(x_right, x_left + 1), y_bottom, rgb)
         else:
             canvas.frame(x_left, y_top, max(x_right - 1, x_left), max(y_bottom - 1, y_top), rgb)
 
@@ -126,7 +132,8 @@ def main():
                 fraction = step / max(1, max(abs(b[0] - a[0]), abs(b[1] - a[1])))
                 px = round(a[0] + (b[0] - a[0]) * fraction)
                 py = round(a[1] + (b[1] - a[1]) * fraction)
-                canvas.dot(px, py, colour)
+                if py < layout_height:
+                    canvas.dot(px, py, colour)
 
     # the used spares on top of their wiring
     for name in sorted(used):
@@ -135,8 +142,10 @@ def main():
         rectangle(x, y, x + width, y + height, USED, True)
         rectangle(x - 0.3, y - 0.3, x + width + 0.3, y + height + 0.3, (0, 0, 0), False)
 
-    canvas.text(8, 8, "%s: %d SPARES USED (RED), OTHER SPARES (ORANGE)" % (args.title, len(used)))
-    canvas.text(8, 34, "NEW WIRING M1 (PURPLE) M2 (GREEN) M3 (BLUE) M4 (BROWN), SENSOR HALO (BLUE FRAME)")
+    # legend band below the layout
+    canvas.box(0, layout_height, args.width, layout_height + 1, RULE)
+    canvas.text(8, layout_height + 14, "%s: %d SPARES USED (RED), OTHER SPARES (ORANGE)" % (args.title, len(used)))
+    canvas.text(8, layout_height + 40, "NEW WIRING M1 (PURPLE) M2 (GREEN) M3 (BLUE) M4 (BROWN), SENSOR HALO (BLUE FRAME)")
     canvas.save(args.out)
     print("%s: %d spares used, %d new wire segments, window %.0f x %.0f um" % (
         args.out, len(used), len(new), right - left, top - bottom))
