@@ -214,6 +214,7 @@ test-floorplan-check:
 -include flow/spare_eco/coverage.mk
 -include flow/status_eco/eco4.mk
 -include flow/spare_reach.mk
+-include flow/grade_checks.mk
 -include flow/power.mk
 
 # make signoff: the layouts of every release up to RELEASE, and the

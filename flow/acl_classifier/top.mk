@@ -1,16 +1,16 @@
 # The top level: the common stage rules, with the top's own hooks and the
 # partitions' views among the inputs of every stage.
-PARTITION_VIEWS ?= build
+PARTITION_VIEWS ?= $(GRADE_DIR)
 include tools/top.mk
 TOP_HOOKS = $(wildcard flow/acl_classifier/*.tcl) tools/top.mk $(wildcard tools/top_*.tcl) \
 	$(foreach level,field_search xp_cache,$(addprefix $(PARTITION_VIEWS)/$(level)/views/$(level),.lef _ss.lib _ff.lib))
-SETTINGS = flow/common/asap7.mk flow/$(1)/config.mk tools/tools.mk $(if $(filter acl_classifier,$(1)),$(TOP_HOOKS))
+SETTINGS = flow/common/asap7.mk flow/$(1)/config.mk tools/tools.mk $(GRADE_SETTINGS) $(if $(filter acl_classifier,$(1)),$(TOP_HOOKS))
 
 $(eval $(call level_rules,acl_classifier))
 
 # the partitions' views are built first when they are read from this build
-ifeq ($(PARTITION_VIEWS),build)
-build/acl_classifier/stamps/synth.sum: | $(foreach level,field_search xp_cache,views-$(level))
+ifeq ($(PARTITION_VIEWS),$(GRADE_DIR))
+$(GRADE_DIR)/acl_classifier/stamps/synth.sum: | $(foreach level,field_search xp_cache,views-$(level))
 endif
 
 # the floorplan check reads the partitions' and the sensor's abstracts
@@ -19,8 +19,8 @@ check-acl_classifier: export FLOORPLAN_LEFS = \
 
 # constraints and taps of the placed top
 .PHONY: early-acl_classifier
-early-acl_classifier: build/acl_classifier/placed.def
-	signoff run signoff/acl_classifier.toml --early $< --out build/signoff/acl_classifier.early
+early-acl_classifier: $(GRADE_DIR)/acl_classifier/placed.def
+	signoff run signoff/acl_classifier$(GRADE_SUFFIX).toml --early $< --out $(GRADE_DIR)/signoff/acl_classifier.early
 
 
 # Flat timing across the levels, after the three sign-off runs: each
