@@ -180,7 +180,7 @@ picture-$(1): $(GRADE_DIR)/$(1)/placed.png
 # the level from its sources to GDS and views, then the whole sign-off
 signoff-$(1): route-$(1)
 	$(MAKE) --no-print-directory views-$(1)
-	$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_DIR)/signoff/$(1)
+	$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)$(GRADE_SUFFIX)
 
 check-$(1): $(GRADE_DIR)/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/config.mk --limits signoff/$(1)$(GRADE_SUFFIX).limits.toml \

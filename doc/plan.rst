@@ -487,15 +487,31 @@ that the sensor converts, and draws its 0.4 mA, at 78.125 MHz, and that the
 alarm thresholds and the hysteresis of 8 codes keep their meaning when codes
 come 5% faster.
 
-Partition budgets
-~~~~~~~~~~~~~~~~~
+Partition budgets of the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shares stay at 30% of the period inside the driving partition, 40% for
-the top's wire and repeaters and 30% inside the receiving partition: 240,
-320 and 240 ps, so 560 ps lie outside either side of a partition port (3.5 ns
-in shift mode). The least delay outside a partition input changes from 0 to
-15 ps (``sdc/partition_budgets_1g25.tcl``), at both corners and in both
-modes, and the least delay outside an output stays 0.
+The shares of the period stay those of the 1.19 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Fraction
+     - Time at 800 ps
+   * - Inside the driving partition (clock to output pin)
+     - 30%
+     - 240 ps
+   * - Top wire and repeaters
+     - 40%
+     - 320 ps
+   * - Inside the receiving partition (input pin to setup)
+     - 30%
+     - 240 ps
+
+So 560 ps lie outside either side of a partition port (3.5 ns in shift
+mode). The least delay outside a partition input changes from 0 to 15 ps
+(``sdc/partition_budgets_1g25.tcl``), at both corners and in both modes, and
+the least delay outside an output stays 0.
 
 The figure comes from the routed 1.4 top timed flat at FF. Measured from the
 mean clock arrival at the partition's registers, the earliest signal at a

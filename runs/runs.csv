@@ -67,3 +67,9 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-24,field_search_eco3,sign-off,23.3,0.0,9.1,0,0,650.8,make signoff --release from a clean clone of 7e8bf26 (release 1.4): SIGNOFF PASS; layout of release 1.3; power 24.291 mW (runs/status_alarm_eco.rst)
 2026-12-24,xp_cache_eco3,sign-off,72.4,0.0,10.2,0,0,3895.8,make signoff --release from a clean clone of 7e8bf26 (release 1.4): SIGNOFF PASS; layout of release 1.3; power 76.444 mW
 2026-12-24,acl_classifier_eco4,sign-off,39.1,0.0,11.8,0,0,3629.1,make signoff --release from a clean clone of 7e8bf26 (release 1.4): SIGNOFF PASS; 0 cells changed; 38 nets rerouted; shift SS setup 1.9133 ns; power 199.390 mW; masks V1-V3 M2-M4; flat 6/6 within 2 ps; chain hashes 30/30; 1 h 26 min
+2026-12-24,field_search_1g25,placement,37.0,0.0,-9.2,,,576.0,1.25 GHz grade trial at 4737e48 without spares: placed timing at SS before the tree; SLVT 8 of 3266 cells (runs/grade_1g25.rst)
+2026-12-24,xp_cache_1g25,placement,24.6,0.0,9.7,,,3764.9,1.25 GHz grade trial at 4737e48 without spares: placed timing at SS before the tree; SLVT 1205 of 23881 cells (5.0%)
+2026-12-24,field_search_1g25,global route,39.8,0.0,10.4,0,,621.6,1.25 GHz grade trial without spares; SLVT 28 of 3772 cells
+2026-12-24,xp_cache_1g25,global route,36.2,0.0,10.7,0,,3850.2,1.25 GHz grade trial without spares; SLVT 128 of 23960 cells
+2026-12-24,field_search_1g25,routed,42.0,0.0,9.6,0,0,621.6,1.25 GHz grade trial without spares: flow's final report; worst path cfg_valid to u_command.table_data[3]; outline and 95 pins equal 1.3's
+2026-12-24,xp_cache_1g25,routed,67.0,0.0,9.9,0,0,3850.2,1.25 GHz grade trial without spares: flow's final report; outline and 168 pins equal 1.3's

@@ -192,11 +192,11 @@ def read_budgets(path):
 def read_plan_table(path, section):
     """Fractions of the budget table under the named section of the plan."""
     text = open(path).read()
-    at = text.find(section + "\n" + "-" * len(section))
-    if at < 0:
+    heading = re.search(re.escape(section) + r"\n([-~])\1{%d}\n" % (len(section) - 1), text)
+    if not heading:
         fault(f"{path}: no section {section}")
         return {}
-    body = text[at:]
+    body = text[heading.start():]
     rows = re.findall(r"\* - (.+?)\n\s+- (\d+)%\n", body)
     table = {}
     for label, percent in rows[:3]:
@@ -213,9 +213,12 @@ def read_plan_table(path, section):
 
 def budgets(config, args, tool):
     spec = config["budgets"]
-    need(spec["file"])
+    files = spec["file"] if isinstance(spec["file"], list) else [spec["file"]]
+    shares = {}
+    for path in files:
+        need(path)
+        shares.update(read_budgets(path))
     need(spec["plan"])
-    shares = read_budgets(spec["file"])
     table = read_plan_table(spec["plan"], spec["section"])
     for key, value in table.items():
         if abs(shares.get(key, -1) - value) > 1e-9:
@@ -259,7 +262,7 @@ def compare_ports(level, mode, constraints, shares, test_ports):
     expected = {
         ("input", "max"): (shares.get("driving", 0) + shares.get("wire", 0)) * period,
         ("output", "max"): (shares.get("wire", 0) + shares.get("receiving", 0)) * period,
-        ("input", "min"): shares.get("min_ps", 0),
+        ("input", "min"): shares.get("min_input_ps", shares.get("min_ps", 0)),
         ("output", "min"): shares.get("min_ps", 0),
     }
     counted = 0

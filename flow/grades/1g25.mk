@@ -22,9 +22,10 @@ endif
 # Vt plan: LVT is the base and gives the flops, clock buffers, ties and
 # fill; synthesis maps into LVT alone, and timing repair may change a cell
 # to its SLVT twin of the same footprint where a path needs it. The share
-# of SLVT cells is counted by the own targets check (at most 25%).
-export ASAP7_USE_VT = LVT SLVT
-export SYNTH_DONT_USE_CELLS += *_ASAP7_75t_SL
+# of SLVT cells is counted by the own targets check (at most 25%). RVT is
+# loaded for the spare clusters and for power recovery after routing.
+export ASAP7_USE_VT = LVT SLVT RVT
+export SYNTH_DONT_USE_CELLS += *_ASAP7_75t_SL *_ASAP7_75t_R
 
 # the top places the grade's partitions
 ifeq ($(GRADE_LEVEL),acl_classifier)
