@@ -1,8 +1,8 @@
 CHECK_LEVELS = field_search xp_cache acl_classifier
 CHECK_PARTITIONS = field_search xp_cache
 CHECK_STAGES = 6_final 5_route 4_cts 3_place 3_3_place_gp
-chain_report = build/$(1)/reports/asap7/$(1)/$(VARIANT)/scan_chains.txt
-check_netlist = build/checks/$(1)/netlist.v
+chain_report = $(GRADE_DIR)/$(1)/reports/asap7/$(1)/$(VARIANT)/scan_chains.txt
+check_netlist = build/checks/$(1)$(GRADE_SUFFIX)/netlist.v
 check_block = --block $(1)=$(call check_netlist,$(1)),$(call chain_report,$(1))
 
 .PHONY: $(addprefix check-netlist-,$(CHECK_LEVELS)) $(addprefix check-scan-,$(CHECK_LEVELS)) \
@@ -17,7 +17,7 @@ check-own-1.1: check-field-commands
 # Scan chains are stitched at global placement, so a DEF older than the
 # chain report belongs to an earlier run and is passed over.
 $(addprefix check-netlist-,$(CHECK_LEVELS)): check-netlist-%:
-	@mkdir -p build/checks/$*
+	@mkdir -p build/checks/$*$(GRADE_SUFFIX)
 	@report=$(call chain_report,$*); test -f $$report || { echo "$*: no chain report $$report"; exit 1; }; \
 	for stage in $(CHECK_STAGES); do \
 		def=$(call results,$*)/$$stage.def; \
@@ -26,21 +26,21 @@ $(addprefix check-netlist-,$(CHECK_LEVELS)): check-netlist-%:
 	done; \
 	test -n "$$def" || { echo "$*: no DEF in $(call results,$*) as new as $$report"; exit 1; }; \
 	echo "$*: netlist of $$def"; \
-	echo $$def > build/checks/$*/netlist.stage; \
-	$(call flow,$*) WORK_HOME=$(CURDIR)/build/checks/$*/flow \
+	echo $$def > build/checks/$*$(GRADE_SUFFIX)/netlist.stage; \
+	$(call flow,$*) WORK_HOME=$(CURDIR)/build/checks/$*$(GRADE_SUFFIX)/flow \
 		STAGE_DEF=$(CURDIR)/$$def STAGE_NETLIST=$(CURDIR)/$(call check_netlist,$*) \
 		RUN_SCRIPT=$(CURDIR)/scripts/stage_netlist.tcl RUN_LOG_NAME_STEM=stage_netlist run \
-		> build/checks/$*/netlist.log 2>&1 || { tail -20 build/checks/$*/netlist.log; exit 1; }
+		> build/checks/$*$(GRADE_SUFFIX)/netlist.log 2>&1 || { tail -20 build/checks/$*$(GRADE_SUFFIX)/netlist.log; exit 1; }
 
 # scan shift through every chain, the top's through the partitions too
 $(addprefix check-scan-,$(CHECK_PARTITIONS)): check-scan-%: check-netlist-%
 	$(PYTHON) scripts/scan_flush.py --level $* --netlist $(call check_netlist,$*) \
-		--chains $(call chain_report,$*) --out build/checks/$*/scan --threads $(THREADS)
+		--chains $(call chain_report,$*) --out build/checks/$*$(GRADE_SUFFIX)/scan --threads $(THREADS)
 
 check-scan-acl_classifier: check-netlist-acl_classifier $(addprefix check-netlist-,$(CHECK_PARTITIONS))
 	$(PYTHON) scripts/scan_flush.py --level acl_classifier --netlist $(call check_netlist,acl_classifier) \
 		--chains $(call chain_report,acl_classifier) $(foreach level,$(CHECK_PARTITIONS),$(call check_block,$(level))) \
-		--out build/checks/acl_classifier/scan --threads $(THREADS)
+		--out build/checks/acl_classifier$(GRADE_SUFFIX)/scan --threads $(THREADS)
 
 # no control output unknown after reset, on the RTL and the synthesized top
 check-four-state: check-four-state-rtl check-four-state-netlist
@@ -57,8 +57,8 @@ check-field-commands:
 
 # Vt share, utilization, channels, sensor position, halo and blockage
 $(addprefix check-targets-,$(CHECK_LEVELS)): check-targets-%: check-netlist-%
-	$(PYTHON) scripts/targets.py --level $* --def $$(cat build/checks/$*/netlist.stage) \
-		--netlist build/$*/synth/$*.v $(foreach lef,$(wildcard build/*/views/*.lef views/*.lef),--lef $(lef))
+	$(PYTHON) scripts/targets.py --level $* --def $$(cat build/checks/$*$(GRADE_SUFFIX)/netlist.stage) \
+		--netlist $(GRADE_DIR)/$*/synth/$*.v $(foreach lef,$(wildcard $(GRADE_DIR)/*/views/*.lef views/*.lef),--lef $(lef))
 
 # each check on an input with known faults, which it must report
 test-checks:

@@ -23,8 +23,11 @@ endif
 # fill; synthesis maps into LVT alone, and timing repair may change a cell
 # to its SLVT twin of the same footprint where a path needs it. The share
 # of SLVT cells is counted by the own targets check (at most 25%). RVT is
-# loaded for the spare clusters and for power recovery after routing.
+# loaded for the spare clusters and for power recovery after routing, and
+# barred until then: with RVT free, timing-driven global placement turned
+# 16,000 of the top's 22,000 cells into RVT and left 0.4 ps of slack.
 export ASAP7_USE_VT = LVT SLVT RVT
+override export DONT_USE_CELLS += *_ASAP7_75t_R
 export SYNTH_DONT_USE_CELLS += *_ASAP7_75t_SL *_ASAP7_75t_R
 
 # the top places the grade's partitions
