@@ -215,6 +215,7 @@ test-floorplan-check:
 -include flow/status_eco/eco4.mk
 -include flow/spare_reach.mk
 -include flow/grade_checks.mk
+-include flow/grades/release_1g25.mk
 -include flow/power.mk
 
 # make signoff: the layouts of every release up to RELEASE, and the

@@ -73,3 +73,6 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-24,xp_cache_1g25,global route,36.2,0.0,10.7,0,,3850.2,1.25 GHz grade trial without spares; SLVT 128 of 23960 cells
 2026-12-24,field_search_1g25,routed,42.0,0.0,9.6,0,0,621.6,1.25 GHz grade trial without spares: flow's final report; worst path cfg_valid to u_command.table_data[3]; outline and 95 pins equal 1.3's
 2026-12-24,xp_cache_1g25,routed,67.0,0.0,9.9,0,0,3850.2,1.25 GHz grade trial without spares: flow's final report; outline and 168 pins equal 1.3's
+2026-12-24,acl_classifier_1g25,placement,0.4,0.0,-3.9,,,3216.7,1.25 GHz grade trial on the trial partitions' views with RVT free: timing-driven placement made 16097 of 22000 cells RVT; RVT barred after it (runs/grade_1g25.rst)
+2026-12-24,acl_classifier_1g25,placement,-1.3,-1.3,-13.0,,,3235.0,1.25 GHz grade trial with RVT barred: SLVT 364 of 17882 cells; worst scan_en to u_xp_cache/scan_en (flow constraints only); then rst_n to u_result.mres_valid +7.4 ps
+2026-12-24,acl_classifier_1g25,global route,-54.9,-54.9,10.4,5,,3630.3,1.25 GHz grade trial: the one negative path scan_en to u_xp_cache/scan_en (flow constraints only); then rst_n to u_miss_store.event_valid +5.1 ps; SLVT 899 of 22832 cells (3.9%); 5 edges over adjusted capacity on M6 with free tracks

@@ -35,8 +35,11 @@ with open(sys.argv[2], "w") as out:
         if not os.path.isfile(name):
             sys.exit(f"no file {name}")
         out.write(os.path.abspath(name) + "\n")
+period = design["clocks"][0]["period_ns"]
 with open(sys.argv[3], "w") as out:
     for plusargs in bench["plusargs"]:
+        if "+period_ns=" not in plusargs:
+            plusargs += f" +period_ns={period:.2f}"
         out.write(plusargs + "\n")
 PYTHON
 test -s "$runs" || fail "no runs in $design"
@@ -51,7 +54,7 @@ while read -r plusargs; do
     rm -f "$log"
     start=$(date +%s)
     make --no-print-directory -s -f "$tools_makefile" four-state-sim SIM_LIST="$list" \
-        SIM_TOP=acl_classifier_tb SIM_LOG="$log" SIM_ARGS="$plusargs +period_ns=0.84"
+        SIM_TOP=acl_classifier_tb SIM_LOG="$log" SIM_ARGS="$plusargs"
     status=$?
     bound=$(grep -sc "^FIELD COMMAND CHECK on " "$log")
     if [ $status -ne 0 ] || [ "$bound" != 4 ] || grep -sq "BENCH FAIL\|ERROR" "$log" \
