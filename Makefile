@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS = $(GRADE_DIR)/$(1)/synth/$(1).v sdc/$(1).sdc $(GRADE_SDC) sdc/
 	flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/macros.tcl \
 	flow/common/pins.tcl flow/common/pdn.tcl flow/$(1)/macros.tcl
 PLACE_INPUTS = $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/floorplan.sum flow/common/scan_stitch.tcl flow/common/post_place.tcl \
-	flow/common/reports.tcl
+	flow/common/reports.tcl $(GRADE_PLACE_INPUTS)
 CTS_INPUTS = $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/place.sum flow/common/pre_cts.tcl flow/common/post_cts.tcl \
 	flow/common/sram_clock.tcl flow/common/scan_reorder.tcl
 ROUTE_INPUTS = $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/cts.sum flow/common/post_grt.tcl
@@ -87,7 +87,7 @@ $(call results,$(1))/2_floorplan.odb: $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/floorp
 	$(if $(GRADE),cp sdc/partition_budgets_$(GRADE).tcl $(call results,$(1))/)
 	$$(call flow,$(1)) do-1_synth do-floorplan
 
-$(GRADE_DIR)/$(1)/stamps/$(VARIANT)/place.sum: FORCE | $(call results,$(1))/2_floorplan.odb
+$(GRADE_DIR)/$(1)/stamps/$(VARIANT)/place.sum: FORCE | $(call results,$(1))/2_floorplan.odb $(if $(GRADE),build/checks/spare_reach.json)
 	$$(call stamp,$$(call PLACE_INPUTS,$(1)))
 
 $(call results,$(1))/3_3_place_gp.odb: $(GRADE_DIR)/$(1)/stamps/$(VARIANT)/place.sum

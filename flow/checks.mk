@@ -35,12 +35,12 @@ $(addprefix check-netlist-,$(CHECK_LEVELS)): check-netlist-%:
 # scan shift through every chain, the top's through the partitions too
 $(addprefix check-scan-,$(CHECK_PARTITIONS)): check-scan-%: check-netlist-%
 	$(PYTHON) scripts/scan_flush.py --level $* --netlist $(call check_netlist,$*) \
-		--chains $(call chain_report,$*) --out build/checks/$*$(GRADE_SUFFIX)/scan --threads $(THREADS)
+		--chains $(call chain_report,$*) $(GRADE_SCAN_SPARES) --out build/checks/$*$(GRADE_SUFFIX)/scan --threads $(THREADS)
 
 check-scan-acl_classifier: check-netlist-acl_classifier $(addprefix check-netlist-,$(CHECK_PARTITIONS))
 	$(PYTHON) scripts/scan_flush.py --level acl_classifier --netlist $(call check_netlist,acl_classifier) \
 		--chains $(call chain_report,acl_classifier) $(foreach level,$(CHECK_PARTITIONS),$(call check_block,$(level))) \
-		--out build/checks/acl_classifier$(GRADE_SUFFIX)/scan --threads $(THREADS)
+		$(GRADE_SCAN_SPARES) --out build/checks/acl_classifier$(GRADE_SUFFIX)/scan --threads $(THREADS)
 
 # no control output unknown after reset, on the RTL and the synthesized top
 check-four-state: check-four-state-rtl check-four-state-netlist
@@ -78,6 +78,17 @@ test-checks:
 		build/checks/test/scan_spare.log || \
 		{ cat build/checks/test/scan_spare.log; echo "the scan flush did not tell the tied spare from the untied one"; exit 1; }
 	@echo "scan flush: of the spare registers of tests/cases/scan_spare, the untied one fails"
+	@if $(PYTHON) scripts/scan_flush.py --level scan_case --netlist tests/cases/scan_spare_clocked/netlist.v \
+		--chains tests/cases/scan_spare_clocked/scan_chains.txt --clocked-spare 'spare_*_flop_*' \
+		--out build/checks/test/scan_spare_clocked > build/checks/test/scan_spare_clocked.log; then \
+		echo "the scan flush passed a clocked spare register whose SE is not tied"; exit 1; fi
+	@grep -q "^1 spare scan flops off the chains, CLK on a clock, SE and SI tied low$$" build/checks/test/scan_spare_clocked.log && \
+		grep -q "^FAULT spare scan flop spare_01_flop_0 is off the chains and on a clock, but its SE or SI is not tied low$$" \
+		build/checks/test/scan_spare_clocked.log && \
+		grep -q "^FAULT spare scan flop spare_02_flop_0 is off the chains, but its CLK is on no clock$$" \
+		build/checks/test/scan_spare_clocked.log || \
+		{ cat build/checks/test/scan_spare_clocked.log; echo "the scan flush did not tell the clocked spare from the faulty ones"; exit 1; }
+	@echo "scan flush: of the clocked spare registers of tests/cases/scan_spare_clocked, the one with SE untied and the one off the clock fail"
 	@if scripts/four_state.sh files tests/cases/four_state_bad/files.f build/checks/test/four_state \
 		> build/checks/test/four_state.log 2>&1; then echo "the four-state check passed an unknown alarm"; exit 1; fi
 	@grep -qx "long: pass.*" build/checks/test/four_state.log && \

@@ -18,3 +18,11 @@ endif
 GRADE_FLOW = $(if $(GRADE),DESIGN_CONFIG=$(CURDIR)/flow/grades/$(GRADE).mk GRADE_LEVEL=$(1) \
 	VERILOG_FILES='$(addprefix $(CURDIR)/,$(RTL_FILES))' PARTITION_VIEWS=$(CURDIR)/$(GRADE_DIR),\
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk)
+
+# The grade places its spare clusters with the cells, for the reach that
+# the spare reach table gives.
+GRADE_PLACE_INPUTS = $(if $(GRADE),flow/grades/spares.tcl scripts/spare_sites.py scripts/spare_plan.py \
+	flow/spare_eco/config.mk build/checks/spare_reach.json)
+
+# the grade's spare registers are clocked and off the chains
+GRADE_SCAN_SPARES = $(if $(GRADE),--clocked-spare 'spare_*_flop_*')

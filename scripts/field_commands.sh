@@ -35,14 +35,21 @@ with open(sys.argv[2], "w") as out:
         if not os.path.isfile(name):
             sys.exit(f"no file {name}")
         out.write(os.path.abspath(name) + "\n")
-period = design["clocks"][0]["period_ns"]
 with open(sys.argv[3], "w") as out:
     for plusargs in bench["plusargs"]:
-        if "+period_ns=" not in plusargs:
-            plusargs += f" +period_ns={period:.2f}"
         out.write(plusargs + "\n")
+with open(sys.argv[3] + ".period", "w") as out:
+    out.write("%.2f\n" % design["clocks"][0]["period_ns"])
 PYTHON
 test -s "$runs" || fail "no runs in $design"
+
+# the design's clock period, unless a run sets its own
+period() {
+    case "$1" in
+        *+period_ns=*) ;;
+        *) echo " +period_ns=$(cat "$runs.period")" ;;
+    esac
+}
 
 # a run passes on BENCH PASS as its last line, with no failure before it
 failed=0
@@ -54,7 +61,7 @@ while read -r plusargs; do
     rm -f "$log"
     start=$(date +%s)
     make --no-print-directory -s -f "$tools_makefile" four-state-sim SIM_LIST="$list" \
-        SIM_TOP=acl_classifier_tb SIM_LOG="$log" SIM_ARGS="$plusargs"
+        SIM_TOP=acl_classifier_tb SIM_LOG="$log" SIM_ARGS="$plusargs$(period "$plusargs")"
     status=$?
     bound=$(grep -sc "^FIELD COMMAND CHECK on " "$log")
     if [ $status -ne 0 ] || [ "$bound" != 4 ] || grep -sq "BENCH FAIL\|ERROR" "$log" \

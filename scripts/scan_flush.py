@@ -100,6 +100,32 @@ def tied_off(text, names):
     return tied
 
 
+def clocked_and_tied(text, names, clocks):
+    """Of names, those whose CLK reaches a clock port through buffers and inverters, and those whose SE and SI
+    are both on nets that a tie-low cell drives."""
+    low = set(re.findall(r"^\s*TIELO\w*\s+\S+\s*\(\s*\.L\((\S+?)\)\)", text, re.M))
+    drivers = {}
+    pins_of = {}
+    for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        pins_of[name.lstrip("\\")] = pins
+        if re.match(r"(BUF|INV)", master) and "Y" in pins and "A" in pins:
+            drivers[pins["Y"]] = pins["A"]
+    on_clock, tied = set(), set()
+    for name in names:
+        pins = pins_of.get(name, {})
+        net = pins.get("CLK", "")
+        for _ in range(64):
+            if net in clocks or net not in drivers:
+                break
+            net = drivers[net]
+        if net in clocks:
+            on_clock.add(name)
+        if all(pins.get(pin, "") in low for pin in ("SE", "SI")):
+            tied.add(name)
+    return on_clock, tied
+
+
 def patterns(chains, length, cycles, seed):
     """Per chain: 0011 repeated, a walking one at a place of its own, then random bits of its own."""
     result = []
@@ -191,6 +217,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
                         help="spare registers, off the chains by design, whose CLK, SE and SI must be tied low")
+    parser.add_argument("--clocked-spare", action="append", default=[], metavar="PATTERN",
+                        help="spare registers, off the chains by design, whose CLK must be on a clock and whose "
+                             "SE and SI must be tied low")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
@@ -219,7 +248,23 @@ def main():
                    for name in sorted(spares - tied)]
         if tied:
             print("%d spare scan flops off the chains, CLK, SE and SI tied low" % len(tied))
-        faults += ["scan flop %s is on no chain" % name for name in sorted(flops - set(listed) - spares)]
+
+        # Spares placed with the cells are sinks of the clock tree from the
+        # start, and their CLK is on a clock rather than tied.
+        unchained = flops - set(listed)
+        clocked = {name for name in unchained if any(fnmatch.fnmatchcase(name, p) for p in args.clocked_spare)}
+        for pattern in args.clocked_spare:
+            if not any(fnmatch.fnmatchcase(name, pattern) for name in clocked):
+                faults.append("no unchained scan flop matches the clocked spare pattern %s" % pattern)
+        on_clock, held = clocked_and_tied(text, clocked, [name for name in CLOCKS if name in ports]) if clocked \
+            else (set(), set())
+        faults += ["spare scan flop %s is off the chains, but its CLK is on no clock" % name
+                   for name in sorted(clocked - on_clock)]
+        faults += ["spare scan flop %s is off the chains and on a clock, but its SE or SI is not tied low" % name
+                   for name in sorted((clocked & on_clock) - held)]
+        if clocked & on_clock & held:
+            print("%d spare scan flops off the chains, CLK on a clock, SE and SI tied low" % len(clocked & on_clock & held))
+        faults += ["scan flop %s is on no chain" % name for name in sorted(unchained - spares - clocked)]
         faults += ["chain %d is listed, but %s has %d chains" % (index, args.level, count) for index in own if index >= count]
 
         # partitions that the level's chains run through

@@ -271,6 +271,8 @@ def main():
     parser.add_argument("--radius", type=float, required=True, help="coverage radius in um")
     parser.add_argument("--map", help="spare-cell map to write, tab-separated")
     parser.add_argument("--table", help="coverage table to write, in reStructuredText")
+    parser.add_argument("--clock-pin", action="append", default=[],
+                        help="a spare input that sits on the clock tree by design rather than on a tie")
     args = parser.parse_args()
     level = args.level
 
@@ -327,6 +329,9 @@ def main():
                     continue
                 sources = drivers[net]
                 if (used and sources) or (not used and len(sources) == 1 and sources[0][0] in ties):
+                    continue
+                if (not used and pin in args.clock_pin and len(sources) == 1 and sources[0][0] != "PIN"
+                        and sources[0][0] not in cluster_of):
                     continue
                 held = ", ".join(driver_text(driver, cluster_of) for driver in sources) or "nothing"
                 floating.append("%s %s on %s, driven by %s" % (name, pin, net, held))

@@ -34,3 +34,21 @@ export SYNTH_DONT_USE_CELLS += *_ASAP7_75t_SL *_ASAP7_75t_R
 ifeq ($(GRADE_LEVEL),acl_classifier)
 export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/final/$(level).gds)
 endif
+
+# placement: the spare clusters of release 1.3, placed after global
+# placement and the level's scan stitching, for a reach of two loads at 80 ps
+include $(FLOW_DIR)/spare_eco/config.mk
+export SPARE_CELLS SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_SPREAD_UM
+export SPARE_REACH_TABLE = $(PROJECT_DIR)/build/checks/spare_reach.json
+export SPARE_REACH_BUDGET_PS = 80
+export SPARE_REACH_FANOUT = 2
+export SPARE_CLOCK_PORT = clk
+export LEVEL_POST_GLOBAL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grades/spares.tcl
+
+# The top's repair aims 25 ps past zero at the tree and at global route: on
+# the trial top, detailed routing took 21 ps from the AXI request paths into
+# the core's rule write registers, which global route had left at +13 ps.
+ifeq ($(GRADE_LEVEL),acl_classifier)
+export SETUP_SLACK_MARGIN = 25
+endif

@@ -10,7 +10,7 @@ define spare_coverage
 	@mkdir -p $(5)
 	@rm -f $(5)/$(1)_spares.tsv $(5)/$(1)_coverage.rst
 	@$(PYTHON) scripts/spare_coverage.py --level $(1) --def $(2) $(foreach lef,$(3),--lef $(lef)) --radius $(4) \
-		--map $(5)/$(1)_spares.tsv --table $(5)/$(1)_coverage.rst > $(5)/$(1)_coverage.log \
+		$(SPARE_COVERAGE_ARGS) --map $(5)/$(1)_spares.tsv --table $(5)/$(1)_coverage.rst > $(5)/$(1)_coverage.log \
 		|| { grep -E "^(FAULT|SPARE COVERAGE)" $(5)/$(1)_coverage.log; exit 1; }
 	@tail -1 $(5)/$(1)_coverage.log
 endef
@@ -74,7 +74,7 @@ test-spare-coverage-layout:
 	copy=$(SPARE_LAYOUT_OUT)/without_$$cluster; \
 	awk -v prefix=spare_$${cluster}_ '$(spare_drop)' $(SPARE_LAYOUT_DEF) $(SPARE_LAYOUT_DEF) > $$copy.def; \
 	if $(PYTHON) scripts/spare_coverage.py --level $(SPARE_LAYOUT_LEVEL) --def $$copy.def \
-		$(foreach lef,$(SPARE_LAYOUT_LEFS),--lef $(lef)) --radius $(SPARE_LAYOUT_RADIUS) > $$copy.log; then \
+		$(foreach lef,$(SPARE_LAYOUT_LEFS),--lef $(lef)) --radius $(SPARE_LAYOUT_RADIUS) $(SPARE_COVERAGE_ARGS) > $$copy.log; then \
 		echo "the spare coverage check passed $(SPARE_LAYOUT_DEF) without cluster $$cluster"; exit 1; fi; \
 	grep -E "^FAULT (register|row site): " $$copy.log || \
 		{ cat $$copy.log; echo "the check did not report the registers or row sites of cluster $$cluster"; exit 1; }; \
