@@ -78,7 +78,7 @@ sdc = ["sdc/acl_classifier_1g25.func.sdc"]
 # scan shift runs at 5 ns in every grade
 [[mode]]
 name = "shift"
-sdc = ["sdc/acl_classifier.shift.sdc"]
+sdc = ["sdc/acl_classifier_1g25.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
