@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""A level's threshold flavours as a PNG: LVT and RVT cells, macros, and the
-sites of removed cells, from the routed DEF before and after the ECO."""
+"""A level's threshold flavours as a PNG: LVT, SLVT and RVT cells, macros,
+and the sites of removed cells, from the routed DEF before and after an ECO
+(or from one routed DEF)."""
 
 import argparse
 import glob
@@ -13,13 +14,14 @@ from handoff_picture import Canvas  # noqa: E402
 
 LVT = (225, 90, 60)
 RVT = (70, 110, 210)
+SLVT = (235, 190, 20)
 MACRO = (150, 150, 150)
 REMOVED = (20, 170, 60)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--released", required=True)
+    parser.add_argument("--released", help="the layout before the ECO, whose removed cells are drawn")
     parser.add_argument("--patched", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--title", required=True)
@@ -28,8 +30,8 @@ def main():
     args = parser.parse_args()
 
     size = sizes([f for pattern in args.lef for f in glob.glob(pattern)])
-    _, before = components(args.released)
     _, after = components(args.patched)
+    before = components(args.released)[1] if args.released else {}
     removed = {n: c for n, c in before.items() if n not in after and not FILLERS.match(c[0])}
     cells = [c for c in after.values() if not FILLERS.match(c[0])]
     if not cells:
@@ -53,7 +55,7 @@ def main():
         else:
             canvas.frame(x0, y0, max(x1 - 1, x0), max(y1 - 1, y0), rgb)
 
-    counts = {"L": 0, "R": 0}
+    counts = {"L": 0, "R": 0, "SL": 0}
     for cell in cells:
         master = cell[0]
         if master.endswith("_ASAP7_75t_L"):
@@ -62,14 +64,21 @@ def main():
         elif master.endswith("_ASAP7_75t_R"):
             counts["R"] += 1
             draw(cell, RVT, True)
+        elif master.endswith("_ASAP7_75t_SL"):
+            counts["SL"] += 1
+            draw(cell, SLVT, True)
         else:
             draw(cell, MACRO, False)
     for cell in removed.values():
         draw(cell, REMOVED, True)
-    canvas.text(8, 8, f"{args.title}: {counts['L']} LVT (RED) {counts['R']} RVT (BLUE) "
-                      f"{len(removed)} REMOVED (GREEN)")
+    if args.released:
+        canvas.text(8, 8, f"{args.title}: {counts['L']} LVT (RED) {counts['R']} RVT (BLUE) "
+                          f"{len(removed)} REMOVED (GREEN)")
+    else:
+        canvas.text(8, 8, f"{args.title}: {counts['L']} LVT (RED) {counts['SL']} SLVT (YELLOW) "
+                          f"{counts['R']} RVT (BLUE)")
     canvas.save(args.out)
-    print(f"{args.out}: {counts['L']} LVT, {counts['R']} RVT, {len(removed)} removed")
+    print(f"{args.out}: {counts['L']} LVT, {counts['SL']} SLVT, {counts['R']} RVT, {len(removed)} removed")
 
 
 if __name__ == "__main__":

@@ -15,6 +15,18 @@ flat-timing-1g25:
 	$(FLAT_TIMING) --config flow/grades/flat_1g25.json --out build/flat_1g25 > build/flat_1g25.log 2>&1; \
 		status=$$?; grep -v "^  unconstrained" build/flat_1g25.log | tail -60; exit $$status
 
+# pictures of the routed grade: each level's threshold flavours
+RELEASE_1G25_CELL_LEFS = '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef' \
+	'$(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef' views/droop_temp_sensor.lef \
+	$(foreach level,$(RELEASE_1G25_PARTITIONS),build/1g25/$(level)/views/$(level).lef)
+
+.PHONY: picture-1g25
+picture-1g25: $(foreach level,$(RELEASE_1G25_LEVELS),build/1g25/$(level)/final/$(level)_vt.png)
+
+build/1g25/%_vt.png: build/1g25/%.def scripts/vt_picture.py
+	$(PYTHON) scripts/vt_picture.py --patched $< --lef $(RELEASE_1G25_CELL_LEFS) \
+		--title "$(notdir $*) 1.25 GHZ" --out $@
+
 # the reach table that the grade's spare placement reads
 build/checks/spare_reach.json: scripts/spare_reach.py scripts/spare_plan.py flow/spare_eco/config.mk
 	$(MAKE) --no-print-directory spare-reach
