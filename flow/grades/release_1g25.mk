@@ -4,7 +4,10 @@ RELEASE_1G25_PARTITIONS = field_search xp_cache
 RELEASE_1G25_LEVELS = $(RELEASE_1G25_PARTITIONS) acl_classifier
 
 .PHONY: $(foreach level,$(RELEASE_1G25_LEVELS),route-$(level)_1g25 signoff-$(level)_1g25) flat-timing-1g25
-$(foreach level,$(RELEASE_1G25_LEVELS),route-$(level)_1g25): route-%_1g25:
+# The partitions are laid out side by side, so the source copy and the
+# reach table that both read are made once, ahead of them.
+$(foreach level,$(RELEASE_1G25_LEVELS),route-$(level)_1g25): route-%_1g25: | $(GRADE_SOURCES)/applied \
+		build/checks/spare_reach.json
 	$(MAKE) --no-print-directory GRADE=1g25 route-$*
 
 $(foreach level,$(RELEASE_1G25_LEVELS),signoff-$(level)_1g25): signoff-%_1g25:
