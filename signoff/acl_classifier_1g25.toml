@@ -71,6 +71,12 @@ sources.VDD_SNS = [
   ["M9", 204.392, 113.97], ["M9", 204.392, 117.72], ["M9", 204.392, 121.47], ["M9", 210.792, 112.44], ["M9", 210.792, 117.72], ["M9", 210.792, 123.00],
 ]
 
+# power goal of the 1.25 GHz grade, from the estimate of the plan (section
+# The 1.25 GHz grade, Power)
+[[goal]]
+figure = "power_mw"
+max = 209.0
+
 [[mode]]
 name = "func"
 sdc = ["sdc/acl_classifier_1g25.func.sdc"]

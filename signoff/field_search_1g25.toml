@@ -8,6 +8,12 @@ gds = "build/1g25/field_search/final/field_search.gds"
 
 # partition port budgets: 30% of the 800 ps period inside each partition and
 # 40% of top wire, so 70% of the period lies outside either side of a port
+# power goal of the 1.25 GHz grade, from the estimate of the plan (section
+# The 1.25 GHz grade, Power)
+[[goal]]
+figure = "power_mw"
+max = 25.5
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
