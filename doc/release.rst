@@ -29,8 +29,10 @@ uW higher. The 1.4 layouts' hashes stand in ``runs/layouts/1.4.sha256``.
 One weakness stands: the stage of the ECO net ``eco4_identity_read`` (a
 spare NAND2 driving 39.9 um and two loads) is 98.2 ps at SS, over the 84 ps
 budget from which the reach rule is drawn, because the plan's estimate
-counts one load. Its wire is within the driver's reach (43.2 um), and its
-paths have 980 ps of setup slack.
+counts one load. Its wire is within the reach of a NAND2 with one load
+(43.2 um) but over R at two loads (33 um), by the reach table by fanout that
+came later (*Spare cells*, section Reach by fanout), and its paths have 980
+ps of setup slack. No other 1.4 ECO wire is over R at its own fanout.
 
 Targets of the change
 ~~~~~~~~~~~~~~~~~~~~~

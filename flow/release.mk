@@ -1,5 +1,5 @@
 # releases and what each stands on
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 RELEASES = 1.0 1.1 1.2 1.3 1.4 1.5
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error no release $(RELEASE): the releases are $(RELEASES))

@@ -76,3 +76,9 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-24,acl_classifier_1g25,placement,0.4,0.0,-3.9,,,3216.7,1.25 GHz grade trial on the trial partitions' views with RVT free: timing-driven placement made 16097 of 22000 cells RVT; RVT barred after it (runs/grade_1g25.rst)
 2026-12-24,acl_classifier_1g25,placement,-1.3,-1.3,-13.0,,,3235.0,1.25 GHz grade trial with RVT barred: SLVT 364 of 17882 cells; worst scan_en to u_xp_cache/scan_en (flow constraints only); then rst_n to u_result.mres_valid +7.4 ps
 2026-12-24,acl_classifier_1g25,global route,-54.9,-54.9,10.4,5,,3630.3,1.25 GHz grade trial: the one negative path scan_en to u_xp_cache/scan_en (flow constraints only); then rst_n to u_miss_store.event_valid +5.1 ps; SLVT 899 of 22832 cells (3.9%); 5 edges over adjusted capacity on M6 with free tracks
+2026-12-24,field_search_1g25,routed,42.7,0.0,8.3,0,0,661.5,1.25 GHz grade with 10 spare clusters placed with the cells: flow's final report; SLVT 20 of 4162 cells (runs/grade_1g25.rst)
+2026-12-24,xp_cache_1g25,routed,44.6,0.0,9.8,0,0,3896.8,1.25 GHz grade with 31 spare clusters: flow's final report; SLVT 81 of 24718 cells
+2026-12-24,acl_classifier_1g25,routed,57.0,0.0,9.2,0,0,3759.5,1.25 GHz grade with 63 spare clusters and a 25 ps repair margin: flow's final report; SLVT 1053 of 23903 cells (4.4%); no overflow
+2026-12-24,field_search_1g25,sign-off,43.3,0.0,7.3,0,0,661.5,make signoff --record at 3a17a8a: SIGNOFF PASS; power 25.00 mW; IR 0.64%; mutants 100% (runs/grade_1g25.rst)
+2026-12-24,xp_cache_1g25,sign-off,56.1,0.0,9.7,0,0,3896.8,make signoff --record at 2031557: SIGNOFF PASS; power 79.25 mW; IR 0.91%; mutants 96.7%
+2026-12-24,acl_classifier_1g25,sign-off,56.8,0.0,9.2,0,0,3759.5,make signoff --record at 2031557: SIGNOFF PASS; power 206.63 mW; IR 1.50%; mutants 90.0%; flat +39.7/+2.8 ps (make flat-timing-1g25)

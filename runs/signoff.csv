@@ -13,6 +13,20 @@ acl_classifier,setup_slack_ns,0.030145
 acl_classifier,synth_cells,15655
 acl_classifier,timed_endpoints,24688
 acl_classifier,wire_length_um,189502
+acl_classifier_1g25,bench_lookup_mlps,625
+acl_classifier_1g25,bench_max_latency_cycles,15
+acl_classifier_1g25,cell_area_um2,3759.45
+acl_classifier_1g25,core_area_um2,94252.6
+acl_classifier_1g25,die_area_um2,97031.4
+acl_classifier_1g25,excepted_endpoints,0
+acl_classifier_1g25,exceptions,4
+acl_classifier_1g25,hold_slack_ns,0.00919
+acl_classifier_1g25,period_ns,0.8
+acl_classifier_1g25,power_mw,206.626
+acl_classifier_1g25,setup_slack_ns,0.056814
+acl_classifier_1g25,synth_cells,15813
+acl_classifier_1g25,timed_endpoints,24692
+acl_classifier_1g25,wire_length_um,191829
 acl_classifier_eco1,bench_lookup_mlps,595.2
 acl_classifier_eco1,bench_max_latency_cycles,15
 acl_classifier_eco1,cell_area_um2,3655.89
@@ -83,6 +97,20 @@ field_search,setup_slack_ns,0.02292
 field_search,synth_cells,2985
 field_search,timed_endpoints,5174
 field_search,wire_length_um,63174.2
+field_search_1g25,bench_lookup_mlps,625
+field_search_1g25,bench_max_latency_cycles,15
+field_search_1g25,cell_area_um2,661.538
+field_search_1g25,core_area_um2,6856.57
+field_search_1g25,die_area_um2,11117.2
+field_search_1g25,excepted_endpoints,0
+field_search_1g25,exceptions,4
+field_search_1g25,hold_slack_ns,0.00725
+field_search_1g25,period_ns,0.8
+field_search_1g25,power_mw,25.0025
+field_search_1g25,setup_slack_ns,0.043322
+field_search_1g25,synth_cells,3029
+field_search_1g25,timed_endpoints,5174
+field_search_1g25,wire_length_um,60380.9
 field_search_eco2,bench_lookup_mlps,595.2
 field_search_eco2,bench_max_latency_cycles,15
 field_search_eco2,cell_area_um2,632.859
@@ -125,6 +153,20 @@ xp_cache,setup_slack_ns,0.072258
 xp_cache,synth_cells,22032
 xp_cache,timed_endpoints,22774
 xp_cache,wire_length_um,239646
+xp_cache_1g25,bench_lookup_mlps,625
+xp_cache_1g25,bench_max_latency_cycles,15
+xp_cache_1g25,cell_area_um2,3896.83
+xp_cache_1g25,core_area_um2,21088.5
+xp_cache_1g25,die_area_um2,22462.1
+xp_cache_1g25,excepted_endpoints,0
+xp_cache_1g25,exceptions,4
+xp_cache_1g25,hold_slack_ns,0.009715
+xp_cache_1g25,period_ns,0.8
+xp_cache_1g25,power_mw,79.2502
+xp_cache_1g25,setup_slack_ns,0.056087
+xp_cache_1g25,synth_cells,21922
+xp_cache_1g25,timed_endpoints,22774
+xp_cache_1g25,wire_length_um,240806
 xp_cache_eco2,bench_lookup_mlps,595.2
 xp_cache_eco2,bench_max_latency_cycles,15
 xp_cache_eco2,cell_area_um2,3851.9

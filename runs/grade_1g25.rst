@@ -1,0 +1,227 @@
+Release 1.5: the 1.25 GHz grade
+===============================
+
+Every level is built again from the 1.4 RTL at an 800 ps core period with
+``make GRADE=1g25``, under ``build/1g25``, and signed off against the
+``_1g25`` configurations (*ACL classifier: design plan*, section The 1.25 GHz
+grade). The figures below come from the flow's own reports unless a sign-off
+run is named.
+
+Trial runs without spares
+-------------------------
+
+The first runs of the grade, at commit 4737e48 and after, carried no spare
+clusters. They were made to judge the plan's remedies at placement and
+global route before the spares went in. Both partitions ran from synthesis
+to GDS on 4 and 6 threads in about 10 minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS setup / FF hold (ps)
+     - ``field_search``
+     - ``xp_cache``
+   * - Placed, before the tree
+     - +37.0 / -9.2
+     - +24.6 / +9.7
+   * - Global route
+     - +39.8 / +10.4
+     - +36.2 / +10.7
+   * - Routed (flow's final report)
+     - +42.0 / +9.6
+     - +67.0 / +9.9
+   * - SLVT cells, routed
+     - 28 of 3,772 (0.7%)
+     - 128 of 23,960 (0.5%)
+   * - Global route overflow, router violations
+     - 0, 0
+     - 0, 0
+
+The 1.4 layouts timed at 800 ps had given -13.5 ps (field, an SRAM read and
+compare path) and +41.4 ps (cache). On LVT cells with SLVT where the repair
+asked for it, the SRAM compare paths of the field partition moved to +53 ps
+and its limit became ``cfg_valid`` into the command registers:
+
+.. code-block:: text
+
+   worst setup paths: slack, cells between registers, start -> end
+        42.0    3  cfg_valid -> u_command.table_data[3]$_DFFE_PP_/D
+        53.8   18  key[1]$_DFFE_PP_/QN -> u_level1.u_ram/addr_in[1]
+
+Both partitions keep their 1.3 outlines and all 95 and 168 pins exactly
+(``scripts/grade_compare.py`` against the 1.3 DEFs). A partial sign-off of
+the trial field partition (``--only sdc,constrained,slack,clocks``) passed
+4 of 4, with the least input delay of 15 ps accepted against the
+configuration's port budget.
+
+The trial top, on the trial partitions' views, first ran with RVT free to
+the flow. Timing-driven global placement then changed 16,097 of its cells to
+RVT and left 0.4 ps of slack at placement. RVT is barred from the flow since
+(``flow/grades/1g25.mk``) and stays for the spares and the recovery after
+routing. With it barred:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, SS setup / FF hold (ps)
+     - Worst
+     - Next
+   * - Placed
+     - -1.3 / -13.0
+     - +7.4, ``rst_n`` to ``u_result.mres_valid``
+   * - Global route
+     - -54.9 / +10.4
+     - +5.1, ``rst_n`` to ``u_miss_store.event_valid``
+
+The one miss at global route is ``scan_en`` into the cache's ``scan_en``
+pin. It exists only under the flow's constraints, which leave ``scan_en``
+free at the core period so that shift paths get hold repair. Sign-off holds
+``scan_en`` at 0 in functional mode and times it at 5 ns in shift mode. The
+top's limiting class is the ``rst_n`` fan-out, as the plan expected. Global
+route left 5 gcell edges on M6 over their adjusted capacity, all with free
+tracks (the 1.0 top had 22).
+
+The trial top then routed at -31.8 ps: besides the flow-only ``scan_en``
+path, eight AXI request paths into the core's rule write registers
+(``u_control.u_axi.request_proto`` to ``u_control.u_core.rule_wr_data[16]``,
+18 cells, from ``s_axi_aclk`` to ``clk``) lost 21 ps between global route and
+detailed route and ended at -7.8 ps. This class was not in the plan's table.
+The grade's top now repairs to 25 ps past zero at the tree and at global
+route (``SETUP_SLACK_MARGIN``).
+
+Layouts with spares
+-------------------
+
+The layouts of the grade, at commit c119943, place the spare clusters with
+the cells (``flow/grades/spares.tcl``): after global placement and the
+level's scan stitching, each cluster's 17 cells go FIRM around a centre of
+the lattice, and detailed placement legalizes the other cells around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed (flow's final report)
+     - ``field_search``
+     - ``xp_cache``
+     - ``acl_classifier``
+   * - Setup at SS (ps)
+     - +42.7
+     - +44.6
+     - +57.0
+   * - Hold at FF (ps)
+     - +8.3
+     - +9.8
+     - +9.2
+   * - Cells (of them spares)
+     - 4,162 (170)
+     - 24,718 (527)
+     - 23,903 (1,071)
+   * - SLVT cells
+     - 20 (0.5%)
+     - 81 (0.3%)
+     - 1,053 (4.4%)
+   * - Spare clusters, worst register or row site to a cluster
+     - 10, 26.9 um
+     - 31, 26.8 um
+     - 63, within 30 um
+   * - Global route overflow
+     - 0
+     - 0
+     - 0
+
+Every level keeps its 1.4 footprint (``make check-outline-1g25``): the
+partitions' dies and pins, and the top's die, 321 pins and six fixed
+instances. Spare coverage passes at R = 30 um at every level with the spare
+registers' clocks allowed, and fails with one cluster removed or with the
+clocks not allowed (``make test-spare-coverage-1g25``).
+
+Sign-off of the partitions
+--------------------------
+
+``make GRADE=1g25 THREADS=4 SIGNOFF_FLAGS=--record signoff-field_search``
+at commit 3a17a8a and ``signoff-xp_cache`` at 2031557, partly side by side,
+with the layouts above:
+
+.. code-block:: text
+
+   SIGNOFF PASS field_search_1g25: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xp_cache_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+A run of each without ``--record`` before them failed the record check
+alone, which had no figures of the grade. The power goals went into the
+configurations at 2031557, after the field partition's run had started, so
+its goal step judged the outline alone; its power is within its goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``field_search_1g25``
+     - ``xp_cache_1g25``
+   * - Setup, func, SS (ps)
+     - +43.3, ``cfg_valid`` to ``u_command.table_data[31]``
+     - +56.1, ``s9_set[3]`` to ``s10_rule[3]``
+   * - Hold, func, FF (ps)
+     - +7.3, ``u_command.staging_word[3].word_data[15]`` into
+       ``u_level2_bank1.u_ram``
+     - +9.7, ``u_valid.pointer[111]`` to ``u_valid.pointer[98]``
+   * - Setup, shift, SS (ps)
+     - +1,303.3
+     - +1,322.5
+   * - Power (mW), goal
+     - 25.00, at most 25.5
+     - 79.25, at most 80.5
+   * - IR drop
+     - 0.64%
+     - 0.91%
+   * - Mutants
+     - 100.0%
+     - 96.7%
+
+Sign-off of the top and flat timing
+-----------------------------------
+
+``make GRADE=1g25 THREADS=4 SIGNOFF_FLAGS=--record signoff-acl_classifier``
+at commit 2031557, after the partitions' runs, took 59 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS acl_classifier_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+``make flat-timing-1g25`` then timed the three levels flat from their
+sign-off netlists and parasitics:
+
+.. code-block:: text
+
+   func.SS: setup worst 39.7 ps, total 0.0 ps; watched pins 12496.1 ps at u_sensor/ch_sel[0]
+   func.FF: hold worst 2.8 ps, total 0.0 ps; watched pins 30.9 ps at u_sensor/ch_sel[1]
+   field_search func: period 800 ps, 182 port delays against 560 ps in and 560 ps out
+   xp_cache func: period 800 ps, 328 port delays against 560 ps in and 560 ps out
+   FLAT TIMING PASS: 4 sessions, every slack positive, budgets as planned
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - Figure
+   * - Setup, func, SS
+     - +56.8 ps, ``rst_n`` to ``u_result.held_valid``
+   * - Hold, func, FF
+     - +9.2 ps, ``u_proto_table.classes[369][1]`` to ``classes[369][2]``
+   * - Setup, shift, SS
+     - +1,962.4 ps
+   * - Power, goal
+     - 206.63 mW, at most 209.0 mW (estimate 205.9 mW)
+   * - IR drop
+     - 1.50% (bumps as sources)
+   * - Mutants
+     - 90.0%
+
+The flat hold figure (+2.8 ps at ``u_header.tuple[0]``, from the header
+port) is below the top's own +9.2 ps because flat timing counts the port
+budgets from the mean clock arrival over the partitions' registers as well
+as the top's. The own checks of release 1.5 (``make check-own-1.5``) passed
+on these layouts: scan shift through 8 of 8 chains with 63 clocked spare
+registers off the chains, the layout targets of each level (SLVT 0.5%, 0.3%
+and 4.4%), spare coverage and its failing cases, the footprint against 1.4,
+four-state after both resets, and 12 of 12 field command runs at 0.80 ns.
