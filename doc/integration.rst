@@ -806,3 +806,88 @@ and supply pins are unchanged. The partitions' GDS, DEF, LEF, Liberty,
 netlists, SPEF, constraints and spare-cell maps are the 1.3 files, and so
 are the sensor views and the partition budgets. A chip that has integrated
 1.3 keeps all of these.
+
+Speed grades
+------------
+
+Release 1.5 is a second speed grade of the block: 1.25 GHz (800 ps at SS)
+where releases 1.0 to 1.4 run at 1.19 GHz (840 ps). Either grade fits the
+same place in the chip. The chip chooses a grade by the hand-off set it
+takes (``make handoff HANDOFF_RELEASE=1.5`` or ``1.4``) and clocks the block
+to match.
+
+What is the same in both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Both grades
+   * - Outline
+     - Die 412.128 x 235.44 um, core 407.808 x 231.12 um
+   * - Pins
+     - The same 321 pins, with the same names, layers, shapes and places
+       (``make check-outline-1g25`` compares the DEFs of 1.4 and 1.5)
+   * - LEF footprint
+     - The same size and pin shapes, with M1 to M8 blocked over the block
+       and the supplies on the M9 straps under the bump pads
+   * - Sensor
+     - ``u_sensor`` at (205.99, 117.16), its halo and its M1 to M4 blockage
+   * - Function, registers, latency
+     - The 1.4 RTL and register map, 15 cycles from header to result, one
+       lookup every two cycles
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.19 GHz (1.4)
+     - 1.25 GHz (1.5)
+   * - ``clk``, ``s_axi_aclk``, ``sensor_clk``
+     - 840 ps, 1,680 ps, 13.44 ns
+     - 800 ps, 1,600 ps, 12.8 ns
+   * - Lookup rate
+     - 595 M lookups/s
+     - 625 M lookups/s
+   * - Port budgets outside the block (``hdr_*``, ``res_*`` and
+       ``mres_*``, ``s_axi_*``, ``alarm``, other)
+     - 340, 420, 760, 460, 420 ps
+     - 324, 400, 724, 439, 400 ps
+   * - Constraints
+     - ``acl_classifier.{func,shift}.*.sdc`` of the 1.4 hand-off
+     - those of the 1.5 hand-off, at 800 ps with the budgets above
+   * - Liberty
+     - the 1.4 top's arcs at 840 ps
+     - the 1.5 top's arcs, written from its own routed layout; every arc
+       can differ, so the chip times the grade it takes with that grade's
+       Liberty
+   * - Partition budgets inside the block
+     - 588 ps outside a partition port, least delay 0
+     - 560 ps outside, least input delay 15 ps
+   * - Threshold voltages
+     - LVT with RVT where the power recovery found slack, no SLVT
+     - LVT, with SLVT where a path needed it (0.5%, 0.3% and 4.4% of the
+       cells of the field partition, the cache and the top) and RVT in the
+       spare clusters
+   * - Spare clusters
+     - 9, 22 and 36 clusters, every register and row site within 38 um
+     - 10, 31 and 63 clusters, within 30 um, each spare register on the
+       clock tree
+   * - Power at the block's sign-off (SRAMs at 2.5 mW each)
+     - 199.39 mW
+     - 206.63 mW
+   * - IR drop on VDD at the top, bumps as sources
+     - 1.44%
+     - 1.50%
+
+The sensor clock is ``clk`` divided by 16 inside the block in both grades,
+so at 1.25 GHz the sensor runs at 78.125 MHz, 5% above the 74.4 MHz of its
+specification. Its views give a setup of 60 ps, a hold of 25 ps and a clock
+to output of 245 to 260 ps, with no minimum period, so timing holds at 12.8
+ns with over 12 ns to spare, and the block's sign-off cannot tell whether
+the sensor converts at that rate. The sensor's owners must confirm that it
+converts, and draws its 0.4 mA, at 78.125 MHz, and that its codes keep their
+meaning for the alarm thresholds and the hysteresis of 8 codes when they
+come 5% faster. Until then the 1.25 GHz grade rests on that assumption.

@@ -225,3 +225,126 @@ on these layouts: scan shift through 8 of 8 chains with 63 clocked spare
 registers off the chains, the layout targets of each level (SLVT 0.5%, 0.3%
 and 4.4%), spare coverage and its failing cases, the footprint against 1.4,
 four-state after both resets, and 12 of 12 field command runs at 0.80 ns.
+
+Limiting paths before and after
+-------------------------------
+
+Before is the 1.19 GHz release (1.4, whose partitions are those of 1.3),
+after is the 1.25 GHz grade, both from their sign-off timing reports
+(``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - 1.19 GHz
+     - 1.25 GHz
+   * - ``field_search`` setup
+     - +23.3 ps, ``cfg_valid`` to ``u_command.op[1]``
+     - +43.3 ps, ``cfg_valid`` to ``u_command.table_data[31]``
+   * - ``field_search`` hold
+     - +9.1 ps, a staging word into a level 2 SRAM
+     - +7.3 ps, ``u_command.staging_word[3].word_data[15]`` into
+       ``u_level2_bank1.u_ram``
+   * - ``xp_cache`` setup
+     - +72.4 ps, ``lookup_key[9]`` to ``in_key[9]``
+     - +56.1 ps, ``s9_set[3]`` to ``s10_rule[3]``
+   * - ``xp_cache`` hold
+     - +10.2 ps, ``lookup_bank`` to ``in_bank``
+     - +9.7 ps, ``u_valid.pointer[111]`` to ``u_valid.pointer[98]``
+   * - ``acl_classifier`` setup
+     - +39.1 ps, ``rst_n`` to the result registers
+     - +56.8 ps, ``rst_n`` to ``u_result.held_valid``
+   * - ``acl_classifier`` hold
+     - +11.8 ps, a shift step between two proto table leaves
+     - +9.2 ps, ``u_proto_table.classes[369][1]`` to ``classes[369][2]``
+
+The port paths of the partitions are no longer the cache's limit: with
+the least input delay of 15 ps their hold buffers are gone, and
+``lookup_key[9]`` has more slack at 800 ps than the cache's own stage 9 to
+stage 10 compare. The field partition is still limited by ``cfg_valid`` into
+the command registers, now with 20 ps more than at 840 ps. The top is still
+limited by its ``rst_n`` fan-out, with 17.7 ps more.
+
+1.19 against 1.25 GHz
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``field_search`` 1.19 / 1.25
+     - ``xp_cache`` 1.19 / 1.25
+     - ``acl_classifier`` 1.19 / 1.25
+   * - Period
+     - 840 / 800 ps
+     - 840 / 800 ps
+     - 840 / 800 ps
+   * - Setup, func, SS (ps)
+     - +23.3 / +43.3
+     - +72.4 / +56.1
+     - +39.1 / +56.8
+   * - Setup, shift, SS (ps)
+     - +1,270.9 / +1,303.3
+     - +1,320.3 / +1,322.5
+     - +1,913.3 / +1,962.4
+   * - Hold, both modes, FF (ps)
+     - +9.1 / +7.3
+     - +10.2 / +9.7
+     - +11.8 / +9.2
+   * - Hold, both modes, SS (ps)
+     - +27.7 / +17.7
+     - +24.2 / +18.0
+     - +30.9 / +21.7
+   * - Power (mW)
+     - 24.29 / 25.00
+     - 76.44 / 79.25
+     - 199.39 / 206.63
+   * - Leakage (mW)
+     - 0.517 / 0.522
+     - 1.426 / 1.451
+     - 0.674 / 0.716
+   * - IR drop
+     - 0.62% / 0.64%
+     - 0.78% / 0.91%
+     - 1.44% / 1.50%
+   * - SLVT share
+     - 0% / 0.5%
+     - 0% / 0.3%
+     - 0% / 4.4%
+   * - Placed cells
+     - 4,023 / 4,162
+     - 25,026 / 24,718
+     - 22,110 / 23,903
+   * - Spare clusters (R)
+     - 9 (38 um) / 10 (30 um)
+     - 22 (38 um) / 31 (30 um)
+     - 36 (38 um) / 63 (30 um)
+   * - Mutants
+     - 100% / 100%
+     - 96.7% / 96.7%
+     - 90.0% / 90.0%
+
+The 1.19 GHz figures come from the release 1.4 run (the partitions' from
+their 1.3 layouts, signed off again in it). Power rises by 2.9%, 3.7% and
+3.6%, within 0.4% of the plan's estimates (25.0, 79.2 and 205.9 mW). The
+leakage is nearly the same, since the SRAMs hold most of it and the 1.2
+recovery's RVT cells and the grade's SLVT cells are few beside them.
+
+Not done
+--------
+
+* The power recovery after routing that the plan names (SLVT back to LVT
+  and LVT to RVT where slack allows) was not run on the grade. Every power
+  goal is met without it.
+* Hold at FF is 7.3 ps in the field partition, under the 10 ps that the
+  flow's hold repair keeps, since the router and extraction took 2.7 ps from
+  it. Flat timing holds every partition path with it.
+
+Pictures: ``runs/images/acl_classifier_1g25_routed.png`` (the routed top,
+``make GRADE=1g25 route-acl_classifier``) and the threshold maps
+``runs/images/acl_classifier_1g25_vt.png``,
+``runs/images/field_search_1g25_vt.png`` and
+``runs/images/xp_cache_1g25_vt.png`` (``make picture-1g25``).
+
+.. image:: images/acl_classifier_1g25_vt.png
