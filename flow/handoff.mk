@@ -6,11 +6,11 @@
 #
 # Release 1.4, the metal-only change of the top on the 1.3 partitions, is
 # the default, the newest release signed off; it adds the top's register
-# map to the spare-cell maps. HANDOFF_RELEASE=1.3 builds the spare clusters
-# of all three levels, 1.2 the power recovery ECO of all three levels, 1.1
-# the patched top with the 1.0 partitions, and 1.0 the 1.0 set. Each
-# release has its own views, checks and collection folders, so every set
-# can be kept.
+# map to the spare-cell maps. HANDOFF_RELEASE=1.5 builds the 1.25 GHz
+# grade, whose levels are all new, 1.3 the spare clusters of all three
+# levels, 1.2 the power recovery ECO of all three levels, 1.1 the patched
+# top with the 1.0 partitions, and 1.0 the 1.0 set. Each release has its
+# own views, checks and collection folders, so every set can be kept.
 HANDOFF_RELEASE ?= 1.4
 
 # The top's sign-off run and configuration of a release share one name.
@@ -61,6 +61,17 @@ HANDOFF_FLOW_VARIABLES = $(HANDOFF_FLOW_VARIABLES.$(HANDOFF_RELEASE))
 HANDOFF_SPARES = $(HANDOFF_SPARES.$(HANDOFF_RELEASE))
 HANDOFF_REGISTERS = $(HANDOFF_REGISTERS.$(HANDOFF_RELEASE))
 HANDOFF_SPARES_USED = $(HANDOFF_SPARES_USED.$(HANDOFF_RELEASE))
+HANDOFF_SPARES_CLOCKED = $(HANDOFF_SPARES_CLOCKED.$(HANDOFF_RELEASE))
+HANDOFF_SPARE_COVERAGE_ARGS = $(HANDOFF_SPARE_COVERAGE_ARGS.$(HANDOFF_RELEASE))
+HANDOFF_BUDGETS = $(HANDOFF_BUDGETS.$(HANDOFF_RELEASE))
+HANDOFF_VIEWS_TARGET = $(HANDOFF_VIEWS_TARGET.$(HANDOFF_RELEASE))
+
+# Values that differ by level. A release that builds its levels with other
+# flow settings, reads other constraints or keeps its spare plan elsewhere
+# gives them as functions of the level; the others take the defaults.
+handoff_config = $(or $(HANDOFF_CONFIG.$(HANDOFF_RELEASE)),DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk)
+handoff_sdc_name = $(or $(HANDOFF_SDC_NAME.$(HANDOFF_RELEASE)),$(1))
+handoff_sdc_inputs = $(HANDOFF_SDC_INPUTS.$(HANDOFF_RELEASE))
 ifeq ($(HANDOFF_TOP_RUN),)
 ifneq ($(filter handoff% test-handoff%,$(MAKECMDGOALS)),)
 $(error hand-off: no release $(HANDOFF_RELEASE))
@@ -74,7 +85,9 @@ HANDOFF_COLLECT_INPUTS = --release $(HANDOFF_RELEASE) --signoff build/signoff --
 	--partition-builds $(HANDOFF_PARTITION_BUILDS) \
 	--flat $(HANDOFF_FLAT) --flat-log $(HANDOFF_FLAT).log --flat-target "make $(HANDOFF_FLAT_TARGET)" \
 	--views $(HANDOFF_DIR) --view-checks $(HANDOFF_WORK)/checks $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARE_DIR)) \
-	$(if $(HANDOFF_REGISTERS),--registers $(HANDOFF_REGISTER_DIR))
+	$(if $(HANDOFF_REGISTERS),--registers $(HANDOFF_REGISTER_DIR)) \
+	$(foreach budget,$(HANDOFF_BUDGETS),--budgets $(budget)) \
+	$(if $(HANDOFF_VIEWS_TARGET),--partition-views-target "$(HANDOFF_VIEWS_TARGET)")
 HANDOFF_COLLECT = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_collect.py
 
 .PHONY: handoff test-handoff-collect
@@ -90,6 +103,7 @@ test-handoff-collect: handoff-views
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_cases.py --cases 'tests/cases/handoff_collect_*' \
 		--scratch $(HANDOFF_COLLECT_WORK)/cases --define top_signoff=build/signoff/$(HANDOFF_TOP_RUN) \
 		$(foreach level,field_search xp_cache,--define $(level)_signoff=build/signoff/$(level)$(HANDOFF_PARTITION_SUFFIX)) \
+		--define field_search_func_sdc=sdc/$(call handoff_sdc_name,field_search).func.sdc --define views=$(HANDOFF_DIR) \
 		$(if $(HANDOFF_SPARES),--define spares=$(HANDOFF_SPARE_DIR) --define top_def=$(call handoff_spare_def,$(HANDOFF_TOP))) \
 		$(if $(HANDOFF_REGISTERS),--define registers=$(HANDOFF_REGISTER_DIR)) \
 		-- $(HANDOFF_COLLECT_INPUTS)

@@ -33,7 +33,7 @@ handoff_blocks = $(if $(filter $(HANDOFF_TOP),$(1)),$(foreach block,$(HANDOFF_PA
 # a script of scripts/handoff in one session of the router, with the
 # level's flow settings
 handoff_run = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(HANDOFF_WORK)/$(1) \
+	$(call handoff_config,$(1)) WORK_HOME=$(CURDIR)/$(HANDOFF_WORK)/$(1) \
 	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(HANDOFF_THREADS) OPENROAD_EXE=$(PNR_EXE) \
 	RUN_SCRIPT=$(CURDIR)/$(HANDOFF_SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(3) $(HANDOFF_FLOW_VARIABLES) \
 	HANDOFF_BLOCKS='$(call handoff_blocks,$(1))' \
@@ -102,10 +102,16 @@ $(call handoff_view,$(HANDOFF_TOP)).lef: $(call handoff_stamp,$(HANDOFF_TOP)) si
 # The top's timing models leave out set_driving_cell, whose cell the model
 # would count into every arc, and the derates, which the model takes into
 # its checks but not into its clock-to-output arcs. The chip derates the
-# block's arcs as it does any cell's.
-$(HANDOFF_WORK)/$(HANDOFF_TOP)/liberty.sdc: sdc/$(HANDOFF_TOP).sdc
+# block's arcs as it does any cell's. A release whose constraints wrap the
+# top's own gets the wrapper too, reading the stripped copy beside it.
+HANDOFF_TOP_SDC_NAME = $(call handoff_sdc_name,$(HANDOFF_TOP))
+HANDOFF_TOP_WRAPPED = $(filter-out $(HANDOFF_TOP),$(HANDOFF_TOP_SDC_NAME))
+
+$(HANDOFF_WORK)/$(HANDOFF_TOP)/liberty.sdc: sdc/$(HANDOFF_TOP).sdc $(if $(HANDOFF_TOP_WRAPPED),sdc/$(HANDOFF_TOP_SDC_NAME).sdc)
 	@mkdir -p $(@D)
-	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $@
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $(if $(HANDOFF_TOP_WRAPPED),$(@D)/liberty_base.sdc,$@)
+	$(if $(HANDOFF_TOP_WRAPPED),sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' \
+		-e 's/ $(HANDOFF_TOP)\.sdc\]$$/ liberty_base.sdc]/' sdc/$(HANDOFF_TOP_SDC_NAME).sdc > $@)
 
 handoff_top_inputs = $(call handoff_stamp,$(HANDOFF_TOP)) $(HANDOFF_WORK)/$(HANDOFF_TOP)/liberty.sdc \
 	$(addsuffix _$(1).lib,$(HANDOFF_BLOCK_VIEWS)) $(call handoff_scripts,libraries.tcl session.tcl)
@@ -126,7 +132,7 @@ $(call handoff_view,$(HANDOFF_TOP))_%.lib: $(call handoff_top_inputs,%) $(call h
 HANDOFF_SPARE_DIR = $(HANDOFF_WORK)/spares
 handoff_build = $(if $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_TOP_BUILD),$(HANDOFF_PARTITION_BUILDS)/$(1))
 handoff_spare_def = $(call handoff_build,$(1))/final/$(1).def
-handoff_spare_plan = $(call handoff_build,$(1))/eco/plan.json
+handoff_spare_plan = $(or $(HANDOFF_SPARE_PLAN.$(HANDOFF_RELEASE)),$(call handoff_build,$(1))/eco/plan.json)
 handoff_spare_lefs = $(if $(filter $(HANDOFF_TOP),$(1)),$(foreach block,$(HANDOFF_PARTITIONS),\
 	$(call handoff_partition_views,$(block))/$(block).lef) views/$(HANDOFF_SENSOR).lef)
 handoff_spare_inputs = $(call handoff_spare_def,$(1)) $(call handoff_spare_plan,$(1)) $(call handoff_spare_lefs,$(1))
@@ -154,6 +160,9 @@ $(call handoff_spare_digests,$(1)): $(HANDOFF_WORK)/inputs/$(1).spares.stat scri
 endef
 ifneq ($(HANDOFF_SPARES),)
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spare_rules,$(level))))
+ifneq ($(HANDOFF_SPARE_COVERAGE_ARGS),)
+$(foreach level,$(HANDOFF_LEVELS),$(call handoff_spare_digests,$(level))): SPARE_COVERAGE_ARGS = $(HANDOFF_SPARE_COVERAGE_ARGS)
+endif
 endif
 HANDOFF_SPARE_MAPS = $(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_spare_digests,$(level))))
 
@@ -184,12 +193,13 @@ endif
 # stand-alone constraints: the mode's constraints as the routed layout
 # evaluates them, with each port delay counted from the mean arrival
 define handoff_sdc_rules
-$(HANDOFF_DIR)/$(1)/$(1).$(2).%.sdc: sdc/$(1).$(2).sdc sdc/$(1).sdc sdc/partition_budgets.tcl \
+$(HANDOFF_DIR)/$(1)/$(1).$(2).%.sdc: sdc/$(call handoff_sdc_name,$(1)).$(2).sdc sdc/$(call handoff_sdc_name,$(1)).sdc \
+		$(call handoff_sdc_inputs,$(1)) sdc/partition_budgets.tcl \
 		$(call handoff_stamp,$(1)) $(if $(call handoff_blocks,$(1)),$(addsuffix _%.lib,$(HANDOFF_BLOCK_VIEWS))) \
 		$(call handoff_scripts,libraries.tcl standalone_sdc.tcl standalone_sdc.py)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	$$(call handoff_run,$(1),standalone_sdc,handoff_sdc_$(2)_$$*) HANDOFF_CORNER=$$* \
-		HANDOFF_SDC=$(CURDIR)/sdc/$(1).$(2).sdc \
+		HANDOFF_SDC=$(CURDIR)/sdc/$(call handoff_sdc_name,$(1)).$(2).sdc \
 		HANDOFF_RAW_SDC=$(CURDIR)/$(HANDOFF_WORK)/$(1)/$(1).$(2).$$*.raw.sdc \
 		HANDOFF_MEANS=$(CURDIR)/$(HANDOFF_WORK)/$(1)/$(1).$(2).$$*.means \
 		> $(HANDOFF_WORK)/$(1)/sdc_$(2)_$$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2)_$$*.log; exit 1; }
@@ -197,7 +207,8 @@ $(HANDOFF_DIR)/$(1)/$(1).$(2).%.sdc: sdc/$(1).$(2).sdc sdc/$(1).sdc sdc/partitio
 		--raw $(HANDOFF_WORK)/$(1)/$(1).$(2).$$*.raw.sdc --means $(HANDOFF_WORK)/$(1)/$(1).$(2).$$*.means --out $$@
 
 # read-back: the file alone on the final netlist and the views of its corner,
-# where only the idle spare registers of the level's map may lack a clock
+# where only the idle spare registers of the level's map may lack a clock,
+# and none may where the release clocks every spare register
 $(HANDOFF_WORK)/checks/$(1).$(2).%.sdc.log: $(HANDOFF_DIR)/$(1)/$(1).$(2).%.sdc \
 		$(call handoff_scripts,libraries.tcl check_sdc.tcl check_sdc.py) \
 		$(if $(HANDOFF_SPARES),$(call handoff_spare_digests,$(1)))
@@ -205,7 +216,8 @@ $(HANDOFF_WORK)/checks/$(1).$(2).%.sdc.log: $(HANDOFF_DIR)/$(1)/$(1).$(2).%.sdc 
 	@$$(call handoff_run,$(1),check_sdc,handoff_check_$(2)_$$*) HANDOFF_CORNER=$$* \
 		HANDOFF_CHECK_SDC=$(CURDIR)/$$< > $$@.session 2>&1; \
 	$(PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --sdc $$< --log $$@.session --status $$$$? \
-		$(if $(HANDOFF_SPARES),--spares $(call handoff_spare_map,$(1))) > $$@.new; status=$$$$?; \
+		$(if $(HANDOFF_SPARES),--spares $(call handoff_spare_map,$(1))) $(if $(HANDOFF_SPARES_CLOCKED),--clocked-spares) \
+		> $$@.new; status=$$$$?; \
 		cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
@@ -330,6 +342,31 @@ define handoff_spare_used_case
 	@echo "spare_in_use: reported, $$(grep -c "^FAULT" $(HANDOFF_TEST)/spare_in_use.log) FAULT lines"
 endef
 
+# Where every spare register is on the clock tree, the constraint
+# read-back of field_search's func ss session again, with the first spare
+# register planted as unclocked in a copy of the session and the second
+# tied low in a copy of the map. Both must be reported.
+define handoff_spare_clocked_case
+	@awk '{ print } /^CHECK check_setup$$/ { print "Warning: There are 1 unclocked register/latch pins."; \
+		print "  spare_00_flop_0/CLK"; planted = 1 } END { exit !planted }' $(HANDOFF_SPARE_SESSION).session \
+		> $(HANDOFF_TEST)/spare_clocked.session || \
+		{ echo "spare_clocked: no check_setup in $(HANDOFF_SPARE_SESSION).session"; exit 1; }
+	@sed 's/^\(spare_01_flop_0\t.*\tCLK=\)clknet_[^ ]*\( .*\tavailable\)$$/\1spare_01_low\2/' \
+		$(call handoff_spare_map,field_search) > $(HANDOFF_TEST)/spare_clocked.tsv
+	@awk -F'\t' '$$1 == "spare_01_flop_0" && $$7 ~ /^CLK=spare_01_low / && $$8 == "available" { found = 1 } \
+		END { exit !found }' $(HANDOFF_TEST)/spare_clocked.tsv || \
+		{ echo "spare_clocked: spare_01_flop_0 is no available register on a clock net in the map"; exit 1; }
+	@if $(PYTHON) $(HANDOFF_SCRIPTS)/check_sdc.py --sdc $(HANDOFF_TEST_SDC) --log $(HANDOFF_TEST)/spare_clocked.session \
+		--spares $(HANDOFF_TEST)/spare_clocked.tsv --clocked-spares > $(HANDOFF_TEST)/spare_clocked.log 2>&1; then \
+		cat $(HANDOFF_TEST)/spare_clocked.log; echo "spare_clocked: the check passed an unclocked and a tied spare register"; exit 1; fi
+	@for pattern in "spare_00_flop_0/CLK has no clock, where the spare map puts it on clknet_" \
+		"spare_01_flop_0/CLK is tied low, where every spare register must be on the clock tree"; do \
+		grep -q "^FAULT .*$$pattern" $(HANDOFF_TEST)/spare_clocked.log || \
+			{ cat $(HANDOFF_TEST)/spare_clocked.log; echo "spare_clocked: not reported: $$pattern"; exit 1; }; \
+	done
+	@echo "spare_clocked: reported, $$(grep -c "^FAULT" $(HANDOFF_TEST)/spare_clocked.log) FAULT lines"
+endef
+
 # the register map's generator on a specification whose tables disagree
 # with the release's RTL
 handoff_register_case = $(PYTHON) $(HANDOFF_SCRIPTS)/register_map.py --doc tests/cases/handoff_registers_mismatch/interface.rst \
@@ -363,6 +400,6 @@ test-handoff-checks: $(HANDOFF_TEST_SDC) $(call handoff_view,$(HANDOFF_TOP)).lef
 	$(call handoff_expect,handoff_liberty_arc,$(PYTHON) $(HANDOFF_SCRIPTS)/compare_ports.py \
 		--liberty $(HANDOFF_TEST)/handoff_liberty_arc.lib --timing $(HANDOFF_WORK)/$(HANDOFF_TOP)/ports_ss.txt \
 		--limit $(HANDOFF_ARC_LIMIT) --load $(HANDOFF_PORT_LOAD))
-	$(if $(HANDOFF_SPARES),$(handoff_spare_clock_case))
+	$(if $(HANDOFF_SPARES),$(if $(HANDOFF_SPARES_CLOCKED),$(handoff_spare_clocked_case),$(handoff_spare_clock_case)))
 	$(if $(HANDOFF_SPARES_USED),$(handoff_spare_used_case))
 	$(if $(HANDOFF_REGISTERS),$(call handoff_expect,handoff_registers_mismatch,$(handoff_register_case)))

@@ -429,12 +429,32 @@ def power(collection, level, report, run_dir, made_by):
 
 # constraints and views of the hand-off views step
 
-def handoff_views(collection, level, views_dir, checks_dir, build):
+CLOCK = re.compile(r"^create_clock -name (\S+) -period ([\d.]+) ", re.M)
+
+
+def clock_periods(source, copy, figures):
+    """Functional constraints must time each clock at the period of the sign-off run."""
+    periods = {name: float(value) for name, value in CLOCK.findall(open(copy, errors="replace").read())}
+    for key, value in sorted(figures.items()):
+        match = re.fullmatch(r"period_(\w+)_ns", key)
+        if not match or not isinstance(value, (int, float)):
+            continue
+        clock = match.group(1)
+        if clock not in periods:
+            fault(f"{source}: no clock {clock}, which the sign-off run timed")
+        elif abs(periods[clock] - value * 1000) > 0.05:
+            fault(f"{source}: {clock} is not at the {value * 1000:.1f} ps of the sign-off run")
+
+
+def handoff_views(collection, level, views_dir, checks_dir, build, report):
     made_by = "make handoff-views"
     for mode in MODES:
         for corner in LIBRARY_CORNERS:
             name = f"{level}.{mode}.{corner}.sdc"
-            collection.copy(f"{views_dir}/{level}/{name}", f"{level}/constraints/{name}", made_by)
+            source = f"{views_dir}/{level}/{name}"
+            target = collection.copy(source, f"{level}/constraints/{name}", made_by)
+            if target is not None and mode == "func":
+                clock_periods(source, target, report["figures"])
             collection.copy(f"{checks_dir}/{name}.log", f"checks/{name}.log", made_by)
     views = [f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in LIBRARY_CORNERS]
     for name in views:
@@ -651,6 +671,10 @@ def main():
     parser.add_argument("--view-checks", default="build/handoff_checks/checks")
     parser.add_argument("--spares", help="the folder of each level's spare-cell map, from a release with spares")
     parser.add_argument("--registers", help="the folder of the top's register map, from a release that has one")
+    parser.add_argument("--budgets", action="append",
+                        help="a partition budget file to hand off, once for each; default: " + BUDGETS)
+    parser.add_argument("--partition-views-target",
+                        help="what wrote a partition's views, with {level} for its name; default: by the run's name")
     parser.add_argument("--staging", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--target", default="make handoff")
@@ -676,8 +700,8 @@ def main():
     run_dirs = {level: f"{args.signoff}/{names[level]}" for level in LEVELS}
     builds = {level: f"{args.partition_builds}/{level}" for level in PARTITIONS}
     builds[TOP] = args.top_build or f"build/{args.top_run}"
-    # a patched top's run reads the bench from the copy under its build
-    bench = BENCH + (f"{builds[TOP]}/src/tb/", "build/acl_classifier_eco1/src/tb/")
+    # a patched top's run, and each run of the 1.25 GHz grade, reads the bench from a patched copy
+    bench = BENCH + (f"{builds[TOP]}/src/tb/", "build/acl_classifier_eco1/src/tb/", "build/acl_classifier_eco4/src/tb/")
     reports = {level: read_report(collection, level, run_dirs[level]) for level in LEVELS}
     runs = {}
     notes = []
@@ -715,9 +739,11 @@ def main():
             top_start = reports[TOP].get("start") if reports.get(TOP) else None
             for name in [f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in LIBRARY_CORNERS]:
                 made_by = f"make views-{level}" if names[level] == level else f"make route-{names[level]}"
+                if args.partition_views_target:
+                    made_by = args.partition_views_target.format(level=level)
                 collection.copy(f"{build}/views/{name}", f"{level}/{name}", made_by)
                 not_after(collection, f"{build}/views/{name}", top_start, TOP)
-        handoff_views(collection, level, args.views, args.view_checks, build)
+        handoff_views(collection, level, args.views, args.view_checks, build, report)
 
         # parasitics at each extraction corner
         for corner in SPEF_CORNERS:
@@ -776,7 +802,7 @@ def main():
 
     # sensor views and the budgets
     committed = [(f"views/{name}", f"{SENSOR}/{name}") for name in SENSOR_FILES]
-    committed.append((BUDGETS, os.path.basename(BUDGETS)))
+    committed += [(path, os.path.basename(path)) for path in args.budgets or [BUDGETS]]
     for path, destination in committed:
         state = git(args.repository, "status", "--porcelain", "--", path)
         made_by = f"repository at {revision[:12] if revision else '?'}"

@@ -78,3 +78,25 @@ test-spare-coverage-1g25:
 			{ cat build/checks/spare_layout/$${level}_1g25/unclocked.log; echo "the clocked spare registers were not reported"; exit 1; }; \
 	done
 	@echo "spare coverage: each level of the grade fails without one cluster and without its clocked spares allowed"
+
+# Hand-off of release 1.5: the grade's three levels, each with its flow
+# settings, constraints and spare plan of the grade. Every spare register
+# is on the clock tree, so the constraint read-backs allow no unclocked pin.
+HANDOFF_TOP_RUN.1.5 = acl_classifier_1g25
+HANDOFF_TOP_BUILD.1.5 = build/1g25/acl_classifier
+HANDOFF_TOP_RESULTS.1.5 = build/1g25/acl_classifier/results/asap7/acl_classifier/base
+HANDOFF_FLAT.1.5 = build/flat_1g25
+HANDOFF_FLAT_TARGET.1.5 = flat-timing-1g25
+HANDOFF_PARTITION_SUFFIX.1.5 = _1g25
+HANDOFF_PARTITION_BUILDS.1.5 = build/1g25
+HANDOFF_VIEWS_TARGET.1.5 = make GRADE=1g25 views-{level}
+HANDOFF_CONFIG.1.5 = DESIGN_CONFIG=$(CURDIR)/flow/grades/1g25.mk GRADE_LEVEL=$(1)
+HANDOFF_FLOW_VARIABLES.1.5 = PARTITION_VIEWS=$(CURDIR)/build/1g25
+HANDOFF_SDC_NAME.1.5 = $(1)_1g25
+HANDOFF_SDC_INPUTS.1.5 = sdc/$(1).sdc sdc/partition_budgets_1g25.tcl
+HANDOFF_BUDGETS.1.5 = sdc/partition_budgets.tcl sdc/partition_budgets_1g25.tcl
+HANDOFF_SPARES.1.5 = yes
+HANDOFF_SPARES_CLOCKED.1.5 = yes
+HANDOFF_SPARE_PLAN.1.5 = build/1g25/$(1)/reports/asap7/$(1)/base/spare_plan.json
+HANDOFF_SPARE_COVERAGE_ARGS.1.5 = --clock-pin CLK
+HANDOFF_REGISTERS.1.5 = $(ECO4_SOURCES)/rtl

@@ -9,12 +9,13 @@ OUTSIDE = re.compile(r"(^|\[|;)\s*(source|read_\w+|open|exec|glob|file|load|pack
 
 
 def spare_registers(path):
-    """Clock pins of the map's spare registers: idle ones on their cluster's tie low, and those in use."""
+    """Clock pins of the map's spare registers: idle ones on their cluster's tie low, those in use, and idle
+    ones on a clock net."""
     with open(path, newline="") as stream:
         rows = list(csv.DictReader(stream, delimiter="\t", quoting=csv.QUOTE_NONE))
     if not rows or not {"instance", "cluster", "pins", "state"} <= set(rows[0]):
         raise ValueError(f"{path} is no spare-cell map")
-    idle, used = set(), {}
+    idle, used, clocked = set(), {}, {}
     for row in rows:
         tied = dict(pin.split("=", 1) for pin in row["pins"].split() if "=" in pin)
         if "CLK" not in tied:
@@ -23,7 +24,9 @@ def spare_registers(path):
             idle.add(f"{row['instance']}/CLK")
         elif row["state"] == "in use":
             used[f"{row['instance']}/CLK"] = tied["CLK"]
-    return idle, used
+        elif row["state"] == "available":
+            clocked[f"{row['instance']}/CLK"] = tied["CLK"]
+    return idle, used, clocked
 
 
 def main():
@@ -32,10 +35,20 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--status", type=int, default=0)
     parser.add_argument("--spares", help="the level's spare-cell map, whose idle registers have no clock")
+    parser.add_argument("--clocked-spares", action="store_true",
+                        help="every spare register of the map is on the clock tree, so none may lack a clock")
     args = parser.parse_args()
-    idle, used = spare_registers(args.spares) if args.spares else (set(), {})
+    if args.clocked_spares and not args.spares:
+        parser.error("--clocked-spares needs --spares")
+    idle, used, clocked = spare_registers(args.spares) if args.spares else (set(), {}, {})
 
     faults = []
+    if args.clocked_spares:
+        faults += [f"spare map: {pin} is tied low, where every spare register must be on the clock tree"
+                   for pin in sorted(idle)]
+        idle = set()
+        if not clocked:
+            faults.append(f"spare map: {args.spares} lists no spare register on a clock net")
     lines = open(args.sdc).read().splitlines()
     for number, line in enumerate(lines, 1):
         if line.lstrip().startswith("#"):
@@ -63,12 +76,14 @@ def main():
             pin = line.strip()
             if pin in idle:
                 unclocked["idle"] += 1
+            elif args.clocked_spares and pin in clocked:
+                faults.append(f"check_setup: {pin} has no clock, where the spare map puts it on {clocked[pin]}")
             else:
                 faults.append(f"check_setup: {pin} has no clock and is no idle spare register")
             continue
         unclocked = None
         count = re.match(r"Warning: There are (\d+) unclocked register/latch pins\.$", line)
-        if section == "check_setup" and count and idle:
+        if section == "check_setup" and count and (idle or args.clocked_spares):
             unclocked = {"count": int(count.group(1)), "idle": 0}
             unclocked_lists.append(unclocked)
             continue
@@ -95,6 +110,9 @@ def main():
     for pin, net in sorted(used.items()):
         if "check_setup" in seen and not any(pin in fault for fault in faults):
             print(f"note: spare register pin {pin} is in use and clocked, on {net}")
+    if args.clocked_spares and clocked and "check_setup" in seen and not unclocked_lists:
+        print(f"note: no unclocked register pins, and the map's {len(clocked)} idle spare registers are each "
+              f"on a clock net")
     if "end" not in seen:
         faults.append(f"the session ended early (status {args.status})")
 
