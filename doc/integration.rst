@@ -615,9 +615,13 @@ Hand-off
 
 ``make handoff`` collects the hand-off of each level (``field_search``,
 ``xp_cache`` and ``acl_classifier``) in ``build/handoff/<release>/<level>/``,
-from that level's build and its sign-off run. The default is release 1.4,
-the patched top on the 1.3 partitions, the newest release signed off.
-``HANDOFF_RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` builds an earlier set. The chip needs the
+from that level's build and its sign-off run. The default is release 1.5,
+the 1.25 GHz grade (156 files), the newest release signed off.
+``HANDOFF_RELEASE=1.4`` builds the 1.19 GHz set of the patched top on the
+1.3 partitions (155 files), and ``1.3``, ``1.2``, ``1.1`` or ``1.0`` an
+earlier set. The 1.5 set also holds ``partition_budgets_1g25.tcl``, the
+grade's least input delay of 15 ps at the partitions, and in it no register
+of any level, spare registers included, may lack a clock. The chip needs the
 top's set and the sensor views. The partitions' sets are needed to rebuild the
 top or to time it flat.
 

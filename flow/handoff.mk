@@ -4,14 +4,14 @@
 # input is missing, has changed since its sign-off run, or any verdict is
 # not PASS.
 #
-# Release 1.4, the metal-only change of the top on the 1.3 partitions, is
-# the default, the newest release signed off; it adds the top's register
-# map to the spare-cell maps. HANDOFF_RELEASE=1.5 builds the 1.25 GHz
-# grade, whose levels are all new, 1.3 the spare clusters of all three
+# Release 1.5, the 1.25 GHz grade, whose levels are all new, is the
+# default, the newest release signed off. HANDOFF_RELEASE=1.4 builds the
+# metal-only change of the top on the 1.3 partitions, which adds the top's
+# register map to the spare-cell maps, 1.3 the spare clusters of all three
 # levels, 1.2 the power recovery ECO of all three levels, 1.1 the patched
 # top with the 1.0 partitions, and 1.0 the 1.0 set. Each release has its
 # own views, checks and collection folders, so every set can be kept.
-HANDOFF_RELEASE ?= 1.4
+HANDOFF_RELEASE ?= 1.5
 
 # The top's sign-off run and configuration of a release share one name.
 # Releases 1.0 and 1.1 share the 1.0 partitions. Those of 1.2 and 1.3 are
