@@ -59,11 +59,14 @@ SIGNOFF_FLAGS ?=
 # A stamp holds the digest of a stage's inputs, and of the settings given
 # on the command line, and is rewritten only when that changes, so a stage
 # reruns on new content and never on a new date.
+#
+# Makes run side by side may judge one stamp at once, so each writes its
+# own new digest and replaces the stamp by a rename.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo "$(filter-out THREADS=% VARIANT=% SIGNOFF_FLAGS=% RELEASE=% GRADE=%,$(MAKEOVERRIDES))" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new || { rm -f $$new; exit 1; }; \
+	echo "$(filter-out THREADS=% VARIANT=% SIGNOFF_FLAGS=% RELEASE=% GRADE=%,$(MAKEOVERRIDES))" >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
 define level_rules
