@@ -616,7 +616,8 @@ Hand-off
 ``make handoff`` collects the hand-off of each level (``field_search``,
 ``xp_cache`` and ``acl_classifier``) in ``build/handoff/<release>/<level>/``,
 from that level's build and its sign-off run. The default is release 1.5,
-the 1.25 GHz grade (156 files), the newest release signed off.
+the 1.25 GHz grade (156 files), whose recorded sign-off runs passed and
+whose release run is still to be made.
 ``HANDOFF_RELEASE=1.4`` builds the 1.19 GHz set of the patched top on the
 1.3 partitions (155 files), and ``1.3``, ``1.2``, ``1.1`` or ``1.0`` an
 earlier set. The 1.5 set also holds ``partition_budgets_1g25.tcl``, the

@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.25 GHz grade of the block: the 1.4 RTL, function,
+register map and 15-cycle latency at 800 ps at SS, 625 M lookups per
+second, implemented again from RTL at every level into the 1.4 outline,
+pins and sensor place (*ACL classifier: design plan*, section The 1.25 GHz
+grade). It builds with ``make GRADE=1g25`` under ``build/1g25`` and signs
+off as ``field_search_1g25``, ``xp_cache_1g25`` and
+``acl_classifier_1g25``. Releases 1.0 to 1.4 remain the 1.19 GHz grade and
+are rebuilt unchanged under it.
+
+Release 1.5 is not released yet. Its recorded sign-off runs passed at all
+three levels, with flat timing at 800 ps and the own checks of 1.5, and
+``make signoff`` and ``make handoff`` default to it. A release run of
+commit 9b7fbdc from a clean clone rebuilt the chain of 1.0 to 1.4 equal to
+its hashes (33 of 33 files), made the 1.5 layouts equal to the recorded
+ones, and signed off both partitions under the release bars, but the top's
+sign-off did not start, because a process left from an earlier stopped run
+wrote into its output folder (run record *Release 1.5: the 1.25 GHz grade*,
+section Release runs). The release run is still to be made again.
+
+The grade's cells are LVT, with SLVT where timing repair asked for it (0.5%,
+0.3% and 4.4% of the cells of the field partition, the cache and the top)
+and RVT in the spare clusters. The partitions keep the 1.19 GHz shares of
+the period across their ports and assume a least input delay of 15 ps, which
+removed the hold buffers on their port paths. Spare clusters are placed
+with the cells, for a reach of 30 um at two loads (10, 31 and 63 clusters),
+each spare register on the clock tree. The power is 25.00, 79.25 and 206.63
+mW, 2.9% to 3.7% above 1.4 and within the goals of the plan.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the recorded sign-off runs of the grade (run record
+*Release 1.5: the 1.25 GHz grade*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+   * - 800 ps at SS, setup and hold at SS and FF in both modes
+     - setup +43.3, +56.1 and +56.8 ps at SS; hold +7.3, +9.7 and +9.2 ps
+       at FF (field, cache, top)
+   * - Flat timing at 800 ps, both modes, budgets unchanged
+     - setup +39.7 ps at SS, hold +2.8 ps at FF; 182 and 328 port delays
+       against 560 ps
+   * - 625 M lookups per second, at most 18 cycles
+     - 625.0 M lookups/s, 15 cycles
+   * - Same outline, pins and sensor place as 1.4
+     - die, 321 pins and six fixed instances equal (``make
+       check-outline-1g25``)
+   * - SLVT within 25% of each level's cells
+     - 0.5%, 0.3% and 4.4%
+   * - Power goals of the plan
+     - 25.00 mW (at most 25.5), 79.25 mW (80.5), 206.63 mW (209.0)
+   * - IR drop within each level's share
+     - 0.64%, 0.91% and 1.50%
+   * - Spares designed in at placement
+     - every register and row site within 30 um of a cluster at every level
+
+Known weaknesses of 1.5:
+
+* The power recovery after routing that the plan names was not run; the
+  power goals are met without it.
+* The grade's partition constraints give ``scan_en`` and ``test_mode`` a
+  least input delay of 15 ps above their greatest of 0, which the timer
+  swaps (STA-3438). Both are held constant in both modes, and the swap only
+  adds 15 ps of setup pessimism on them.
+* The sensor runs at 78.125 MHz, 5% above its specification; its owners
+  must confirm it (*Integration notes*, section Speed grades).
+* Hold at FF in the field partition is 7.3 ps, against the flow's repair
+  margin of 10 ps.
+
 Release 1.4
 -----------
 

@@ -331,6 +331,48 @@ their 1.3 layouts, signed off again in it). Power rises by 2.9%, 3.7% and
 leakage is nearly the same, since the SRAMs hold most of it and the 1.2
 recovery's RVT cells and the grade's SLVT cells are few beside them.
 
+Release runs
+------------
+
+Two runs of ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` were made,
+each in a fresh clone under ``/work`` with an empty ``build/``. Neither
+passed, so release 1.5 has not been released.
+
+The first, of commit 3350c1e from 23:56:47, rebuilt the chain of 1.0 to 1.4
+and found every layout equal to its release's hashes, then laid out the
+grade. Its two partition sign-off makes, run side by side, judged the stamp
+of the shared source copy at once; one moved the other's half-written
+digest, both made the copy again, and the field partition's sign-off stopped:
+
+.. code-block:: text
+
+   mv: cannot stat 'build/acl_classifier_eco4/stamps/sources.sum.new': No such file or directory
+   cp: cannot create directory 'build/acl_classifier_eco4/src/rtl': File exists
+   make[1]: *** [flow/grades/release_1g25.mk:14: signoff-field_search_1g25] Error 2
+
+It was stopped during the top's sign-off. Commit 9b7fbdc has each make
+write its own digest and rename it over the stamp.
+
+The second, of commit 9b7fbdc from 00:40:35 to 01:19:10, made the source
+copy once. It found the layouts of 1.0 to 1.4 equal to their hashes (33 of
+33 files), and its 1.5 layouts equal to those of the recorded runs (the
+three DEFs have the same digests). Both partitions gave SIGNOFF PASS under
+the release bars, with the recorded figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS field_search_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xp_cache_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF ERROR: /var/cache/release15_build/signoff/acl_classifier_1g25 holds files that signoff did not write; give another --out
+
+The top's sign-off did not start. The stopped first run had left its top
+sign-off process running, and that process wrote its tracebacks into the
+second run's output folder, which lay at the same path. Flat timing then
+failed for want of the top's sign-off netlist, and the own checks of 1.5
+passed in the same run (scan 8 of 8 chains, targets, spare coverage and its
+failing cases, footprint, four-state, field commands 12 of 12). The release
+run must be made again, in a clone at a path of its own.
+
 Not done
 --------
 

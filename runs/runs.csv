@@ -82,3 +82,6 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-24,field_search_1g25,sign-off,43.3,0.0,7.3,0,0,661.5,make signoff --record at 3a17a8a: SIGNOFF PASS; power 25.00 mW; IR 0.64%; mutants 100% (runs/grade_1g25.rst)
 2026-12-24,xp_cache_1g25,sign-off,56.1,0.0,9.7,0,0,3896.8,make signoff --record at 2031557: SIGNOFF PASS; power 79.25 mW; IR 0.91%; mutants 96.7%
 2026-12-24,acl_classifier_1g25,sign-off,56.8,0.0,9.2,0,0,3759.5,make signoff --record at 2031557: SIGNOFF PASS; power 206.63 mW; IR 1.50%; mutants 90.0%; flat +39.7/+2.8 ps (make flat-timing-1g25)
+2026-12-25,field_search_1g25,sign-off,43.3,0.0,7.3,0,0,661.5,make signoff --release from a clean clone of 9b7fbdc (release 1.5 candidate): SIGNOFF PASS; layouts equal to the recorded run's; chain hashes 33/33 (runs/grade_1g25.rst)
+2026-12-25,xp_cache_1g25,sign-off,56.1,0.0,9.7,0,0,3896.8,make signoff --release from a clean clone of 9b7fbdc: SIGNOFF PASS
+2026-12-25,acl_classifier_1g25,sign-off,,,,,,,make signoff --release from a clean clone of 9b7fbdc: not started (SIGNOFF ERROR: the output folder held files of a process left from a stopped earlier run); flat timing failed for want of its netlist; own checks of 1.5 passed; release run to be made again

@@ -1,9 +1,10 @@
 # ACL classifier
 
 A cross-producting ACL packet classifier for the gateway chip, in ASAP7 at
-1.19 GHz (840 ps at the slow corner). It classifies one IPv4 5-tuple every two
-cycles, 595 M lookups per second, and returns the first matching rule and its
-action 15 cycles after the header arrives. Four field searches map addresses
+1.19 GHz (840 ps at the slow corner) and, as a second speed grade, 1.25 GHz
+(800 ps). It classifies one IPv4 5-tuple every two cycles, 595 or 625 M
+lookups per second, and returns the first matching rule and its action 15
+cycles after the header arrives. Four field searches map addresses
 and ports to equivalence classes, an 11-way cross-product cache maps the
 classes to a rule, and a fallback engine scans the 256-rule table on a miss.
 The droop and temperature sensor is integrated as a black box.
@@ -12,41 +13,33 @@ The droop and temperature sensor is integrated as a black box.
 
 ## Status
 
-**Release 1.4 is signed off.** It is commit 7e8bf26. Its release run, `make
-signoff THREADS=4 SIGNOFF_FLAGS=--release` in a clean clone, took 1 h 26 min
-and gave SIGNOFF PASS at `field_search_eco3`, `xp_cache_eco3` and
-`acl_classifier_eco4` under the release bars. The flat timing of the three
-levels and the own checks of 1.4 passed in the same run, and every layout of
-1.0 to 1.3 that it rebuilt matched its release's hashes (30 of 30 files).
-`make handoff` then built and read back the hand-off of 155 files (run record
-*Release 1.4: metal-only change of the register map*, sections Release run
-and Hand-off). The pending list, `signoff/pending`, is empty.
+**Release 1.4 is signed off; release 1.5 is not yet released.** Release
+1.5 is the 1.25 GHz grade (800 ps at SS, 625 M lookups per second) of the
+1.4 RTL, register map and latency, implemented again from RTL at every
+level into the 1.4 outline, pins and sensor place. Its recorded sign-off
+runs gave SIGNOFF PASS at `field_search_1g25`, `xp_cache_1g25` and
+`acl_classifier_1g25`, with flat timing at 800 ps and the own checks of
+1.5, and `make handoff` built and read back its 156 files in the work tree.
+A release run of commit 9b7fbdc from a clean clone signed off both
+partitions under the release bars and matched every earlier layout to its
+hashes, but the top's sign-off did not start, so the release run is still
+to be made (run record *Release 1.5: the 1.25 GHz grade*, section Release
+runs). The pending list, `signoff/pending`, is empty.
 
-Release 1.4 changes the top's register map in metal alone, with 16 of the
-spare cells of 1.3 and 38 nets (*Metal-only change of release 1.4*). `ID`
-reads 0xAC1C0002, and `STATUS` gains `droop_alarm`, `temp_alarm` and the
-read-clear `alarm_seen`. No cell changes, every slack stays within 1 ps of
-1.3, and the power rises by 2.2 uW.
-
-`make signoff` builds every level of 1.0 from the RTL to GDS and makes the
-ECOs of 1.1 to 1.4 on it, then checks the layouts of the earlier releases
-against their hashes in `runs/layouts/`. It then runs the sign-off command on
-the three configurations of the newest release, with their flat timing and
-the own checks. `make signoff RELEASE=1.3` (or 1.2, 1.1, 1.0) builds the
-chain up to that release and signs off its set instead, and
-`SIGNOFF_FLAGS=--release` applies the release bars. After `make signoff`,
-`make handoff` collects the signed-off views and reports of 1.4 in
-`build/handoff/1.4/` and reads each back. It fails when an input is missing,
-has changed since its sign-off run, or has a verdict other than PASS.
-`make handoff HANDOFF_RELEASE=1.3` (or 1.2, 1.1, 1.0) hands off an earlier
-release.
-
-The 1.25 GHz grade (800 ps at SS, 625 M lookups per second) is being
-implemented from the RTL of 1.4 as release 1.5, and has no figures yet
-(*ACL classifier: design plan*, section The 1.25 GHz grade). Its limits
-stand in `signoff/acl_classifier_1g25.limits.toml` and the two partitions'
-files beside it. Releases 1.0 to 1.3, their runs, figures and known
-weaknesses are described in *Releases*.
+Release 1.4, the 1.19 GHz grade, is commit 7e8bf26, and
+either grade fits the same place in the chip (*Integration notes*, section
+Speed grades). `make signoff` builds every level of 1.0 from the RTL to GDS,
+makes the ECOs of 1.1 to 1.4 on it and checks those layouts against their
+hashes in `runs/layouts/`, then builds the 1.25 GHz grade
+(`make GRADE=1g25 ...`, under `build/1g25`) and runs the sign-off command on
+its three configurations, with flat timing at 800 ps and the own checks of
+1.5. `make signoff RELEASE=1.4` (or 1.3, 1.2, 1.1, 1.0) signs off an
+earlier set instead, and `SIGNOFF_FLAGS=--release` applies the release bars.
+After `make signoff`, `make handoff` collects the signed-off views and
+reports of 1.5 in `build/handoff/1.5/` and reads each back, and
+`make handoff HANDOFF_RELEASE=1.4` (or earlier) hands off an earlier
+release. Releases 1.0 to 1.4, their runs, figures and known weaknesses are
+described in *Releases*.
 
 ## Targets and results
 
@@ -54,25 +47,28 @@ Each figure of the 1.19 GHz grade comes from the run named beside it. The
 release 1.4 run is that of commit 7e8bf26, whose figures equal those of the
 recorded run of `acl_classifier_eco4`, and its partitions are the layouts of
 1.3, signed off again in that run. The release 1.1 run is that of commit
-79770ca, and the release 1.0 run that of commit eed43c5. The sign-off
-figures stand in `runs/signoff.csv` and `runs/runs.csv`.
+79770ca, and the release 1.0 run that of commit eed43c5. The 1.25 GHz
+figures come from the recorded sign-off runs of the grade and its own checks
+(run record *Release 1.5: the 1.25 GHz grade*); the release run of 1.5
+repeated the partitions' figures and has not yet signed off the top. The sign-off figures stand in `runs/signoff.csv` and
+`runs/runs.csv`.
 
 | Target (specification) | 1.19 GHz (840 ps) | 1.25 GHz (800 ps) | Run of the 1.19 GHz figure |
 |---|---|---|---|
-| Setup at SS, 25 ps uncertainty | +39.1 ps (top, func), +23.3 ps (field_search), +72.4 ps (xp_cache) | not yet measured | each level's sign-off, release 1.4 run |
-| Hold at FF, 8 ps uncertainty | +11.8 ps (top), +9.1 ps (field_search), +10.2 ps (xp_cache) | not yet measured | each level's sign-off, release 1.4 run |
-| Flat timing across the levels, both modes, partition budgets unchanged | setup +30.8 ps at SS, hold +11.7 ps at FF, budgets as planned | not yet measured | `make flat-timing-eco4`, release 1.4 run |
-| One lookup every two cycles (595 M/s at 1.19 GHz, 625 M/s at 1.25 GHz) | 595.2 M lookups/s | not yet measured | bench `test=workload`, release 1.4 run |
-| At most 18 cycles from header to result | 15 cycles | not yet measured | bench, every result checked, release 1.4 run |
-| IR drop within 3% on VDD and VSS, 2% on the sensor rail | 1.44% on VDD at the top (bumps as sources), 0.62% and 0.78% in the partitions | not yet measured | each level's sign-off, release 1.4 run |
-| SLVT at most 25% of cells | 0% at every level | not yet measured | own target check, release 1.0 run |
-| About 110,000 placed cells | 63,200 over all levels (top 23,064, cache 24,656, four field instances of 3,870) | not yet measured | each level's sign-off, release 1.1 run |
-| Outline about 2:1, long side west to east | 412.128 x 235.44 um (1.75:1), within the locked 97,040 um2 | not yet measured | top floorplan, `die_area_um2` goal, release 1.4 run |
-| Starting utilization 54% field, 52% cache | 53.9% and 51.9% at the floorplan | not yet measured | own target check, release 1.0 run |
-| DRC and LVS | 0 violations, LVS pass at every level | not yet measured | each level's sign-off, release 1.4 run |
-| Mutants, release bars (the top's bench) | top 90.0% (27 of 30 and 18 of 20), field_search 90.0%, xp_cache 96.7%, and 30 of 30 by the field partition's own bench outside the release bars | not yet measured | sign-off mutant step, release 1.4 run (top) and release 1.0 run (partitions) |
-| Review findings R1, R2, R6, R7, R8, cases S1 and S4 | each planted fault fails its named bench run | not yet measured | sign-off faults step, release 1.0 run |
-| No field command in the second cycle after reset | never sent in 12 of 12 bench runs on the 1.4 RTL, and a fault that sends one fails `test=resets` | not yet measured | `make check-field-commands`, release 1.4 run |
+| Setup at SS, 25 ps uncertainty | +39.1 ps (top, func), +23.3 ps (field_search), +72.4 ps (xp_cache) | +56.8 ps (top, func), +43.3 ps (field_search), +56.1 ps (xp_cache) | each level's sign-off, release 1.4 run |
+| Hold at FF, 8 ps uncertainty | +11.8 ps (top), +9.1 ps (field_search), +10.2 ps (xp_cache) | +9.2 ps (top), +7.3 ps (field_search), +9.7 ps (xp_cache) | each level's sign-off, release 1.4 run |
+| Flat timing across the levels, both modes, partition budgets unchanged | setup +30.8 ps at SS, hold +11.7 ps at FF, budgets as planned | setup +39.7 ps at SS, hold +2.8 ps at FF, budgets as planned (`make flat-timing-1g25`) | `make flat-timing-eco4`, release 1.4 run |
+| One lookup every two cycles (595 M/s at 1.19 GHz, 625 M/s at 1.25 GHz) | 595.2 M lookups/s | 625.0 M lookups/s | bench `test=workload`, release 1.4 run |
+| At most 18 cycles from header to result | 15 cycles | 15 cycles | bench, every result checked, release 1.4 run |
+| IR drop within 3% on VDD and VSS, 2% on the sensor rail | 1.44% on VDD at the top (bumps as sources), 0.62% and 0.78% in the partitions | 1.50% on VDD at the top, 0.64% and 0.91% in the partitions | each level's sign-off, release 1.4 run |
+| SLVT at most 25% of cells | 0% at every level | 0.5% (field_search), 0.3% (xp_cache), 4.4% (top) | own target check, release 1.0 run |
+| About 110,000 placed cells | 63,200 over all levels (top 23,064, cache 24,656, four field instances of 3,870) | top 23,903, cache 24,718, four field instances of 4,162, spares included | each level's sign-off, release 1.1 run |
+| Outline about 2:1, long side west to east | 412.128 x 235.44 um (1.75:1), within the locked 97,040 um2 | the same outline, pins and sensor place as 1.4 (`make check-outline-1g25`) | top floorplan, `die_area_um2` goal, release 1.4 run |
+| Starting utilization 54% field, 52% cache | 53.9% and 51.9% at the floorplan | 53.9% and 51.8% at the floorplan, in the 1.19 GHz outlines | own target check, release 1.0 run |
+| DRC and LVS | 0 violations, LVS pass at every level | 0 violations, LVS pass at every level | each level's sign-off, release 1.4 run |
+| Mutants, release bars (the top's bench) | top 90.0% (27 of 30 and 18 of 20), field_search 90.0%, xp_cache 96.7%, and 30 of 30 by the field partition's own bench outside the release bars | top 90.0%, field_search 100%, xp_cache 96.7% | sign-off mutant step, release 1.4 run (top) and release 1.0 run (partitions) |
+| Review findings R1, R2, R6, R7, R8, cases S1 and S4 | each planted fault fails its named bench run | each planted fault fails its named bench run (top, 12 of 12 faults) | sign-off faults step, release 1.0 run |
+| No field command in the second cycle after reset | never sent in 12 of 12 bench runs on the 1.4 RTL, and a fault that sends one fails `test=resets` | never sent in 12 of 12 bench runs at 0.80 ns | `make check-field-commands`, release 1.4 run |
 
 The block places fewer cells than the specification's estimate, because the
 field partition keeps its search state in its memories, and it holds 30 SRAM
@@ -88,20 +84,22 @@ The test command is `make ci`, which CI runs on every landing. It runs the
 reference model's tests, the own checks and the flat timing step on their bad
 inputs, the four-state reset check and the field command check, the sign-off
 command's lock, design, bench, coverage and mutant checks at every level, the
-bench of release 1.4, the main partition through global placement with its
-equivalence proof, and the sign-off command's early constraint checks at
-every level. The 1.2 and 1.3 configurations have the RTL and testbench of
-levels that these runs cover, so CI runs only their lock and design checks.
+benches of release 1.4 and of the 1.25 GHz grade (at 0.80 ns) with the lock
+and design checks of the grade's three configurations, the main partition
+through global placement with its equivalence proof, and the sign-off
+command's early constraint checks at every level. The 1.2 and 1.3
+configurations have the RTL and testbench of levels that these runs cover,
+so CI runs only their lock and design checks.
 It ends with a line `N passed, N failed`.
 
 | Target | Does |
 |---|---|
-| `make place-LEVEL` | Synthesis through detailed placement of `field_search`, `xp_cache` or `acl_classifier` |
+| `make place-LEVEL` | Synthesis through detailed placement of `field_search`, `xp_cache` or `acl_classifier`; with `GRADE=1g25`, of the 1.25 GHz grade |
 | `make cts-LEVEL`, `make route-LEVEL` | Clock tree, routing and GDS |
 | `make views-LEVEL` | A partition's LEF and Liberty views for the top |
-| `make flat-timing-eco4` | Flat timing of the three levels of 1.4 from their signed-off netlists and parasitics |
+| `make flat-timing-1g25`, `make flat-timing-eco4` | Flat timing of the three levels of 1.5 (or 1.4) from their signed-off netlists and parasitics |
 | `make signoff`, `make handoff` | Sign-off and hand-off of the newest release, as described above |
-| `make check-own` | The own checks of `RELEASE` (1.4 by default) |
+| `make check-own` | The own checks of `RELEASE` (1.5 by default) |
 | `make hold-classes-LEVEL` | Hold buffers of a routed level by the class of path they delay |
 | `make model` | The cache's protocol models (outside CI) |
 
