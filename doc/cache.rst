@@ -2,7 +2,7 @@ Cross-product cache
 ===================
 
 The cache partition ``xp_cache`` maps the 35-bit key of a lookup to a rule and
-an action. It holds ``WAYS`` ways (8 by default, 6 to 12 supported), each a
+an action. It holds ``WAYS`` ways (11 by default, 6 to 12 supported), each a
 256 x 64 SRAM indexed by the set of the key, with the valid bits and a
 round-robin pointer for every set in flops. A 16-entry pending table tracks
 the misses that the fallback engine is scanning. Lookups arrive at most every
@@ -184,9 +184,9 @@ Commits and generation
 A commit takes effect when ``lookup_commit`` is in the input register, in the
 cycle after it is at the port. At the end of that cycle every valid bit is
 cleared and the current generation takes ``lookup_bank``. A commit wins over a
-fill write in the same cycle, and it leaves the pointers as they are. A lookup
-that arrives with the commit reads the cleared valid bits and carries the new
-bank.
+fill write in the same cycle, and it returns every round-robin pointer to way 0.
+A lookup that arrives with the commit reads the cleared valid bits and carries
+the new bank.
 
 The pending compare uses the lookup's own bank, so lookups that arrived before
 the commit still merge onto entries of their generation and may allocate new

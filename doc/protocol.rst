@@ -85,7 +85,7 @@ replace a valid way:
      - 2^35, 256 sets
    * - Ways
      - 2
-     - 8
+     - 11
    * - Pending entries
      - 2
      - 16
@@ -163,13 +163,14 @@ case that the model never reaches. The covered cases are a hit from a way, a
 merge reported as a miss with ID and as a hit, a full table, a fill that
 replaces a valid way, a hit whose way is rewritten after its read, a
 resolution with a lookup of its key behind it, a commit with a pending entry,
-a merge and an allocation by a lookup of the previous period, a dropped fill
-and a rule write.
+a merge and an allocation by a lookup of the previous period, a dropped fill,
+a rule write and a commit while a rule write waits.
 
 Results
 -------
 
-Run on 4 threads, with the verifier compiled at ``-O2 -mcx16``:
+The run of ``make model`` on 2026-12-25, on 4 threads, with the verifier
+compiled at ``-O2 -mcx16``, gave:
 
 .. list-table::
    :header-rows: 1
@@ -180,19 +181,19 @@ Run on 4 threads, with the verifier compiled at ``-O2 -mcx16``:
      - Time
      - Result
    * - ``cache_pipeline.m``
-     - 1,282,278
-     - 5,415,970
-     - 55 s
+     - 906,957
+     - 4,057,946
+     - 48 s
      - pass
    * - ``cache_messages.m``
-     - 10,247,730
-     - 31,875,553
-     - 73 s
+     - 5,885,004
+     - 18,450,531
+     - 55 s
      - pass
 
-The whole script, with the 20 variants below, took 3 min 43 s and at most
-623 MB. Each variant switches off one rule of the design and must fail with
-the property given. All 20 fail as expected, each within 14 s, so the
+The whole script, with the 20 variants below, took 4 min 1 s and at most
+341 MiB. Each variant switches off one rule of the design and must fail with
+the property given. All 20 fail as expected, each within 22 s, so the
 properties that they name are known to catch those faults.
 
 .. list-table::
@@ -241,7 +242,7 @@ properties that they name are known to catch those faults.
      - valid ways hold rules of the current period
      -
      - `C9`_
-   * - ``COMMIT_WAITS_RULE_WRITE``
+   * - ``COMMIT_KEEPS_RULES_DIRTY``
      - scan against rules written after the entry's period began
      - rule write while a miss is outstanding
      - `C10`_
@@ -316,23 +317,25 @@ The models hold the rules below. Those marked new are not stated in
        register, and any further register on it adds a cycle to the 12.
      - new, S4, `C6`_, `C7`_
    * - P10
-     - ``COMMIT`` completes with SLVERR while ``STATUS.rule_busy`` is high,
-       so ``commit_busy`` includes ``rule_busy``.
-     - new, `C10`_
+     - A commit is not refused while ``STATUS.rule_busy`` is high. It executes
+       and leaves ``rules_dirty`` set, so no header allocates until a commit
+       that follows the rule write.
+     - interface, `C10`_
    * - P11
      - A rule write request blocks allocation for headers accepted from the
-       next cycle on. The write itself waits until every header accepted up to
-       the request has passed stage 12 of the cache, which is 13 cycles, and
-       then until ``cfg_pending_count`` is 0 and the engine is idle.
+       next cycle on. The write itself waits 20 cycles after the request, by
+       which time every header accepted up to the request has passed stage 12
+       of the cache, and then until ``cfg_pending_count`` is 0 and the engine
+       is idle.
        ``rule_busy`` stays high until the write has been performed.
      - new, S1, `C11`_
    * - P12
      - A header with alloc 0 may hit or merge but never allocates.
      - S1, `C12`_
    * - P13
-     - A commit leaves the round-robin pointers unchanged. No property depends
+     - A commit returns every round-robin pointer to way 0. No property depends
        on it.
-     - new
+     - interface
 
 Counterexamples
 ---------------
@@ -521,13 +524,14 @@ key is a miss.
 C10
 ~~~
 
-``RULE_CMD`` is written (the write waits), then ``COMMIT`` executes, which
-clears ``rules_dirty``. Headers after it allocate again, and the write is
-performed as soon as the table is empty. A miss of the new period allocated
-after the write is scanned against rules written after its period began,
+``RULE_CMD`` is written (the write waits), then ``COMMIT`` executes. When the
+commit clears ``rules_dirty``, headers after it allocate again, and the write
+is performed as soon as the table is empty. A miss of the new period allocated
+after the write is then scanned against rules written after its period began,
 while hits in the same period return rules from before the write. Rule P10.
 Bench: ``RULE_CMD`` followed at once by ``COMMIT``. The commit completes with
-SLVERR while ``rule_busy`` is high.
+OKAY and leaves ``rules_dirty`` set, and no header allocates until a commit
+after the write.
 
 C11
 ~~~
@@ -539,7 +543,7 @@ at the end of cycle 11, and its miss is scanned against the new rules,
 although its class key comes from tables that match the old ones. Rule P11.
 Bench: ``RULE_CMD`` in the cycle after a header of a new flow. The flow's
 resolution names its first match under the old rules, and ``rule_busy`` stays
-high for at least 13 cycles.
+high for at least 20 cycles.
 
 C12
 ~~~
@@ -557,7 +561,7 @@ Left out
   of the header. The longer travel in the design adds no new order of events
   at the cache, because it has a fixed length and every header that arrives
   during it belongs to the period that is current at the cache.
-* The hash, the way count of 8, the 16 entries and the other 255 sets are not
+* The hash, the way count of 11, the 16 entries and the other 255 sets are not
   modelled. Handles, slot numbers, the slot buffer and the miss store are left
   out (an entry's key stands for the tuple in the miss store).
 * The engine's first-match scan and the 288-bit rules are abstracted to the

@@ -687,18 +687,13 @@ Readings of the interface
 Where the interface leaves a question open, the bench takes the following
 reading.
 
-* The minimum wait of 20 cycles after a rule write request is owed by the
-  request that sets ``rules_dirty``. A later request in the same commit period
-  may be written as soon as the table is empty and the engine idle, since no
-  header accepted after the first request allocates.
 * An AXI access "accepted in the first cycle" after a reset is one that is
   presented in that cycle and then completes normally. The slave may raise
   its ready a cycle after valid.
 * A core access presented in the first cycle after a core reset may still meet
   the core reset flag. It may then complete with SLVERR and no effect, and with
   OKAY its effect must be present.
-* Bits outside a register's fields read 0, and an unaligned or aliased address
-  counts as not listed.
+* An unaligned or aliased address counts as not listed.
 * ``res_data`` and ``mres_data`` are not checked while their valid is low.
 
 Not covered

@@ -14,7 +14,7 @@ const
   DROP_OLD_FILL: true;
   COMMIT_WAITS_TABLE: true;
   COMMIT_WAITS_OLD_PENDING: true;
-  COMMIT_WAITS_RULE_WRITE: true;
+  COMMIT_KEEPS_RULES_DIRTY: true;
   ALLOC_FLAG: true;
   RULE_WRITE_WAITS_LOOKUPS: true;
 
@@ -301,20 +301,22 @@ rule "top sends a commit"
   & (COMMIT_WAITS_TABLE -> commits_in_flight = 0)
   & (!COMMIT_WAITS_TABLE -> !exists s: Slot do s < lookups.count & lookups.slot[s].kind = COMMIT end)
   & (COMMIT_WAITS_OLD_PENDING -> !old_pending())
-  & (COMMIT_WAITS_RULE_WRITE -> !rule_busy)
   & commits_in_flight < 3
 ==>
 var
   message: Message;
 begin
   cover !table_empty() "commit with a pending entry";
+  cover rule_busy "commit while a rule write waits";
   age_everything();
   undefine message;
   message.kind := COMMIT;
   push(lookups, message);
   commits_in_flight := commits_in_flight + 1;
   live := true;
-  rules_dirty := false;
+  if !(COMMIT_KEEPS_RULES_DIRTY & rule_busy) then
+    rules_dirty := false;
+  end;
 end;
 
 rule "top requests a rule write"
@@ -360,6 +362,7 @@ begin
       ways[w].valid := false;
     end;
     ways_gen := 1 - ways_gen;
+    victim := 0;
     push(reads, message);
   else
     error "unexpected message at the ways";

@@ -17,7 +17,7 @@ const
   COMMIT_CLEAR_OVER_FILL: true;
   COMMIT_WAITS_OLD_PENDING: true;
   COMMIT_WAITS_STAGE11: true;
-  COMMIT_WAITS_RULE_WRITE: true;
+  COMMIT_KEEPS_RULES_DIRTY: true;
   ALLOC_FLAG: true;
   RULE_WRITE_WAITS_LOOKUPS: true;
 
@@ -149,9 +149,6 @@ begin
     return false;
   end;
   if COMMIT_WAITS_OLD_PENDING & cfg_old_pending then
-    return false;
-  end;
-  if COMMIT_WAITS_RULE_WRITE & rule_busy then
     return false;
   end;
   return true;
@@ -454,6 +451,7 @@ begin
       end;
     end;
     gen := 1 - gen;
+    victim := 0;
     cover cfg_pending_busy "commit with a pending entry";
     for i: Entry do
       if table[i].state != FREE then
@@ -530,20 +528,23 @@ begin
     end;
   end;
 
-  -- top: rule write, request, commit, next lookup
+  -- top: commit, rule write, request, next lookup
+  dirty := rules_dirty;
+  if commit then
+    cover rule_busy "commit while a rule write waits";
+    active_bank := 1 - active_bank;
+    live := true;
+    if !(COMMIT_KEEPS_RULES_DIRTY & rule_busy) then
+      rules_dirty := false;
+      dirty := false;
+    end;
+  end;
   if write then
     cover rules_dirty "rule write";
     rule_busy := false;
     for a: Age do
       rules_written[a] := true;
     end;
-  end;
-  dirty := rules_dirty;
-  if commit then
-    active_bank := 1 - active_bank;
-    live := true;
-    rules_dirty := false;
-    dirty := false;
   end;
   if request then
     rules_dirty := true;

@@ -30,7 +30,7 @@ declare -A pipeline_variants=(
   [COMMIT_CLEAR_OVER_FILL]="valid ways hold rules of the current period"
   [COMMIT_WAITS_OLD_PENDING]="valid ways hold rules of the current period"
   [COMMIT_WAITS_STAGE11]="merge onto an entry of another key or period"
-  [COMMIT_WAITS_RULE_WRITE]="scan against rules written after the entry's period began"
+  [COMMIT_KEEPS_RULES_DIRTY]="scan against rules written after the entry's period began"
   [ALLOC_FLAG]="scan against rules written after the entry's period began"
   [RULE_WRITE_WAITS_LOOKUPS]="scan against rules written after the entry's period began"
 )
@@ -41,7 +41,7 @@ declare -A messages_variants=(
   [DROP_OLD_FILL]="hit returns a rule of another key or period"
   [COMMIT_WAITS_TABLE]="commit reaches the table while an entry of an older generation is pending"
   [COMMIT_WAITS_OLD_PENDING]="commit reaches the table while an entry of an older generation is pending"
-  [COMMIT_WAITS_RULE_WRITE]="rule write while a miss is outstanding"
+  [COMMIT_KEEPS_RULES_DIRTY]="rule write while a miss is outstanding"
   [ALLOC_FLAG]="rule write while a miss is outstanding"
   [RULE_WRITE_WAITS_LOOKUPS]="rule write while a miss is outstanding"
 )
