@@ -411,7 +411,7 @@ RTL freeze
 
 The RTL is frozen at commit 4373275, after every level was routed and gave
 SIGNOFF PASS in one ``make signoff`` from a clean checkout (commit 483e738,
-the run record ``runs/release_signoff.rst``). The outline is fixed with it:
+the run record *Release sign-off from a clean checkout*). The outline is fixed with it:
 die 412.128 x 235.44 um and core 407.808 x 231.12 um at the top, dies of
 111.888 x 99.36 um (``field_search``) and 101.952 x 220.32 um (``xp_cache``),
 derived above from the starting utilizations. An RTL change after the freeze

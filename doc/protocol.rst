@@ -5,8 +5,8 @@ The cross-product cache (``xp_cache``) reads its protocol state in one stage
 and writes it two stages later, while the fallback engine resolves misses and
 fills ways in the free slots between lookups. The miss, merge, resolution,
 fill, free and commit rules in the sections "Lookup outcome", "Miss IDs and
-resolutions" and "Table update" of ``doc/interface.rst`` are checked with two
-Murphi models in ``model/protocol``. Both run with rumur (Debian package
+resolutions" and "Table update" of *Interface of the ACL classifier* are
+checked with two Murphi models in ``model/protocol``. Both run with rumur (Debian package
 ``rumur``, version 2025.02.02) through ``model/protocol/run_models.sh``, which
 ``make model`` calls. The check is not part of CI.
 
@@ -259,7 +259,8 @@ Rules of the design
 -------------------
 
 The models hold the rules below. Those marked new are not stated in
-``doc/interface.rst`` or settle a point it leaves open, and belong in it.
+*Interface of the ACL classifier* or settle a point it leaves open, and belong
+in it.
 
 .. list-table::
    :header-rows: 1
