@@ -308,7 +308,8 @@ after its reset ends is accepted. After a core reset the tables hold
 whatever the memories powered up with, so every header is reported as a miss
 without an ID until software has loaded the tables over AXI4-Lite and
 committed them. An AXI access to a core register completes with SLVERR
-until the second ``clk`` edge after ``rst_n`` is sampled high. For start-up
+until the second ``clk`` edge after ``rst_n`` is sampled high, except a read
+of a write-only register, which the AXI side answers with 0 and OKAY. For start-up
 the chip therefore starts both clocks, holds both resets low for at least
 one edge of each clock, and releases them in either order.
 

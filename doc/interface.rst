@@ -260,9 +260,10 @@ the valid bits in the cycle of a fill wins, and the fill is lost with the rest
 of the cache. A commit also returns every round-robin pointer to way 0. The entry is freed once the fill has been written and every lookup
 that read the set before the write has completed.
 
-A set never holds the same key twice. When the set has an invalid way, the fill
-takes the lowest-numbered invalid way; otherwise it replaces the way named by
-the set's round-robin pointer, which then advances.
+Each set has 11 ways (0 to 10), and a set never holds the same key twice. When
+the set has an invalid way, the fill takes the lowest-numbered invalid way;
+otherwise it replaces the way named by the set's round-robin pointer, which
+then advances from way 10 back to way 0.
 
 Table update
 ------------
@@ -274,24 +275,33 @@ touch the active bank, whatever bank bit the command holds.
    ``FIELD_CMD`` (see `Field table commands`_).
 2. Protocol classes are written with ``PROTO_CMD``.
 3. Rules are written with ``RULE_DATA0`` to ``RULE_DATA8`` and ``RULE_CMD``.
-   The rule table has one bank. A rule write request sets ``rules_dirty``,
-   and only a commit that executes while no rule write waits clears it. A
-   header accepted in the cycle of the request, or later, does not allocate.
-   The rule write itself waits at least 20 cycles after the request, so that
-   every header accepted before it has passed the cache, and then until every
-   pending entry has been freed and the engine is idle. An entry allocated
-   before the request is therefore scanned against the old rules. ``STATUS.rule_busy`` is high while a write waits.
+   The rule table has one bank. The write takes ``RULE_DATA0`` to
+   ``RULE_DATA8`` as they are when ``RULE_CMD`` is performed, and later
+   writes to them do not change it. A rule write request sets
+   ``rules_dirty``, and only a commit that executes while no rule write waits
+   clears it. A header accepted in the cycle of the request, or later, does
+   not allocate. When the request sets ``rules_dirty``, the rule write itself
+   waits at least 20 cycles after the request, so that every header accepted
+   before it has passed the cache, and then until every pending entry has
+   been freed and the engine is idle. An entry allocated before the request
+   is therefore scanned against the old rules. A later request, made while
+   ``rules_dirty`` is still set, waits only until every pending entry is free
+   and the engine is idle, because no header accepted after the first request
+   allocates. ``STATUS.rule_busy`` is high while a write waits.
 4. ``COMMIT`` flips the active bank for every header accepted from the cycle in
    which the commit executes. The commit passes down the pipeline between the
    lookups around it. When it reaches the cache, the cache clears every valid
    bit and advances its generation, so older pending entries no longer merge
    and their fills are dropped.
 
-A commit executes only when at least 16 cycles have passed since the previous
-commit (so that it has passed the cache's cycle 11) and no pending entry of an
-older generation remains. Otherwise ``COMMIT``
-completes with SLVERR and has no effect, and software retries after
-``STATUS.commit_busy`` falls. This keeps the one-bit generation unambiguous.
+A commit executes no earlier than 17 cycles after the cycle in which the
+previous commit executed (so that the previous one has passed the cache's
+cycle 11), and only when no pending entry of an older generation remains.
+``STATUS.commit_busy`` is high until both hold, and a ``COMMIT`` performed
+while it is high completes with SLVERR and has no effect. A ``COMMIT`` whose
+handshake comes 16 cycles after that of the previous one is therefore refused.
+Software retries after ``STATUS.commit_busy`` falls. This keeps the one-bit
+generation unambiguous.
 
 A field or protocol command that reaches the core within 16 cycles after a
 commit is held until those 16 cycles have passed, because lookups accepted
@@ -306,11 +316,15 @@ without ID, and the cache makes no fill.
 AXI4-Lite register map
 ----------------------
 
-Registers are 32 bits wide and word-aligned. A write with ``s_axi_wstrb`` other
-than ``4'hf`` completes with SLVERR and has no effect. An access to an address
-that is not listed completes with SLVERR, and a read returns 0. A read of a
-write-only register returns 0 with OKAY. A write to a read-only register
-completes with SLVERR.
+Registers are 32 bits wide and word-aligned. Bits that a register does not
+name are ignored when written and read 0 (bits 31:8 of ``RULE_CMD``, for
+example). The exception is bits 31:25 of ``RULE_DATA8``, which are kept and
+read back as written but take no part in a match. A write with
+``s_axi_wstrb`` other than ``4'hf`` completes with SLVERR and has no effect.
+An access to an address that is not listed completes with SLVERR, and a read
+returns 0. A read of a write-only register returns 0 with OKAY, also while the
+core reset flag is set, because the AXI side answers it without a core
+request. A write to a read-only register completes with SLVERR.
 
 Registers marked "core" are held in the ``clk`` domain, and an access to them
 goes through the core request handshake (see `Crossings between clk and
@@ -598,17 +612,30 @@ Core reset (``rst_n`` low)
     are low from the cycle after ``rst_n`` is first low, until results of new
     headers arrive. Lookups in flight are lost without a result, and pending
     misses are lost without a resolution. The active bank returns to 0, live
-    and rules_dirty to 0, the pending-miss table and the cache valid bits are
-    cleared, and ``OVERRUN`` is cleared. Table contents are kept. A core access
-    from AXI completes with SLVERR while the core reset flag is set. The flag
-    rises at the first ``clk`` edge that samples ``rst_n`` low and falls at the
-    second edge after ``rst_n`` is sampled high, so it spans at least one
+    and rules_dirty to 0, ``DROOP_THRESHOLD`` to 0 and ``TEMP_THRESHOLD`` to
+    0x3FF, the pending-miss table and the cache valid bits are cleared, and
+    ``OVERRUN`` is cleared. Table contents are kept. A core access from AXI
+    completes with SLVERR while the core reset flag is set. The flag rises at
+    the first ``clk`` edge that samples ``rst_n`` low and falls at the second
+    edge after ``rst_n`` is sampled high, so it spans at least one
     ``s_axi_aclk`` edge however short the reset. An access performed at the
     edge where ``rst_n`` is first sampled low still returns SLVERR, since its
-    effect may be lost. A table command that has already reached a field
-    partition completes its memory write during the first two cycles of the
-    reset, so a command acknowledged with OKAY always takes effect. A header
-    in the first cycle with ``rst_n`` high is accepted, and gets its result.
+    effect may be lost.
+
+    A protocol command is written at the ``clk`` edge after it is performed,
+    and a field table command that has already reached a field partition
+    completes its memory write during the first two cycles of the reset. A
+    rule write that is still waiting when ``rst_n`` is first sampled low is
+    written to the rule table during the reset. ``rule_busy`` and
+    ``rules_dirty`` are cleared at the first ``clk`` edge after ``rst_n`` is
+    first sampled low, so ``STATUS.rule_busy`` is 0 from that edge, and the
+    rule memories are written at the next edge, when the fallback engine has
+    already stopped. A ``RULE_CMD`` performed at the edge where ``rst_n`` is
+    first sampled low, while no rule write waits, is written in the same way,
+    although it is answered with SLVERR like every core access at that edge.
+    A field, protocol or rule command acknowledged with OKAY therefore always
+    takes effect. A header in the first cycle with ``rst_n`` high is accepted,
+    and gets its result.
 AXI reset (``s_axi_aresetn`` low)
     The AXI slave drops any access in progress without a response, and its
     AXI registers return to their reset values. The core keeps classifying,

@@ -434,6 +434,70 @@ earlier releases, because the bench step takes at most twelve runs and
 ``test=status`` is the thirteenth. ``test=status`` takes about 50,000 cycles
 and under a second.
 
+Release 1.4.1 cases
+-------------------
+
+``eco/rule_write_reset_tb.patch`` applies after the RTL patch of release
+1.4.1 and adds rule writes across a core reset to ``test=resets``, after its
+other cases, since the bench step takes at most twelve runs. The same cases
+run alone as ``+test=rule_reset``. Rules 0 to 15 match protocols 0 to 15
+with all bounds open, rule 3 holds action 0x2A, and rule 255 is the default,
+so a header of protocol 200 is scanned through every rule for about 260
+cycles. Each case commits rule 3 with action 0x2A, stages it with action
+0x05, sends the protocol 200 header and then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sequence
+     - Expected
+   * - Write waiting (resets of 1, 2 and 3 cycles)
+     - ``RULE_CMD`` = 3 handshake 23 cycles after the header (OKAY), a
+       STATUS read served at cycle 36, ``rst_n`` low from cycle 47, STATUS,
+       then ``COMMIT``
+     - STATUS 0x0000011B before the reset and 0 after it, ``COMMIT`` OKAY,
+       and a new protocol 3 miss resolves to rule 3 with action 0x05
+   * - No write waiting (1, 2 and 3 cycles)
+     - the same without ``RULE_CMD``
+     - the miss resolves to rule 3 with action 0x2A
+   * - Command at the reset edge (1 cycle)
+     - ``rst_n`` first sampled low at the edge where the core performs the
+       command
+     - SLVERR, and the rule is written
+   * - Command cut by the reset (1 cycle)
+     - ``rst_n`` first sampled low one cycle earlier
+     - SLVERR, and the rule is not written
+
+In every case a protocol 0 miss must still resolve to rule 0. The cut case
+catches a reset that writes the rule table whether or not a write waits,
+because the core takes the cut command's index and data in that cycle.
+The reference model needed no change: it applies a rule write when
+``RULE_CMD`` is answered OKAY and keeps the rules across a core reset.
+
+Three faults of the sign-off configuration of release 1.4.1, and of the
+1.25 GHz grade, each make ``test=resets`` fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - First error of ``test=resets``
+   * - ``release_1_4_rule_write``
+     - the RTL patch of release 1.4.1 taken back
+     - the write-waiting case with a one-cycle reset resolves to action 0x2A
+   * - ``eco5_rule_busy_kept_by_reset.patch``
+     - the reset keeps ``rule_busy`` and writes no rule
+     - STATUS reads 0x00000008 after the reset
+   * - ``eco5_rule_index_reset.patch``
+     - the reset clears the rule index, so the write goes to rule 0
+     - the miss resolves to rule 0 with action 0x05
+
+The cases assume that the core performs ``RULE_CMD`` three cycles after its
+write handshake, which the interface states only for STATUS reads, and run
+on one phase of the AXI clock with one seed and one rule.
+
 Field partition bench
 ---------------------
 

@@ -30,7 +30,7 @@ OP_CLASS_WORD = 4
 FIELD_NAMES = ("src_addr", "dst_addr", "src_port", "dst_port")
 
 # Releases 1.2 and 1.3 changed only the layouts, so they behave as 1.1.
-RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4")
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4", "1.4.1", "1.5")
 ALARM_BAND = 8
 
 STATUS_DROOP_ALARM = 5
@@ -252,9 +252,14 @@ def field_cmd(instance, op, index, bank=0):
 
 
 class RegisterModel:
-    """Decodes table writes the way the register map describes them."""
+    """Decodes table writes the way the register map describes them.
 
-    def __init__(self):
+    From release 1.4.1 a core reset makes a rule write that is still waiting,
+    since RULE_CMD was answered OKAY; before it the write was lost.
+    """
+
+    def __init__(self, release="1.4.1"):
+        self.release = check_release(release)
         self.banks = [TableSet(), TableSet()]
         self.rules = [None] * RULES
         self.active_bank = 0
@@ -294,6 +299,15 @@ class RegisterModel:
         index, rule = self.waiting_rule
         self.rules[index] = rule
         self.waiting_rule = None
+
+    def core_reset(self):
+        """Tables are kept, the active bank returns to 0 and the block is no longer live."""
+        if self.waiting_rule is not None and from_release(self.release, "1.4.1"):
+            self.perform_rule_write()
+        self.waiting_rule = None
+        self.active_bank = 0
+        self.live = False
+        self.rules_dirty = False
 
     def _field_command(self, shadow, command):
         instance = (command >> 12) & 0x3

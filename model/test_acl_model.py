@@ -238,6 +238,29 @@ def test_rule_write_takes_the_staging_words_of_its_request():
     assert registers.rules[17] == requested
 
 
+def test_core_reset_makes_a_waiting_rule_write():
+    requested = Rule(mask=0xFF, value=3, action=0x05)
+    for release, expected in (("1.4", None), ("1.4.1", requested), ("1.5", requested)):
+        registers = RegisterModel(release)
+        for word, value in enumerate(requested.words()):
+            registers.write(model.ADDR_RULE_DATA + 4 * word, value)
+        registers.write(model.ADDR_COMMIT, 1)
+        registers.write(model.ADDR_RULE_CMD, 3)
+        registers.core_reset()
+        assert registers.rules[3] == expected, release
+        assert registers.waiting_rule is None and not registers.rules_dirty
+        assert registers.active_bank == 0 and not registers.live
+
+
+def test_core_reset_without_a_waiting_rule_write_keeps_the_rules():
+    registers = RegisterModel()
+    registers.write(model.ADDR_RULE_CMD, 7)
+    registers.perform_rule_write()
+    before = list(registers.rules)
+    registers.core_reset()
+    assert registers.rules == before
+
+
 # lookup outcome
 
 def key(number):
@@ -461,7 +484,7 @@ def test_alarm_waits_for_a_code_of_its_channel():
 
 def test_unknown_release_is_refused():
     with pytest.raises(ValueError):
-        AlarmModel("1.5")
+        AlarmModel("1.6")
     with pytest.raises(ValueError):
         identity("2.0")
 
