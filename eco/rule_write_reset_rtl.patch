@@ -27,11 +27,18 @@
        end else if (rule_write) begin
          rule_busy <= 1'b0;
        end
-@@ -235,6 +236,7 @@ module acl_control_core (
- 
-   always_ff @(posedge clk) begin
-     if (rule_request) begin
-+      rule_wr_index <= request_data[7:0];
-       rule_wr_data <= rule_data;
+@@ -233,6 +234,14 @@ module acl_control_core (
      end
    end
+ 
++  // The index follows the request data while no write waits, so that its
++  // load enable is rule_busy alone and not the request decode.
++  always_ff @(posedge clk) begin
++    if (!rule_busy) begin
++      rule_wr_index <= request_data[7:0];
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (rule_request) begin
+       rule_wr_data <= rule_data;
