@@ -216,6 +216,7 @@ test-floorplan-check:
 -include flow/spare_eco/eco3.mk
 -include flow/spare_eco/coverage.mk
 -include flow/status_eco/eco4.mk
+-include flow/rule_eco/eco5.mk
 -include flow/spare_reach.mk
 -include flow/grade_checks.mk
 -include flow/grades/release_1g25.mk

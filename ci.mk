@@ -3,8 +3,9 @@
 SIGNOFF ?= signoff
 CI_LEVELS = field_search xp_cache acl_classifier acl_classifier_eco1
 CI_FUNCTION = lock,design,bench,coverage,mutants
-CI_PARALLEL = $(addprefix function-,$(CI_LEVELS)) bench-acl_classifier_eco4 lock-1g25 bench-acl_classifier_1g25
-# The four function runs and the benches of 1.4 and the 1.25 GHz grade go
+CI_PARALLEL = $(addprefix function-,$(CI_LEVELS)) bench-acl_classifier_eco4 bench-acl_classifier_eco5 lock-1g25 \
+	bench-acl_classifier_1g25
+# The four function runs and the benches of 1.4, 1.4.1 and the 1.25 GHz grade go
 # side by side, and a coverage build of the top's bench takes over 4 GB, so
 # each run is held to two jobs to stay in memory.
 CI_JOBS ?= 2
@@ -68,20 +69,26 @@ ci-bench-acl_classifier_eco4:
 	mkdir -p build && flock build $(MAKE) --no-print-directory eco4-sources
 	$(SIGNOFF) run signoff/acl_classifier_eco4.toml --only lock,design,bench -j $(CI_JOBS) --out build/ci/signoff-acl_classifier_eco4
 
-# The 1.25 GHz grade reads the 1.4 sources at an 800 ps clock. Its three
+# release 1.4.1 adds a bench case, run with the rest of its bench
+.PHONY: ci-bench-acl_classifier_eco5
+ci-bench-acl_classifier_eco5:
+	mkdir -p build && flock build $(MAKE) --no-print-directory eco5-sources
+	$(SIGNOFF) run signoff/acl_classifier_eco5.toml --only lock,design,bench -j $(CI_JOBS) --out build/ci/signoff-acl_classifier_eco5
+
+# The 1.25 GHz grade reads the 1.4.1 sources at an 800 ps clock. Its three
 # configurations get their lock and design checks, and the top's bench runs
 # at 0.80 ns; its goals are judged in the grade's sign-off, which has the
 # layout that the outline goal needs.
 GRADE_1G25_LEVELS = field_search_1g25 xp_cache_1g25 acl_classifier_1g25
 .PHONY: ci-lock-1g25 ci-bench-acl_classifier_1g25
 ci-lock-1g25:
-	mkdir -p build && flock build $(MAKE) --no-print-directory eco4-sources
+	mkdir -p build && flock build $(MAKE) --no-print-directory eco5-sources
 	@status=0; for name in $(GRADE_1G25_LEVELS); do \
 		$(SIGNOFF) run signoff/$$name.toml --only lock,design --out build/ci/lock-$$name || status=1; \
 	done; exit $$status
 
 ci-bench-acl_classifier_1g25:
-	mkdir -p build && flock build $(MAKE) --no-print-directory eco4-sources
+	mkdir -p build && flock build $(MAKE) --no-print-directory eco5-sources
 	$(SIGNOFF) run signoff/acl_classifier_1g25.toml --only lock,design,bench -j $(CI_JOBS) --out build/ci/signoff-acl_classifier_1g25
 
 # constraints of each level: the placed partition, the others as synthesized;

@@ -1,6 +1,6 @@
 # releases and what each stands on
 RELEASE ?= 1.5
-RELEASES = 1.0 1.1 1.2 1.3 1.4 1.5
+RELEASES = 1.0 1.1 1.2 1.3 1.4 1.4.1 1.5
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error no release $(RELEASE): the releases are $(RELEASES))
 endif
@@ -9,6 +9,7 @@ RELEASE_BASE.1.1 = 1.0
 RELEASE_BASE.1.2 = 1.1
 RELEASE_BASE.1.3 = 1.2
 RELEASE_BASE.1.4 = 1.3
+RELEASE_BASE.1.4.1 = 1.4
 RELEASE_BASE.1.5 = 1.4
 release_chain = $(if $(RELEASE_BASE.$(1)),$(call release_chain,$(RELEASE_BASE.$(1))) $(RELEASE_BASE.$(1)))
 RELEASE_BELOW = $(strip $(call release_chain,$(RELEASE)))
@@ -24,12 +25,15 @@ RELEASE_PARTITIONS.1.3 = field_search_eco3 xp_cache_eco3
 RELEASE_TOP.1.3 = acl_classifier_eco3
 RELEASE_PARTITIONS.1.4 = field_search_eco3 xp_cache_eco3
 RELEASE_TOP.1.4 = acl_classifier_eco4
+RELEASE_PARTITIONS.1.4.1 = field_search_eco3 xp_cache_eco3
+RELEASE_TOP.1.4.1 = acl_classifier_eco5
 RELEASE_PARTITIONS.1.5 = field_search_1g25 xp_cache_1g25
 RELEASE_TOP.1.5 = acl_classifier_1g25
 
-# Releases 1.1 and 1.4 changed the top alone, so their partitions are those
-# of the release below and are built with it. Release 1.5 is the 1.25 GHz
-# grade, whose three levels are built anew.
+# Releases 1.1, 1.4 and 1.4.1 changed the top alone, so their partitions
+# are those of the release below and are built with it. Release 1.5 is the
+# 1.25 GHz grade, whose three levels are built anew from the 1.4.1 RTL; its
+# layouts stand on none of 1.4.1.
 release_own_partitions = $(filter-out $(RELEASE_PARTITIONS.$(RELEASE_BASE.$(1))),$(RELEASE_PARTITIONS.$(1)))
 
 # Flat steps of each release. A flat step reads its release's sign-off
@@ -40,6 +44,7 @@ RELEASE_FLAT.1.1 = flat-timing-eco1
 RELEASE_FLAT.1.2 = flat-timing-eco2
 RELEASE_FLAT.1.3 = flat-timing-eco3
 RELEASE_FLAT.1.4 = flat-timing-eco4
+RELEASE_FLAT.1.4.1 = flat-timing-eco5
 RELEASE_FLAT.1.5 = flat-timing-1g25
 
 # layouts of each release, as its hash file lists them
@@ -49,6 +54,7 @@ RELEASE_LAYOUTS.1.1 = $(call layout_files,$(ECO1_DIR),acl_classifier)
 RELEASE_LAYOUTS.1.2 = $(foreach level,$(ECO2_LEVELS),$(call layout_files,$(ECO2_DIR)/$(level),$(level)))
 RELEASE_LAYOUTS.1.3 = $(foreach level,field_search xp_cache acl_classifier,$(call layout_files,build/eco3/$(level),$(level)))
 RELEASE_LAYOUTS.1.4 = $(call layout_files,$(ECO4_DIR),acl_classifier)
+RELEASE_LAYOUTS.1.4.1 = $(call layout_files,$(ECO5_DIR),acl_classifier)
 RELEASE_LAYOUTS.1.5 = $(foreach level,field_search xp_cache acl_classifier,$(call layout_files,build/1g25/$(level),$(level)))
 
 # own checks

@@ -16,6 +16,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--eco", required=True, help="folder of the ECO's plan and lists")
     parser.add_argument("--start", required=True, help="the released layout")
+    parser.add_argument("--target", default="eco1-config", help="the make target that copies the table")
+    parser.add_argument("--reason", default="the alarm compare of release 1.0 is swept once the alarm registers "
+                        "take their new cones, and filler makes room for the new cells")
+    parser.add_argument("--removed-reason", default="old alarm compare, no load left")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -24,22 +28,23 @@ def main():
     touched = lines(os.path.join(args.eco, "nets.txt"))
     removed_nets = lines(os.path.join(args.eco, "removed_nets.txt"))
     neighbours = lines(os.path.join(args.eco, "neighbours.txt"))
+    isolation = os.path.join(args.eco, "isolation.txt")
+    buffers = len(lines(isolation)) if os.path.exists(isolation) else 0
     swept = [r for r in removed if r[2] == "removed"]
     fillers = [r for r in removed if r[2] == "filler"]
     reasons = {
-        "removed": "old alarm compare, no load left",
+        "removed": args.removed_reason,
         "filler": "filler under a new cell",
     }
 
     out = [
         "# written by scripts/eco_config.py from the ECO's plan and edit lists",
-        "# (make eco1-config); the ECO's layout step fails while this file differs",
+        f"# (make {args.target}); the ECO's layout step fails while this file differs",
         "",
         "[frozen]",
         f'start = "{args.start}"',
         'keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]',
-        'reason = "the alarm compare of release 1.0 is swept once the alarm registers take their new cones, '
-        'and filler makes room for the new cells"',
+        f'reason = "{args.reason}"',
         "except = [",
     ]
     for name, master, kind in swept:
@@ -54,12 +59,13 @@ def main():
         out.append(f"#   {name}  {master}, {reasons[kind]}")
     out += [
         "",
-        "# the ECO's own bounds: new cells of the plan; the old cone's cells;",
+        "# the ECO's own bounds: new cells of the plan" + (" and buffers before them;" if buffers else ";")
+        + " the old cone's cells;",
         "# nets whose pins change, nets that go with the old cone, and held",
         "# nets that the router had to open beside the new wiring",
         "[[goal]]",
         'figure = "cells_added"',
-        f"max = {plan['cells_new']}",
+        f"max = {plan['cells_new'] + buffers}",
         "",
         "[[goal]]",
         'figure = "cells_removed"',

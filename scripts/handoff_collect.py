@@ -701,7 +701,8 @@ def main():
     builds = {level: f"{args.partition_builds}/{level}" for level in PARTITIONS}
     builds[TOP] = args.top_build or f"build/{args.top_run}"
     # a patched top's run, and each run of the 1.25 GHz grade, reads the bench from a patched copy
-    bench = BENCH + (f"{builds[TOP]}/src/tb/", "build/acl_classifier_eco1/src/tb/", "build/acl_classifier_eco4/src/tb/")
+    bench = BENCH + (f"{builds[TOP]}/src/tb/", "build/acl_classifier_eco1/src/tb/", "build/acl_classifier_eco4/src/tb/",
+                     "build/acl_classifier_eco5/src/tb/")
     reports = {level: read_report(collection, level, run_dirs[level]) for level in LEVELS}
     runs = {}
     notes = []
