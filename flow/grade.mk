@@ -4,14 +4,14 @@
 # in sdc/LEVEL_GRADE.sdc, which reads the level's own constraints, its flow
 # settings in flow/grades/GRADE.mk, and its sign-off in
 # signoff/LEVEL_GRADE.toml. A grade is implemented from the RTL of release
-# 1.4: the frozen sources with the release patches applied to a copy.
+# 1.4.1: the frozen sources with the release patches applied to a copy.
 GRADE ?=
 GRADE_DIR = build$(if $(GRADE),/$(GRADE))
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 GRADE_SDC = $(if $(GRADE),sdc/$(1)_$(GRADE).sdc)
 GRADE_SETTINGS = $(if $(GRADE),flow/grades/$(GRADE).mk)
 GRADE_BUDGETS = $(if $(GRADE),sdc/partition_budgets_$(GRADE).tcl)
-GRADE_SOURCES = build/acl_classifier_eco4/src
+GRADE_SOURCES = build/acl_classifier_eco5/src
 ifneq ($(GRADE),)
 RTL_FILES := $(addprefix $(GRADE_SOURCES)/,$(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f))
 endif

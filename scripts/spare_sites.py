@@ -12,6 +12,7 @@ for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(variable, "1")
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import numpy  # noqa: E402
 import spare_plan  # noqa: E402
 
 
@@ -78,6 +79,18 @@ def main():
     rows, registers, blocks, units = spare_plan.geometry(args.def_file, args.lef)
     if not rows:
         raise SystemExit("%s has no rows" % args.def_file)
+    # Global placement can leave a register over a macro, farther than the
+    # reach from every row. Legalization will put it on the nearest row, so
+    # such a register is counted at the row point nearest to it.
+    candidates = spare_plan.row_points(rows, 1.08)
+    moved = 0
+    for index, register in enumerate(registers):
+        gaps = numpy.abs(candidates - register).sum(axis=1)
+        if gaps.min() > pitch:
+            registers[index] = candidates[numpy.argmin(gaps)]
+            moved += 1
+    if moved:
+        print("%d registers lie out of reach of every row, and are counted at the nearest row" % moved)
     centres, lattice, worst = spare_plan.clusters(rows, registers, blocks, pitch, pitch)
 
     ties = []

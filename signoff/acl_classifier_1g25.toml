@@ -88,23 +88,23 @@ sdc = ["sdc/acl_classifier_1g25.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/acl_classifier_eco4/src/tb/models/fakeram7_64x256.sv"]
+model = ["build/acl_classifier_eco5/src/tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/acl_classifier_eco4/src/tb/models/fakeram7_128x64.sv"]
+model = ["build/acl_classifier_eco5/src/tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/acl_classifier_eco4/src/tb/models/fakeram_256x64.sv"]
+model = ["build/acl_classifier_eco5/src/tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/acl_classifier_eco4/src/tb/models/fakeram_256x128.sv"]
+model = ["build/acl_classifier_eco5/src/tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["build/acl_classifier_eco4/src/tb/models/fakeram7_256x32.sv"]
+model = ["build/acl_classifier_eco5/src/tb/models/fakeram7_256x32.sv"]
 
 # the grade's partitions, each signed off first into its own folder
 [[macro]]
@@ -125,7 +125,7 @@ report = "build/signoff/xp_cache_1g25/report.json"
 name = "droop_temp_sensor"
 lef = "views/droop_temp_sensor.lef"
 lib = { slow = "views/droop_temp_sensor_ss.lib", typical = "views/droop_temp_sensor_tt.lib", fast = "views/droop_temp_sensor_ff.lib" }
-model = ["build/acl_classifier_eco4/src/tb/models/droop_temp_sensor.sv"]
+model = ["build/acl_classifier_eco5/src/tb/models/droop_temp_sensor.sv"]
 
 [[allow]]
 what = "constant_output"
@@ -144,32 +144,32 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # design-review faults planted back into the top
 [[fault]]
 name = "r2_resolution_bypass"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/r2_resolution_bypass.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/r2_resolution_bypass.patch"
 fails = "bench:run/test=races,period_ns=0.80"
 
 [[fault]]
 name = "r6_reset_two_stage"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/r6_reset_two_stage.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/r6_reset_two_stage.patch"
 fails = "bench:run/test=resets,period_ns=0.80"
 
 [[fault]]
 name = "r7_sensor_reset_short"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/r7_sensor_reset_short.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/r7_sensor_reset_short.patch"
 fails = "bench:run/test=sensor,period_ns=0.80"
 
 [[fault]]
 name = "r8_acknowledge_pulse"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/r8_acknowledge_pulse.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/r8_acknowledge_pulse.patch"
 fails = "bench:run/test=commit,period_ns=0.80"
 
 [[fault]]
 name = "s1_rule_write_early"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/s1_rule_write_early.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/s1_rule_write_early.patch"
 fails = "bench:run/test=rules,period_ns=0.80"
 
 [[fault]]
 name = "s4_commit_ignores_old_pending"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/s4_commit_ignores_old_pending.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/s4_commit_ignores_old_pending.patch"
 fails = "bench:run/test=commit,period_ns=0.80"
 
 # A field command in the second cycle out of reset, which the partition
@@ -177,32 +177,49 @@ fails = "bench:run/test=commit,period_ns=0.80"
 # there, so the own check that binds one to every partition catches it.
 [[fault]]
 name = "field_command_in_reset_release"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/field_command_in_reset_release.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/field_command_in_reset_release.patch"
 command = "scripts/field_commands.sh designs/acl_classifier_1g25.json"
 says = "in the second cycle with rst_n high, where the partition drops commands"
 
 # alarm hysteresis and STATUS alarm bits of the 1.4 sources
 [[fault]]
 name = "alarm_without_hysteresis"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/eco1_alarm_without_hysteresis.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/eco1_alarm_without_hysteresis.patch"
 fails = "bench:run/test=sensor,period_ns=0.80"
 
 [[fault]]
 name = "status_without_alarm_bits"
-build = "patch -R -p1 -d build/acl_classifier_eco4/src -i ../../../eco/status_alarm_rtl.patch"
+build = "patch -R -p1 -d build/acl_classifier_eco5/src -i ../../../eco/status_alarm_rtl.patch"
 fails = "bench:run/test=status,period_ns=0.80"
 
 [[fault]]
 name = "status_clear_wins"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/eco4_status_clear_wins.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/eco4_status_clear_wins.patch"
 fails = "bench:run/test=status,period_ns=0.80"
 
 [[fault]]
 name = "status_clear_on_any_read"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/eco4_status_clear_on_any_read.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/eco4_status_clear_on_any_read.patch"
 fails = "bench:run/test=status,period_ns=0.80"
 
 [[fault]]
 name = "status_seen_kept_by_reset"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/eco4_status_seen_kept_by_reset.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/eco4_status_seen_kept_by_reset.patch"
 fails = "bench:run/test=status,period_ns=0.80"
+
+# the bench's case of the rule write mend on the release 1.4 RTL, and
+# faults of the mend
+[[fault]]
+name = "release_1_4_rule_write"
+build = "patch -R -p1 -d build/acl_classifier_eco5/src -i ../../../eco/rule_write_reset_rtl.patch"
+fails = "bench:run/test=resets,period_ns=0.80"
+
+[[fault]]
+name = "rule_busy_kept_by_reset"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/eco5_rule_busy_kept_by_reset.patch"
+fails = "bench:run/test=resets,period_ns=0.80"
+
+[[fault]]
+name = "rule_index_reset"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/eco5_rule_index_reset.patch"
+fails = "bench:run/test=resets,period_ns=0.80"

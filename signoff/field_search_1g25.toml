@@ -54,12 +54,12 @@ reason = "test_mode is on the port list so that both partitions and the top shar
 [[extra_bench]]
 top = "field_search_tb"
 files = [
-  "build/acl_classifier_eco4/src/tb/models/fakeram7_64x256.sv",
-  "build/acl_classifier_eco4/src/tb/models/fakeram7_128x64.sv",
-  "build/acl_classifier_eco4/src/tb/models/ICGx1_ASAP7_75t_L.sv",
-  "build/acl_classifier_eco4/src/tb/field_search_pkg.sv",
-  "build/acl_classifier_eco4/src/tb/field_ram_probe.sv",
-  "build/acl_classifier_eco4/src/tb/field_search_tb.sv",
+  "build/acl_classifier_eco5/src/tb/models/fakeram7_64x256.sv",
+  "build/acl_classifier_eco5/src/tb/models/fakeram7_128x64.sv",
+  "build/acl_classifier_eco5/src/tb/models/ICGx1_ASAP7_75t_L.sv",
+  "build/acl_classifier_eco5/src/tb/field_search_pkg.sv",
+  "build/acl_classifier_eco5/src/tb/field_ram_probe.sv",
+  "build/acl_classifier_eco5/src/tb/field_search_tb.sv",
 ]
 plusargs = [
   "+test=tables +seed=1 +period_ns=0.80",
@@ -71,8 +71,8 @@ plusargs = [
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/acl_classifier_eco4/src/tb/models/fakeram7_64x256.sv"]
+model = ["build/acl_classifier_eco5/src/tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/acl_classifier_eco4/src/tb/models/fakeram7_128x64.sv"]
+model = ["build/acl_classifier_eco5/src/tb/models/fakeram7_128x64.sv"]

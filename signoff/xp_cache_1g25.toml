@@ -52,11 +52,11 @@ reason = "test_mode is on the port list so that both partitions and the top shar
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/acl_classifier_eco4/src/tb/models/fakeram_256x64.sv"]
+model = ["build/acl_classifier_eco5/src/tb/models/fakeram_256x64.sv"]
 
 # Design-review faults planted back into the cache. The design reads the
 # patched copy of the sources, so each fault is applied there.
 [[fault]]
 name = "r1_pending_compare_early"
-build = "patch -p1 -d build/acl_classifier_eco4/src -i ../../../tests/faults/r1_pending_compare_early.patch"
+build = "patch -p1 -d build/acl_classifier_eco5/src -i ../../../tests/faults/r1_pending_compare_early.patch"
 fails = "bench:run/test=races,period_ns=0.80"

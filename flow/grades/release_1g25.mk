@@ -48,7 +48,7 @@ RELEASE_1G25_LEFS.acl_classifier = $(foreach level,$(RELEASE_1G25_PARTITIONS),bu
 .PHONY: check-own-1.5 check-scan-1g25 check-targets-1g25 check-field-commands-1g25 \
 	$(foreach level,$(RELEASE_1G25_LEVELS),check-spares-$(level)_1g25) test-spare-coverage-1g25
 check-own-1.5: check-scan-1g25 check-targets-1g25 $(foreach level,$(RELEASE_1G25_LEVELS),check-spares-$(level)_1g25) \
-	test-spare-coverage-1g25 check-outline-1g25 check-four-state-eco4 check-field-commands-1g25
+	test-spare-coverage-1g25 check-outline-1g25 check-four-state-eco5 check-field-commands-1g25
 
 check-scan-1g25:
 	$(MAKE) --no-print-directory GRADE=1g25 $(foreach level,$(RELEASE_1G25_LEVELS),check-scan-$(level))
@@ -56,7 +56,7 @@ check-scan-1g25:
 check-targets-1g25:
 	$(MAKE) --no-print-directory GRADE=1g25 $(foreach level,$(RELEASE_1G25_LEVELS),check-targets-$(level))
 
-check-field-commands-1g25: eco4-sources
+check-field-commands-1g25: eco5-sources
 	scripts/field_commands.sh designs/acl_classifier_1g25.json
 
 $(foreach level,$(RELEASE_1G25_LEVELS),check-spares-$(level)_1g25): SPARE_COVERAGE_ARGS = --clock-pin CLK
@@ -99,4 +99,4 @@ HANDOFF_SPARES.1.5 = yes
 HANDOFF_SPARES_CLOCKED.1.5 = yes
 HANDOFF_SPARE_PLAN.1.5 = build/1g25/$(1)/reports/asap7/$(1)/base/spare_plan.json
 HANDOFF_SPARE_COVERAGE_ARGS.1.5 = --clock-pin CLK
-HANDOFF_REGISTERS.1.5 = $(ECO4_SOURCES)/rtl
+HANDOFF_REGISTERS.1.5 = $(ECO5_SOURCES)/rtl
