@@ -106,6 +106,8 @@ def timing(config, args, tool):
                 stream.write(f"set presets {tcl_dict(presets.items())}\n")
                 stream.write(f"set checks {tcl_list(checks)}\n")
                 stream.write(f"set watch {tcl_list(config['watch'])}\n")
+                if "crossings" in config:
+                    stream.write("set crossings {%s}\n" % " ".join(tcl_list(pair) for pair in config["crossings"]))
                 stream.write(f"set out {{{out}}}\n")
             lines = run_session(tool, args.script, session, os.path.join(out, "session.log"))
             results[name] = read_session(config, name, out, lines, checks, parasitics)
@@ -113,7 +115,7 @@ def timing(config, args, tool):
 
 
 def read_session(config, name, out, lines, checks, parasitics):
-    result = {"slack": {}, "watched": {}, "edges": [], "links": {}, "loaded_unannotated": []}
+    result = {"slack": {}, "watched": {}, "edges": [], "crossings": [], "links": {}, "loaded_unannotated": []}
     for line in lines:
         fields = line.split()
         if fields[1] == "link" and len(fields) == 4:
@@ -129,6 +131,8 @@ def read_session(config, name, out, lines, checks, parasitics):
             result["watched"][fields[2]] = None if fields[3] == "none" else (float(fields[3]), fields[4])
         elif fields[1] == "edge" and len(fields) == 6:
             result["edges"].append((fields[2], fields[3], fields[4], fields[5]))
+        elif fields[1] == "crossing" and len(fields) == 6:
+            result["crossings"].append((fields[2], fields[3], fields[4], fields[5]))
         elif fields[1] == "done" and len(fields) == 2:
             pass
         else:
@@ -166,6 +170,9 @@ def read_session(config, name, out, lines, checks, parasitics):
             fault(f"{name}: no {check} slack")
         elif result["slack"][check][0] < 0:
             fault(f"{name}: {check} slack {result['slack'][check][0]:.1f} ps")
+        for launch, capture in config.get("crossings", []):
+            if not any(c[:3] == (launch, capture, check) for c in result["crossings"]):
+                fault(f"{name}: no {check} result from {launch} to {capture}")
         if check not in result["watched"]:
             fault(f"{name}: no {check} path to the watched pins")
         elif result["watched"][check] is None:
@@ -306,6 +313,8 @@ def main():
             watched = result["watched"].get(check)
             at = f"{watched[0]:.1f} ps at {watched[1]}" if watched else "none"
             summary.append(f"{name}: {check} worst {worst:.1f} ps, total {total:.1f} ps; watched pins {at}")
+        for launch, capture, check, slack in result["crossings"]:
+            summary.append(f"{name}: crossing {launch} to {capture} {check} {slack}")
         for instance, side, check, slack in result["edges"]:
             summary.append(f"{name}: {instance} {side} {check} {slack}")
     summary += budget_lines

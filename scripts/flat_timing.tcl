@@ -88,6 +88,20 @@ foreach check $checks {
     puts "FLAT watched $check none"
   }
 
+  # paths from one clock to another, where the configuration names pairs
+  if {[info exists crossings]} {
+    foreach pair $crossings {
+      lassign $pair launch capture
+      set paths [find_timing_paths -path_delay $delay -from [get_clocks $launch] -to [get_clocks $capture] \
+        -group_path_count 1]
+      if {[llength $paths]} {
+        puts [format "FLAT crossing %s %s %s %.2f" $launch $capture $check [get_property [lindex $paths 0] slack]]
+      } else {
+        puts "FLAT crossing $launch $capture $check none"
+      }
+    }
+  }
+
   # paths across each partition instance's edge
   foreach level $partitions {
     foreach instance [dict get $instances $level] {
