@@ -187,6 +187,11 @@ while {[llength $queue] > 0} {
   odb::dbNet_destroy $net
   lappend queue {*}$inputs
 }
+
+# the 1.4 layout was read from DEF, which keeps no connection rules
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SNS -inst_pattern "^$::env(SENSOR_INSTANCE)\$" -pin_pattern {^VDD_SNS$} -power
 global_connect
 
 # New cells start at the mean of the pins they connect to, a few passes
@@ -342,6 +347,14 @@ foreach item [lsort -integer -decreasing -index 0 $order] {
 utl::info FLW 970 "[llength $new_insts] new cells placed, $cleared filler cells cleared."
 check_placement -verbose
 filler_placement $::env(FILL_CELLS)
+global_connect
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 974 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net."
+    }
+  }
+}
 
 # wires of the touched nets go, to be routed again
 set nets_file [open $out/nets.txt w]
