@@ -440,7 +440,7 @@ From the south pin every ``rst_n`` load lies within about 350 um.
 The 1.25 GHz grade
 ------------------
 
-Release 1.5 adds a faster grade of the same block: the 1.4 RTL, function,
+Release 1.5 adds a faster grade of the same block: the 1.4.1 RTL, function,
 register map and 15-cycle latency at 1.25 GHz (800 ps at SS, 625 M lookups
 per second). Every level is implemented again from RTL into its 1.19 GHz
 outline, and the top keeps the 1.4 pin names, layers and positions and the
@@ -591,8 +591,8 @@ back:
 RTL
 ~~~
 
-The grade is built from the 1.4 RTL, the frozen sources with the release
-1.1 and 1.4 patches applied to a copy. An RTL change is made only with the
+The grade is built from the 1.4.1 RTL, the frozen sources with the release
+1.1, 1.4 and 1.4.1 patches applied to a copy. An RTL change is made only with the
 placed or routed timing report that calls for it, after the remedies above
 were tried on that path. It is a further patch in ``eco/`` on that copy,
 with the specification and the model first, the latency within 18 cycles

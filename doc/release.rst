@@ -4,7 +4,7 @@ Releases
 Release 1.5
 -----------
 
-Release 1.5 is the 1.25 GHz grade of the block: the 1.4 RTL, function,
+Release 1.5 is the 1.25 GHz grade of the block: the 1.4.1 RTL, function,
 register map and 15-cycle latency at 800 ps at SS, 625 M lookups per
 second, implemented again from RTL at every level into the 1.4 outline,
 pins and sensor place (*ACL classifier: design plan*, section The 1.25 GHz
@@ -76,6 +76,39 @@ Known weaknesses of 1.5:
 * Hold at FF in the field partition is 7.3 ps, against the flow's repair
   margin of 10 ps.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4 with a rule write that a core reset can no
+longer lose: a ``RULE_CMD`` answered OKAY whose write still waits when
+``rst_n`` falls is made in the reset's first cycle (*Interface of the ACL
+classifier*, section Resets). Releases 1.0 to 1.4 keep the fault. The
+change is a functional ECO on the routed 1.4 top (*Functional ECO of release
+1.4.1*): nine registers take new cones of 37 cells, fed through 29 buffers
+at the drivers of the signals they read, and 12 cells of the old cones go.
+The partitions are those of 1.3. ``make signoff RELEASE=1.4.1`` signs it off
+as ``field_search_eco3``, ``xp_cache_eco3`` and ``acl_classifier_eco5``, and
+``make handoff HANDOFF_RELEASE=1.4.1`` hands it off.
+
+Release 1.4.1 is not signed off. Its first whole sign-off of
+``acl_classifier_eco5``, with the record written, passed every check of the
+top but two (run record *Release 1.4.1: the rule write through a core
+reset*):
+
+* the ECO's own goal of setup in function mode at SS within 2 ps of 1.4
+  (at least 37.1 ps) was missed at 35.7 ps, on the path from the core's
+  reset copy to ``s_axi_rdata[9]``, whose register now also drives the
+  buffer of the new cones, and
+* the level check found that the 1.3 partitions' own runs had judged their
+  streams before a rebuild wrote them again with new dates.
+
+Both stand in ``signoff/pending``. Hold at FF is 11.7 ps, and flat timing
+across the three levels gives setup 30.8 ps at SS and hold 11.7 ps at FF
+(``make flat-timing-eco5``). The bench, equivalence, LVS, DRC and the
+mutants passed, and the own checks of 1.4.1 pass. Its power and IR drop
+count no power of the partitions, whose runs it did not accept, so they are
+not yet figures of the release.
+
 Release 1.4
 -----------
 
@@ -101,7 +134,11 @@ every other slack goal and the IR drop are unchanged, and the power is 2.2
 uW higher. The 1.4 layouts' hashes stand in ``runs/layouts/1.4.sha256``.
 ``make signoff`` and ``make handoff`` default to release 1.4.
 
-One weakness stands: the stage of the ECO net ``eco4_identity_read`` (a
+Release 1.4, like every release before it, loses a rule write that was
+answered OKAY when the core is reset before the write is made. Release
+1.4.1 mends it.
+
+One more weakness stands: the stage of the ECO net ``eco4_identity_read`` (a
 spare NAND2 driving 39.9 um and two loads) is 98.2 ps at SS, over the 84 ps
 budget from which the reach rule is drawn, because the plan's estimate
 counts one load. Its wire is within the reach of a NAND2 with one load

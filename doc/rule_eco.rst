@@ -5,8 +5,8 @@ Release 1.4.1 makes a rule write that is still waiting when the core is
 reset, so that every ``RULE_CMD`` answered OKAY takes effect (*Interface of
 the ACL classifier*, section Resets). It is made as a functional ECO on the
 routed top of release 1.4, in the way of *Functional ECO of release 1.1*.
-The partitions keep their 1.3 layouts, views and sign-off runs, and the
-RTL, scripts and layouts of 1.0 to 1.4 are unchanged. The ECO has its own
+The partitions keep their 1.3 layouts and views, and the RTL, scripts and
+layouts of 1.0 to 1.4 are unchanged. The ECO has its own
 work folder, ``build/acl_classifier_eco5``, and its own sign-off
 configuration, ``signoff/acl_classifier_eco5.toml``, which includes the
 top's limits.
@@ -19,8 +19,8 @@ rule index before the waiting write was issued. Now the reset branch sets
 ``rule_wr_valid`` from ``rule_busy``, so the waiting write reaches the rule
 memories in the reset's first cycle. The rule index has no reset and follows
 the request data while no write waits, so it holds the index of the waiting
-write, and its load enable is ``rule_busy`` alone. Loading it with the rule
-data, under the request decode, would have put eight more loads on the
+write, and its load enable is ``rule_busy`` alone. Loaded with the rule
+data under the request decode, it would have put eight more loads on the
 request decode, which is the top's limiting AXI to core path. The fallback
 engine takes the same registered copy of ``rst_n`` as the control core, so
 it has stopped scanning when the write arrives, and the pending-miss table
@@ -36,8 +36,8 @@ Sources
 ``eco/rule_write_reset_rtl.patch`` and ``eco/rule_write_reset_tb.patch`` go
 on top of the release 1.4 patches. ``make eco5-sources`` copies ``rtl/`` and
 ``tb/`` to ``build/acl_classifier_eco5/src`` and applies the 1.1, 1.4 and
-1.4.1 patches in that order. The bench patch adds the case
-``+test=rule_reset``, described in *Verification*.
+1.4.1 patches in that order. The bench patch adds rule writes across a
+core reset to ``test=resets``, described in *Verification*.
 
 Stages
 ------

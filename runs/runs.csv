@@ -85,3 +85,11 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-25,field_search_1g25,sign-off,43.3,0.0,7.3,0,0,661.5,make signoff --release from a clean clone of 9b7fbdc (release 1.5 candidate): SIGNOFF PASS; layouts equal to the recorded run's; chain hashes 33/33 (runs/grade_1g25.rst)
 2026-12-25,xp_cache_1g25,sign-off,56.1,0.0,9.7,0,0,3896.8,make signoff --release from a clean clone of 9b7fbdc: SIGNOFF PASS
 2026-12-25,acl_classifier_1g25,sign-off,,,,,,,make signoff --release from a clean clone of 9b7fbdc: not started (SIGNOFF ERROR: the output folder held files of a process left from a stopped earlier run); flat timing failed for want of its netlist; own checks of 1.5 passed; release run to be made again
+2026-12-25,acl_classifier_eco5,eco route,-40.7,-1498.5,11.8,,0,,rule write ECO trial: 49 new cells on the registers' own nets; request_field's net 11.0 fF (runs/rule_write_eco.rst)
+2026-12-25,acl_classifier_eco5,eco route,23.4,0.0,11.8,,0,,rule write ECO trial: 49 new cells at the nearest branch
+2026-12-25,acl_classifier_eco5,eco route,-28.9,-345.6,11.9,,0,,rule write ECO trial: 10 new cells taking nets of the layout by function; the decode's INVx1 loaded
+2026-12-25,acl_classifier_eco5,eco route,-39.0,-390.9,11.9,,0,,rule write ECO trial: index loaded while no write waits; 10 cells by function; the reset copy's inverter loaded
+2026-12-25,acl_classifier_eco5,eco route,6.9,0.0,11.8,,0,,rule write ECO trial: 37 cells at the nearest branch; the reset copy's net 4.6 fF
+2026-12-25,acl_classifier_eco5,eco route,26.4,0.0,11.8,,0,3632.8,rule write ECO kept: 37 cells and 29 buffers at the branch drivers (1.4: 27.3 and 11.9 ps in the same report)
+2026-12-25,acl_classifier_eco5,sign-off,,,,,,,make signoff-acl_classifier_eco5 --record at 460fbf4: stopped after ERROR at ir (66 new cells on no supply net); fixed in 7c45718
+2026-12-25,acl_classifier_eco5,sign-off,35.7,0.0,11.7,0,0,3632.8,make signoff-acl_classifier_eco5 --record at 7c45718: SIGNOFF FAIL (goals: setup 35.7 ps against 37.1; levels: partition runs judged streams written before a rebuild); both pending
