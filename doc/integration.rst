@@ -245,11 +245,42 @@ sign-off therefore assumed that the two clocks rise at the same time at the
 block's pins, with no skew between them. The paths that cross between the
 two clocks are inside the block and do not appear in its timing model, so
 the chip cannot check them. Skew that the chip leaves between the two pins
-comes out of those paths' slack, in setup one way and in hold the other. The
-release sign-off left at least 30.1 ps of setup slack at the slow corner and
-10.0 ps of hold slack at the fast corner on every path of the top, so the chip
-must hold the skew between the two pins to 10 ps either way, at every
-corner.
+comes out of those paths' slack. Skew that makes ``s_axi_aclk`` late takes
+from the hold of the paths from ``clk`` to ``s_axi_aclk`` and from the setup
+of the paths back, and skew the other way takes from the setup of the first
+and the hold of the second. The allowance of each release is therefore the
+least of those four slacks, over both modes at SS and FF, which flat timing
+across the three levels reports for the crossing paths (``make
+flat-timing-eco5`` and ``make flat-timing-1g25``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Least slack of the crossing paths (ps)
+     - 1.19 GHz, release 1.4.1
+     - 1.25 GHz, release 1.5
+   * - Setup, ``clk`` to ``s_axi_aclk``
+     - 31.6 (SS)
+     - 162.2 (SS)
+   * - Hold, ``clk`` to ``s_axi_aclk``
+     - 38.4 (FF)
+     - 18.3 (SS)
+   * - Setup, ``s_axi_aclk`` to ``clk``
+     - 38.8 (SS)
+     - 54.7 (SS)
+   * - Hold, ``s_axi_aclk`` to ``clk``
+     - 25.5 (FF)
+     - 40.3 (FF)
+   * - Skew allowed between the two pins, either way, at every corner
+     - 25 ps
+     - 18 ps
+
+Shift mode has the same hold slacks and over 2 ns of setup on these paths.
+The 1.4.1 figures come from the layout of its sign-off run, which has two
+open items (*Releases*, section Release 1.4.1).
+Release 1.4 was not timed this way. Its sign-off left at least 30.1 ps of
+setup slack at SS and 10.0 ps of hold slack at FF on every path of its top,
+the crossing paths among them, so its allowance is 10 ps either way.
 
 Inside the block the AXI clock is delayed at its port by buffers, so that
 both clocks reach their registers at nearly the same time (top sign-off in the
@@ -817,10 +848,10 @@ Speed grades
 ------------
 
 Release 1.5 is a second speed grade of the block: 1.25 GHz (800 ps at SS)
-where releases 1.0 to 1.4 run at 1.19 GHz (840 ps). Either grade fits the
+where releases 1.0 to 1.4.1 run at 1.19 GHz (840 ps). Either grade fits the
 same place in the chip. The chip chooses a grade by the hand-off set it
-takes (``make handoff HANDOFF_RELEASE=1.5`` or ``1.4``) and clocks the block
-to match.
+takes (``make handoff HANDOFF_RELEASE=1.5``, ``1.4.1`` or ``1.4``) and
+clocks the block to match.
 
 What is the same in both grades:
 
@@ -840,8 +871,9 @@ What is the same in both grades:
    * - Sensor
      - ``u_sensor`` at (205.99, 117.16), its halo and its M1 to M4 blockage
    * - Function, registers, latency
-     - The 1.4 RTL and register map, 15 cycles from header to result, one
-       lookup every two cycles
+     - The 1.4.1 RTL and the register map of 1.4, 15 cycles from header to
+       result, one lookup every two cycles. Release 1.4 lacks the rule write
+       mend of 1.4.1 and is otherwise the same
 
 What differs:
 
@@ -849,7 +881,7 @@ What differs:
    :header-rows: 1
 
    * - Item
-     - 1.19 GHz (1.4)
+     - 1.19 GHz (1.4, 1.4.1)
      - 1.25 GHz (1.5)
    * - ``clk``, ``s_axi_aclk``, ``sensor_clk``
      - 840 ps, 1,680 ps, 13.44 ns
@@ -887,6 +919,10 @@ What differs:
    * - IR drop on VDD at the top, bumps as sources
      - 1.44%
      - 1.50%
+   * - Skew allowed between the ``clk`` and ``s_axi_aclk`` pins (section
+       Clocks)
+     - 10 ps (1.4), 25 ps (1.4.1)
+     - 18 ps
 
 The sensor clock is ``clk`` divided by 16 inside the block in both grades,
 so at 1.25 GHz the sensor runs at 78.125 MHz, 5% above the 74.4 MHz of its

@@ -13,32 +13,31 @@ The droop and temperature sensor is integrated as a black box.
 
 ## Status
 
-**Release 1.4 is signed off; release 1.5 is not yet released.** Release
-1.5 is the 1.25 GHz grade (800 ps at SS, 625 M lookups per second) of the
-1.4 RTL, register map and latency, implemented again from RTL at every
-level into the 1.4 outline, pins and sensor place. Its recorded sign-off
-runs gave SIGNOFF PASS at `field_search_1g25`, `xp_cache_1g25` and
-`acl_classifier_1g25`, with flat timing at 800 ps and the own checks of
-1.5, and `make handoff` built and read back its 156 files in the work tree.
-A release run of commit 9b7fbdc from a clean clone signed off both
-partitions under the release bars and matched every earlier layout to its
-hashes, but the top's sign-off did not start, so the release run is still
-to be made (run record *Release 1.5: the 1.25 GHz grade*, section Release
-runs). The pending list, `signoff/pending`, is empty.
+**Release 1.4 is signed off. Releases 1.4.1 and 1.5 are not yet
+released.** Releases 1.0 to 1.4 lose a rule write that was answered OKAY
+when the core is reset before the write is made. Release 1.4.1 is release
+1.4 with that fault mended, as a functional ECO on the routed 1.4 top
+(*Functional ECO of release 1.4.1*). Release 1.5 is the 1.25 GHz grade
+(800 ps at SS, 625 M lookups per second) of the 1.4.1 RTL, register map
+and latency, implemented again from RTL at every level into the 1.4
+outline, pins and sensor place. Their recorded sign-off runs are described
+in the run records *Release 1.4.1: the rule write through a core reset* and
+*Release 1.5: the 1.25 GHz grade*. Neither has had its release run from a
+clean clone yet. The pending list, `signoff/pending`, is empty.
 
-Release 1.4, the 1.19 GHz grade, is commit 7e8bf26, and
-either grade fits the same place in the chip (*Integration notes*, section
-Speed grades). `make signoff` builds every level of 1.0 from the RTL to GDS,
-makes the ECOs of 1.1 to 1.4 on it and checks those layouts against their
-hashes in `runs/layouts/`, then builds the 1.25 GHz grade
-(`make GRADE=1g25 ...`, under `build/1g25`) and runs the sign-off command on
-its three configurations, with flat timing at 800 ps and the own checks of
-1.5. `make signoff RELEASE=1.4` (or 1.3, 1.2, 1.1, 1.0) signs off an
-earlier set instead, and `SIGNOFF_FLAGS=--release` applies the release bars.
-After `make signoff`, `make handoff` collects the signed-off views and
-reports of 1.5 in `build/handoff/1.5/` and reads each back, and
-`make handoff HANDOFF_RELEASE=1.4` (or earlier) hands off an earlier
-release. Releases 1.0 to 1.4, their runs, figures and known weaknesses are
+Release 1.4, the 1.19 GHz grade, is commit 7e8bf26, and either grade fits
+the same place in the chip (*Integration notes*, section Speed grades).
+`make signoff` builds every level of 1.0 from the RTL to GDS, makes the ECOs
+of 1.1 to 1.4 on it and checks those layouts against their hashes in
+`runs/layouts/`, then builds the 1.25 GHz grade (`make GRADE=1g25 ...`,
+under `build/1g25`) and runs the sign-off command on its three
+configurations, with flat timing at 800 ps and the own checks of 1.5.
+`make signoff RELEASE=1.4.1` (or 1.4, 1.3, 1.2, 1.1, 1.0) signs off another
+set instead, and `SIGNOFF_FLAGS=--release` applies the release bars. After
+`make signoff`, `make handoff` collects the signed-off views and reports of
+1.5 in `build/handoff/1.5/` and reads each back, and
+`make handoff HANDOFF_RELEASE=1.4.1` (or earlier) hands off another
+release. Releases 1.0 to 1.5, their runs, figures and known weaknesses are
 described in *Releases*.
 
 ## Targets and results
@@ -84,8 +83,8 @@ The test command is `make ci`, which CI runs on every landing. It runs the
 reference model's tests, the own checks and the flat timing step on their bad
 inputs, the four-state reset check and the field command check, the sign-off
 command's lock, design, bench, coverage and mutant checks at every level, the
-benches of release 1.4 and of the 1.25 GHz grade (at 0.80 ns) with the lock
-and design checks of the grade's three configurations, the main partition
+benches of releases 1.4 and 1.4.1 and of the 1.25 GHz grade (at 0.80 ns)
+with the lock and design checks of the grade's three configurations, the main partition
 through global placement with its equivalence proof, and the sign-off
 command's early constraint checks at every level. The 1.2 and 1.3
 configurations have the RTL and testbench of levels that these runs cover,
@@ -97,7 +96,7 @@ It ends with a line `N passed, N failed`.
 | `make place-LEVEL` | Synthesis through detailed placement of `field_search`, `xp_cache` or `acl_classifier`; with `GRADE=1g25`, of the 1.25 GHz grade |
 | `make cts-LEVEL`, `make route-LEVEL` | Clock tree, routing and GDS |
 | `make views-LEVEL` | A partition's LEF and Liberty views for the top |
-| `make flat-timing-1g25`, `make flat-timing-eco4` | Flat timing of the three levels of 1.5 (or 1.4) from their signed-off netlists and parasitics |
+| `make flat-timing-1g25`, `make flat-timing-eco5`, `make flat-timing-eco4` | Flat timing of the three levels of 1.5 (or 1.4.1, 1.4) from their signed-off netlists and parasitics |
 | `make signoff`, `make handoff` | Sign-off and hand-off of the newest release, as described above |
 | `make check-own` | The own checks of `RELEASE` (1.5 by default) |
 | `make hold-classes-LEVEL` | Hold buffers of a routed level by the class of path they delay |
@@ -133,4 +132,4 @@ in `runs/` give each run that decided something.
 | *Design checks outside sign-off* | The project's own checks |
 | *Integration notes* | What the chip needs to place, supply, clock and connect the block |
 | *Releases* | Each release, its run, figures and known weaknesses |
-| *Functional ECO of release 1.1*, *Power recovery ECO*, *Spare cells*, *Metal-only change of release 1.4* | The ECOs of releases 1.1 to 1.4 |
+| *Functional ECO of release 1.1*, *Power recovery ECO*, *Spare cells*, *Metal-only change of release 1.4*, *Functional ECO of release 1.4.1* | The ECOs of releases 1.1 to 1.4.1 |
