@@ -914,10 +914,10 @@ What differs:
      - 10, 31 and 63 clusters, within 30 um, each spare register on the
        clock tree
    * - Power at the block's sign-off (SRAMs at 2.5 mW each)
-     - 199.39 mW
-     - 206.63 mW
+     - 199.39 mW (1.4)
+     - 206.53 mW
    * - IR drop on VDD at the top, bumps as sources
-     - 1.44%
+     - 1.44% (1.4)
      - 1.50%
    * - Skew allowed between the ``clk`` and ``s_axi_aclk`` pins (section
        Clocks)

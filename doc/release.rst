@@ -13,15 +13,17 @@ off as ``field_search_1g25``, ``xp_cache_1g25`` and
 ``acl_classifier_1g25``. Releases 1.0 to 1.4 remain the 1.19 GHz grade and
 are rebuilt unchanged under it.
 
-Release 1.5 is not released yet. Its recorded sign-off runs passed at all
-three levels, with flat timing at 800 ps and the own checks of 1.5, and
-``make signoff`` and ``make handoff`` default to it. A release run of
-commit 9b7fbdc from a clean clone rebuilt the chain of 1.0 to 1.4 equal to
-its hashes (33 of 33 files), made the 1.5 layouts equal to the recorded
-ones, and signed off both partitions under the release bars, but the top's
-sign-off did not start, because a process left from an earlier stopped run
-wrote into its output folder (run record *Release 1.5: the 1.25 GHz grade*,
-section Release runs). The release run is still to be made again.
+Release 1.5 is not released yet. It carries the rule write mend of 1.4.1:
+its partitions kept their layouts, and its top was laid out again from the
+1.4.1 RTL. The recorded sign-off runs of the three levels on the 1.4.1 RTL
+passed, with flat timing at 800 ps and the own checks of 1.5, and ``make
+signoff`` and ``make handoff`` default to it. The release runs made so far
+were of the 1.4 RTL: that of commit 9b7fbdc rebuilt the chain of 1.0 to 1.4
+equal to its hashes (33 of 33 files) and signed off both partitions under
+the release bars, but the top's sign-off did not start, because a process
+left from an earlier stopped run wrote into its output folder (run record
+*Release 1.5: the 1.25 GHz grade*, section Release runs). A release run of
+the grade with the mend is still to be made.
 
 The grade's cells are LVT, with SLVT where timing repair asked for it (0.5%,
 0.3% and 4.4% of the cells of the field partition, the cache and the top)
@@ -29,14 +31,15 @@ and RVT in the spare clusters. The partitions keep the 1.19 GHz shares of
 the period across their ports and assume a least input delay of 15 ps, which
 removed the hold buffers on their port paths. Spare clusters are placed
 with the cells, for a reach of 30 um at two loads (10, 31 and 63 clusters),
-each spare register on the clock tree. The power is 25.00, 79.25 and 206.63
+each spare register on the clock tree. The power is 25.00, 79.25 and 206.53
 mW, 2.9% to 3.7% above 1.4 and within the goals of the plan.
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the recorded sign-off runs of the grade (run record
-*Release 1.5: the 1.25 GHz grade*).
+The figures come from the recorded sign-off runs of the grade on the 1.4.1
+RTL (run record *Release 1.5: the 1.25 GHz grade*, section The rule write
+mend).
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +47,10 @@ The figures come from the recorded sign-off runs of the grade (run record
    * - Target
      - Measured
    * - 800 ps at SS, setup and hold at SS and FF in both modes
-     - setup +43.3, +56.1 and +56.8 ps at SS; hold +7.3, +9.7 and +9.2 ps
+     - setup +43.3, +56.1 and +54.7 ps at SS; hold +7.3, +9.7 and +8.6 ps
        at FF (field, cache, top)
    * - Flat timing at 800 ps, both modes, budgets unchanged
-     - setup +39.7 ps at SS, hold +2.8 ps at FF; 182 and 328 port delays
+     - setup +48.0 ps at SS, hold +7.0 ps at FF; 182 and 328 port delays
        against 560 ps
    * - 625 M lookups per second, at most 18 cycles
      - 625.0 M lookups/s, 15 cycles
@@ -57,7 +60,7 @@ The figures come from the recorded sign-off runs of the grade (run record
    * - SLVT within 25% of each level's cells
      - 0.5%, 0.3% and 4.4%
    * - Power goals of the plan
-     - 25.00 mW (at most 25.5), 79.25 mW (80.5), 206.63 mW (209.0)
+     - 25.00 mW (at most 25.5), 79.25 mW (80.5), 206.53 mW (209.0)
    * - IR drop within each level's share
      - 0.64%, 0.91% and 1.50%
    * - Spares designed in at placement
@@ -73,8 +76,8 @@ Known weaknesses of 1.5:
   adds 15 ps of setup pessimism on them.
 * The sensor runs at 78.125 MHz, 5% above its specification; its owners
   must confirm it (*Integration notes*, section Speed grades).
-* Hold at FF in the field partition is 7.3 ps, against the flow's repair
-  margin of 10 ps.
+* Hold at FF is 7.3 ps in the field partition and 8.6 ps at the top,
+  against the flow's repair margin of 10 ps.
 
 Release 1.4.1
 -------------

@@ -1,7 +1,7 @@
 Release 1.5: the 1.25 GHz grade
 ===============================
 
-Every level is built again from the 1.4 RTL at an 800 ps core period with
+Every level is built again from RTL at an 800 ps core period with
 ``make GRADE=1g25``, under ``build/1g25``, and signed off against the
 ``_1g25`` configurations (*ACL classifier: design plan*, section The 1.25 GHz
 grade). The figures below come from the flow's own reports unless a sign-off
@@ -373,6 +373,72 @@ passed in the same run (scan 8 of 8 chains, targets, spare coverage and its
 failing cases, footprint, four-state, field commands 12 of 12). The release
 run must be made again, in a clone at a path of its own.
 
+The rule write mend
+-------------------
+
+The grade takes the rule write mend of release 1.4.1 (run record *Release
+1.4.1: the rule write through a core reset*) and builds from the 1.4.1 copy
+of the sources since commit 4affdaa. The partitions synthesize to the same
+netlists, and their layouts are unchanged. Their sign-offs were made again
+on these layouts, with the record written, and gave the figures above:
+``field_search_1g25`` setup +43.3 ps, hold +7.3 ps, 25.00 mW, and
+``xp_cache_1g25`` +56.1 ps, +9.7 ps, 79.25 mW, both SIGNOFF PASS.
+
+The top was laid out again from its new netlist. Its first global placement
+left three registers over macros, farther than the reach of 30 um from
+every row, and the spare plan stopped on them (``attempt to get argmax of
+an empty sequence``). Such a register is now counted at its nearest row
+point, where legalization puts it, and the plan gives 63 clusters (62 of
+the lattice, one added), the worst register or row site 26.0 um from a
+cluster. The partitions have no such register, so their plans are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - 1.4 RTL (commit c119943)
+     - 1.4.1 RTL
+   * - Setup at SS, flow's final report (ps)
+     - +57.0
+     - +41.0
+   * - Hold at FF, flow's final report (ps)
+     - +9.2
+     - +8.9
+   * - Cells (of them spares), SLVT
+     - 23,903 (1,071), 1,053 (4.4%)
+     - 24,168 (1,071), 1,075 (4.4%)
+   * - Setup at SS, sign-off (ps)
+     - +56.8
+     - +54.7
+   * - Hold at FF, sign-off (ps)
+     - +9.2
+     - +8.6
+   * - Power, sign-off (mW)
+     - 206.63
+     - 206.53
+   * - IR drop on VDD, sign-off
+     - 1.50%
+     - 1.50%
+   * - Flat timing at 800 ps, setup at SS and hold at FF (ps)
+     - +39.7, +2.8
+     - +48.0, +7.0
+
+The top's sign-off with the record written (``make
+signoff-acl_classifier_1g25 THREADS=4 SIGNOFF_FLAGS=--record``) gave
+``SIGNOFF PASS acl_classifier_1g25: 30 passed``, with the faults of the
+mend among its 15 faults (``faults 15 of 15 items passed``), mutants at
+90.0% and the SLVT share at 4.4% (1,075 of 24,168 cells). Its worst setup
+path is now the AXI to core rule write class, from
+``u_control.u_axi.request_field`` to ``u_control.u_core.rule_wr_data[125]``
+(+54.7 ps, against +56.8 ps from ``rst_n`` before), and its worst hold at FF
+runs from ``rule_wr_data[237]`` into the rule memory ``u_rule_port`` (+8.6
+ps). Flat timing at 800 ps (``make flat-timing-1g25``) passed with the
+budgets unchanged, and ``make check-own-1.5`` passed (scan 8 of 8 chains of
+the top, targets, spare coverage and its failing cases, footprint,
+four-state, field commands 12 of 12). The release run of commit 9b7fbdc
+below was of the 1.4 RTL, so release 1.5 needs a release run of its own.
+
 Not done
 --------
 
@@ -381,7 +447,9 @@ Not done
   goal is met without it.
 * Hold at FF is 7.3 ps in the field partition, under the 10 ps that the
   flow's hold repair keeps, since the router and extraction took 2.7 ps from
-  it. Flat timing holds every partition path with it.
+  it. Flat timing holds every partition path with it. The top with the mend
+  has 8.6 ps, into the rule memory.
+* No release run of the grade with the mend has been made.
 
 Pictures: ``runs/images/acl_classifier_1g25_routed.png`` (the routed top,
 ``make GRADE=1g25 route-acl_classifier``) and the threshold maps

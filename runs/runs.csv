@@ -93,3 +93,7 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-25,acl_classifier_eco5,eco route,26.4,0.0,11.8,,0,3632.8,rule write ECO kept: 37 cells and 29 buffers at the branch drivers (1.4: 27.3 and 11.9 ps in the same report)
 2026-12-25,acl_classifier_eco5,sign-off,,,,,,,make signoff-acl_classifier_eco5 --record at 460fbf4: stopped after ERROR at ir (66 new cells on no supply net); fixed in 7c45718
 2026-12-25,acl_classifier_eco5,sign-off,35.7,0.0,11.7,0,0,3632.8,make signoff-acl_classifier_eco5 --record at 7c45718: SIGNOFF FAIL (goals: setup 35.7 ps against 37.1; levels: partition runs judged streams written before a rebuild); both pending
+2026-12-25,field_search_1g25,sign-off,43.3,0.0,7.3,0,0,661.5,make signoff --record on the 1.4.1 sources (commit 4affdaa and after): SIGNOFF PASS; layout unchanged; power 25.00 mW
+2026-12-25,xp_cache_1g25,sign-off,56.1,0.0,9.7,0,0,3896.8,make signoff --record on the 1.4.1 sources: SIGNOFF PASS; layout unchanged; power 79.25 mW
+2026-12-25,acl_classifier_1g25,route,41.0,0.0,8.9,0,,3789.3,top laid out again from the 1.4.1 RTL; three registers over macros counted at the nearest row by the spare plan
+2026-12-25,acl_classifier_1g25,sign-off,54.7,0.0,8.6,0,0,3789.3,make signoff --record on the 1.4.1 RTL: SIGNOFF PASS; power 206.53 mW; IR 1.50%; mutants 90.0%; faults 15/15; flat +48.0/+7.0 ps (make flat-timing-1g25)

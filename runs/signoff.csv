@@ -15,18 +15,18 @@ acl_classifier,timed_endpoints,24688
 acl_classifier,wire_length_um,189502
 acl_classifier_1g25,bench_lookup_mlps,625
 acl_classifier_1g25,bench_max_latency_cycles,15
-acl_classifier_1g25,cell_area_um2,3759.45
+acl_classifier_1g25,cell_area_um2,3789.3
 acl_classifier_1g25,core_area_um2,94252.6
 acl_classifier_1g25,die_area_um2,97031.4
 acl_classifier_1g25,excepted_endpoints,0
 acl_classifier_1g25,exceptions,4
-acl_classifier_1g25,hold_slack_ns,0.00919
+acl_classifier_1g25,hold_slack_ns,0.008573
 acl_classifier_1g25,period_ns,0.8
-acl_classifier_1g25,power_mw,206.626
-acl_classifier_1g25,setup_slack_ns,0.056814
-acl_classifier_1g25,synth_cells,15813
+acl_classifier_1g25,power_mw,206.526
+acl_classifier_1g25,setup_slack_ns,0.054742
+acl_classifier_1g25,synth_cells,15722
 acl_classifier_1g25,timed_endpoints,24692
-acl_classifier_1g25,wire_length_um,191829
+acl_classifier_1g25,wire_length_um,192893
 acl_classifier_eco1,bench_lookup_mlps,595.2
 acl_classifier_eco1,bench_max_latency_cycles,15
 acl_classifier_eco1,cell_area_um2,3655.89
