@@ -23,26 +23,22 @@ except = [
 # filler out, and an except entry that matches no change fails, so
 # these stand here rather than in the list above.
 #   FILLER_449_4758  DECAPx10_ASAP7_75t_L, filler under a new cell
+#   FILLER_450_4751  DECAPx10_ASAP7_75t_L, filler under a new cell
 #   FILLER_447_4749  DECAPx1_ASAP7_75t_L, filler under a new cell
 #   FILLER_447_4753  FILLERxp5_ASAP7_75t_L, filler under a new cell
-#   FILLER_450_4751  DECAPx10_ASAP7_75t_L, filler under a new cell
 #   FILLER_442_4763  DECAPx2_ASAP7_75t_L, filler under a new cell
 #   FILLER_442_4772  DECAPx1_ASAP7_75t_L, filler under a new cell
-#   FILLER_444_4735  DECAPx6_ASAP7_75t_L, filler under a new cell
-#   FILLER_444_4749  DECAPx1_ASAP7_75t_L, filler under a new cell
-#   FILLER_444_4753  DECAPx1_ASAP7_75t_L, filler under a new cell
-#   FILLER_445_4788  DECAPx10_ASAP7_75t_L, filler under a new cell
 #   FILLER_449_4780  FILLER_ASAP7_75t_L, filler under a new cell
+#   FILLER_447_4783  DECAPx10_ASAP7_75t_L, filler under a new cell
+#   FILLER_445_4788  DECAPx10_ASAP7_75t_L, filler under a new cell
 #   FILLER_442_4754  DECAPx1_ASAP7_75t_L, filler under a new cell
 #   FILLER_442_4758  FILLERxp5_ASAP7_75t_L, filler under a new cell
 #   FILLER_442_4759  DECAPx1_ASAP7_75t_L, filler under a new cell
-#   FILLER_438_4751  DECAPx6_ASAP7_75t_L, filler under a new cell
-#   FILLER_438_4765  DECAPx1_ASAP7_75t_L, filler under a new cell
+#   FILLER_440_4782  DECAPx6_ASAP7_75t_L, filler under a new cell
 #   FILLER_431_4813  DECAPx10_ASAP7_75t_L, filler under a new cell
 #   FILLER_420_4787  DECAPx10_ASAP7_75t_L, filler under a new cell
-#   FILLER_380_4732  DECAPx2_ASAP7_75t_L, filler under a new cell
-#   FILLER_380_4738  DECAPx1_ASAP7_75t_L, filler under a new cell
-#   FILLER_380_4742  DECAPx10_ASAP7_75t_L, filler under a new cell
+#   FILLER_422_4727  DECAPx6_ASAP7_75t_L, filler under a new cell
+#   FILLER_422_4741  DECAPx1_ASAP7_75t_L, filler under a new cell
 #   FILLER_434_4791  DECAPx10_ASAP7_75t_L, filler under a new cell
 #   FILLER_418_4794  DECAPx6_ASAP7_75t_L, filler under a new cell
 #   FILLER_416_4763  DECAPx10_ASAP7_75t_L, filler under a new cell
@@ -52,6 +48,7 @@ except = [
 #   FILLER_445_4712  DECAPx10_ASAP7_75t_L, filler under a new cell
 #   FILLER_549_4821  DECAPx6_ASAP7_75t_L, filler under a new cell
 #   FILLER_549_4835  FILLER_ASAP7_75t_L, filler under a new cell
+#   FILLER_444_4735  DECAPx6_ASAP7_75t_L, filler under a new cell
 #   FILLER_547_4813  DECAPx2_ASAP7_75t_L, filler under a new cell
 #   FILLER_543_4808  DECAPx10_ASAP7_75t_L, filler under a new cell
 #   FILLER_447_4737  DECAPx2_ASAP7_75t_L, filler under a new cell
@@ -64,9 +61,10 @@ except = [
 #   FILLER_439_4748  DECAPx4_ASAP7_75t_L, filler under a new cell
 #   FILLER_495_4822  DECAPx1_ASAP7_75t_L, filler under a new cell
 #   FILLER_495_4826  DECAPx6_ASAP7_75t_L, filler under a new cell
+#   FILLER_438_4751  DECAPx6_ASAP7_75t_L, filler under a new cell
 #   FILLER_493_4828  DECAPx4_ASAP7_75t_L, filler under a new cell
 #   FILLER_493_4838  FILLER_ASAP7_75t_L, filler under a new cell
-#   FILLER_345_4714  DECAPx6_ASAP7_75t_L, filler under a new cell
+#   FILLER_413_4714  DECAPx4_ASAP7_75t_L, filler under a new cell
 #   FILLER_435_4750  DECAPx2_ASAP7_75t_L, filler under a new cell
 #   FILLER_435_4756  FILLER_ASAP7_75t_L, filler under a new cell
 #   FILLER_427_4806  DECAPx10_ASAP7_75t_L, filler under a new cell
@@ -79,17 +77,16 @@ except = [
 #   FILLER_415_4771  DECAPx6_ASAP7_75t_L, filler under a new cell
 #   FILLER_412_4769  DECAPx10_ASAP7_75t_L, filler under a new cell
 #   FILLER_447_4745  DECAPx1_ASAP7_75t_L, filler under a new cell
-#   FILLER_496_4798  DECAPx4_ASAP7_75t_L, filler under a new cell
+#   FILLER_499_4792  DECAPx4_ASAP7_75t_L, filler under a new cell
 #   FILLER_495_4787  DECAPx10_ASAP7_75t_L, filler under a new cell
+#   FILLER_449_4748  DECAPx2_ASAP7_75t_L, filler under a new cell
 #   FILLER_468_4807  DECAPx6_ASAP7_75t_L, filler under a new cell
 #   FILLER_472_4787  DECAPx6_ASAP7_75t_L, filler under a new cell
-#   FILLER_441_4756  DECAPx1_ASAP7_75t_L, filler under a new cell
 #   FILLER_471_4792  DECAPx6_ASAP7_75t_L, filler under a new cell
-#   FILLER_442_4776  FILLER_ASAP7_75t_L, filler under a new cell
+#   FILLER_444_4753  DECAPx1_ASAP7_75t_L, filler under a new cell
 #   FILLER_469_4800  DECAPx4_ASAP7_75t_L, filler under a new cell
+#   FILLER_438_4765  DECAPx1_ASAP7_75t_L, filler under a new cell
 #   FILLER_433_4756  DECAPx10_ASAP7_75t_L, filler under a new cell
-#   FILLER_418_4733  DECAPx10_ASAP7_75t_L, filler under a new cell
-#   FILLER_418_4755  FILLER_ASAP7_75t_L, filler under a new cell
 
 # the ECO's own bounds: new cells of the plan and buffers before them; the old cone's cells;
 # nets whose pins change, nets that go with the old cone, and held

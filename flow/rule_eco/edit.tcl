@@ -7,9 +7,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set out $::env(ECO_DIR)
 
-# The new cones join a signal at the net of its buffer tree nearest to the
-# changed registers, so the signal's driver and the tree's trunk take no long
-# new wire.
+# The new cones join a signal at a branch of its tree: the output of a
+# buffer, or of a pair of inverters, that the signal drives. The driver's own
+# net starts every path of the signal, which a new load would slow, so it is
+# taken only where the signal has no branch. Among the branches the one
+# nearest to the changed registers is taken, so the tree's trunk takes no
+# long new wire.
 set anchor_x 0
 set anchor_y 0
 foreach move $eco_moves {
@@ -20,23 +23,47 @@ foreach move $eco_moves {
 set anchor_x [expr {$anchor_x / [llength $eco_moves]}]
 set anchor_y [expr {$anchor_y / [llength $eco_moves]}]
 
-proc nearest_branch {net driver} {
+# the nets of the layout that carry the value of a net one stage on: behind
+# a buffer, and behind an inverter and a second inverter
+proc branches {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $::released [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[string match BUF* $master]} {
+      lappend found [list $inst $output]
+    } elseif {$output ne "NULL"} {
+      foreach second [$output getITerms] {
+        set other [$second getInst]
+        if {[$second isInputSignal] && [dict exists $::released [$other getName]]
+            && [string match INV* [[$other getMaster] getName]]} {
+          lappend found [list $other [[$other findITerm Y] getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc nearest_branch {net} {
   set best $net
   set best_distance 1e18
-  if {$driver ne "NULL"} {
-    lassign [$driver getLocation] x y
-    set best_distance [expr {abs($x - $::anchor_x) + abs($y - $::anchor_y)}]
-  }
   set queue [list $net]
   while {[llength $queue] > 0} {
     set current [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    foreach branch [branches $current] {
+      lassign $branch inst output
+      if {$output eq "NULL"} {
         continue
       }
-      set output [[$inst findITerm Y] getNet]
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $::anchor_x) + abs($y - $::anchor_y)}]
       if {$distance < $best_distance} {
@@ -82,10 +109,10 @@ proc eco_source {block kind args} {
     pin {
       lassign $args inst_name pin
       set inst [$block findInst $inst_name]
-      return [isolated $block [nearest_branch [[$inst findITerm $pin] getNet] $inst]]
+      return [isolated $block [nearest_branch [[$inst findITerm $pin] getNet]]]
     }
     port {
-      return [isolated $block [nearest_branch [[$block findBTerm [lindex $args 0]] getNet] NULL]]
+      return [isolated $block [nearest_branch [[$block findBTerm [lindex $args 0]] getNet]]]
     }
   }
 }
