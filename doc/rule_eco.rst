@@ -72,14 +72,16 @@ The stages are those of release 1.1, started from the routed 1.4 top
 The plan is that of release 1.1: the changed registers keep their names in
 the patched synthesis, and each new cone is copied back to registers, macros
 and ports. The edit differs in where a cone meets the layout. Each signal
-that a cone reads is taken at the net of its buffer tree nearest to the
-changed registers, through a new buffer placed at that net's driver, so the
-signal's net takes one pin and almost no wire. The first trial joined the
-cones to the registers' own nets and slowed the request decode by 68 ps
-(run record *Release 1.4.1: the rule write through a core reset*). New
-cells start at the mean position of the pins they connect to and are placed
-as in release 1.1, one site clear of the placed cells at each side, because
-an abutting cell left one pin of the first trial with no access point.
+that a cone reads is taken at a branch of its tree, the output of a buffer
+or of a pair of inverters that the signal drives, the branch nearest to the
+changed registers, through a new buffer placed at that branch's driver, so
+the signal's net takes one pin and almost no wire. The driver's own net is
+taken only where the signal has no branch, since it starts every path of the
+signal. New cells start at the mean position of the pins they connect to
+and are placed as in release 1.1, one site clear of the placed cells at
+each side, since a cell that abuts a placed one can be left with a pin that
+has no access point. The run record *Release 1.4.1: the rule write through
+a core reset* gives the trials that led to these rules.
 
 ``make route-acl_classifier_eco5`` runs the stages, and
 ``make eco5-config`` writes the ``[frozen]`` table and the ECO's bounds

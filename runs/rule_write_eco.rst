@@ -82,23 +82,44 @@ top in the same report.
      - 11.8
      - the reset copy's own net carried 4.6 fF on the same path, against
        2.4 fF with the buffer of the next trial
-   * - Each signal through a buffer at its branch driver (kept)
+   * - Each signal through a buffer at its branch driver
      - 37 and 29 buffers
      - 26.4, 0
      - 11.8
-     - the worst path is that of 1.4 less 0.9 ps
+     - the worst path is that of 1.4 less 0.9 ps; at sign-off the core's
+       reset copy, whose own net took the buffer, lost its slack to
+       ``s_axi_rdata[9]`` (`Sign-off`_)
+   * - The same, with branches behind a pair of inverters too, and the
+       driver's own net only for a signal with no branch (kept)
+     - 37 and 29 buffers
+     - 27.4, 0
+     - 11.8
+     - the reset copy's cone takes the net of ``rebuffer1065``, behind the
+       pair ``_16699_`` and ``_16700_``; the other 28 signals keep their
+       nets
 
 The plan that took nets of the layout by function was dropped, since a
 net with the right function is often a weak cell on a limiting path. The
-kept plan and placement are those of commit 460fbf4, and a second build on
-a rebuilt chain gave the same DEF. Its first sign-off stopped at the IR
-step (`Sign-off`_), and the layout signed off is that of commit 7c45718,
-whose routed DEF has the MD5 sum ``b521695d6461a3887353f250ff673c8e``.
+plan and placement of commit 460fbf4 went to sign-off twice (`Sign-off`_):
+the first run stopped at the IR step, and the second, on the layout of
+commit 7c45718, missed the ECO's setup goal on the path from the core's
+reset copy. Of the 29 signals that the cones read, that layout took 27 at
+the driver's own net, with 228 to 575 ps of setup slack at SS (read on its
+sign-off parasitics), one behind a buffer, and the reset copy at its own
+net, with 35.7 ps. The reset copy alone has a branch behind a pair of
+inverters: ``_16699_`` and ``_16700_`` drive the buffers of the reset's
+tree. The edit of commit b736122 follows such pairs and leaves the driver's
+net to signals with no branch, so only the reset copy's tap moved: its
+cone now takes the net of ``rebuffer1065`` (a ``BUFx2`` of the reset's
+tree, at 257.1, 113.4 um), whose buffer stands beside it. The layout of
+the third sign-off run is that of commit b736122, whose routed DEF has the MD5 sum
+``d4e4a0e4c907fd6fa976e75923926668``.
 
 .. image:: images/acl_classifier_eco5_region.png
    :width: 30%
 
-The picture shows the ECO region (x 252.0 to 269.1 um, y 90.3 to 155.7 um):
+The picture, drawn from that layout, shows the ECO region (x 251.9 to
+269.1 um, y 108.1 to 155.7 um):
 the 66 new cells in red, the 12 swept ones in blue and the wiring of the
 117 touched nets in green.
 
@@ -170,6 +191,71 @@ are those of the 1.3 hashes. Both stand in ``signoff/pending``. Not done
 yet: the partitions' runs on the current streams, and a cone that takes the
 reset from a register of its own, or through a smaller buffer, so that the
 reset copy's path keeps its 1.4 slack.
+
+The third, with the record written, ran on the layout of commit b736122
+(the reset copy's cone behind its inverter pair). The 1.3 partitions were
+judged first on the current streams (``make -j 2 signoff-field_search_eco3
+signoff-xp_cache_eco3 THREADS=4``, from 14:59 to 15:25 on 2026-12-25), then
+the top (``make signoff-acl_classifier_eco5 THREADS=4
+SIGNOFF_FLAGS=--record``, to 16:36), ``make flat-timing-eco5`` and ``make
+check-own-1.4.1``:
+
+.. code-block:: text
+
+   SIGNOFF PASS field_search_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS xp_cache_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+   FAIL  levels       2 of 3 items passed, 0 s
+           fail pending/*: nothing fails under the pending row acl_classifier_eco5:levels: remove the row
+   FAIL  goals        15 of 16 items passed, 0 s
+           fail pending/setup_slack_func_SS_ns: nothing fails under the pending row acl_classifier_eco5:goals:setup_slack_func_SS_ns: remove the row
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL acl_classifier_eco5 (not signed off): 29 passed; failed: levels, goals; not applicable: antenna, rebuilt, record
+   FLAT TIMING PASS: 4 sessions, every slack positive, budgets as planned
+   scan flush acl_classifier: 8 of 8 chains pass, 0 faults in the chain report
+   field commands acl_classifier_eco5: 12 of 12 runs pass
+
+Every check of the top passed. The two failures are the pending rows of
+the second run, whose items now pass: the sign-off fails a pending row
+under which nothing fails, and the rows had not been taken out before the
+run. They were taken out after it, and its 14 recorded figures were kept
+in ``runs/signoff.csv``; the sign-off of record for 1.4.1 is the release
+run. Against 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (release run)
+     - 1.4.1 (third run)
+   * - Setup, function mode, SS (goal at least 37.126 ps)
+     - 39.126 ps
+     - 39.146 ps, ``u_header.tuple[7]`` to ``u_proto_table.row[15][2]``
+   * - Setup, function mode, SS, reset copy to ``s_axi_rdata[9]``
+     - not read
+     - 43.0 ps
+   * - Setup, shift mode, SS
+     - 1,913.3 ps
+     - 1,913.4 ps
+   * - Hold at FF, both modes
+     - 11.8 ps
+     - 11.7 ps
+   * - Power (goal at most 199.44 mW)
+     - 199.39 mW
+     - 199.39 mW (199.392)
+   * - IR drop (goal at most 1.4537%)
+     - 1.4437%
+     - 1.4437%
+   * - Mutants, ``all`` and ``control``
+     - 90.0%
+     - 90.0%
+   * - Flat timing, function mode
+     - setup 30.8 ps at SS, hold 11.7 ps at FF
+     - setup 30.8 ps at SS, hold 11.7 ps at FF
+
+The ECO added 66 cells (37 of the cones, 29 buffers), removed 12, moved and
+resized none, and routed 129 nets again. The worst crossing paths of flat
+timing are 38.8 ps of setup at SS and 25.5 ps of hold at FF, as for the
+layout of the second run, so the skew allowance of 1.4.1 stays 25 ps.
 
 A hazard of the build
 ---------------------

@@ -83,6 +83,20 @@ acl_classifier_eco4,setup_slack_ns,0.039126
 acl_classifier_eco4,synth_cells,15785
 acl_classifier_eco4,timed_endpoints,24692
 acl_classifier_eco4,wire_length_um,189524
+acl_classifier_eco5,bench_lookup_mlps,595.2
+acl_classifier_eco5,bench_max_latency_cycles,15
+acl_classifier_eco5,cell_area_um2,3632.78
+acl_classifier_eco5,core_area_um2,94252.6
+acl_classifier_eco5,die_area_um2,97031.4
+acl_classifier_eco5,excepted_endpoints,0
+acl_classifier_eco5,exceptions,4
+acl_classifier_eco5,hold_slack_ns,0.011672
+acl_classifier_eco5,period_ns,0.84
+acl_classifier_eco5,power_mw,199.392
+acl_classifier_eco5,setup_slack_ns,0.039146
+acl_classifier_eco5,synth_cells,15820
+acl_classifier_eco5,timed_endpoints,24692
+acl_classifier_eco5,wire_length_um,189778
 field_search,bench_lookup_mlps,595.2
 field_search,bench_max_latency_cycles,15
 field_search,cell_area_um2,632.859
