@@ -64,7 +64,8 @@ ECO5_INPUTS = $(ECO5_DIR)/synth/acl_classifier.v $(ECO4_DIR)/synth/acl_classifie
 	scripts/eco_plan.py scripts/def_splice.py flow/rule_eco/edit.tcl \
 	flow/acl_classifier_eco1/route.tcl flow/power_eco/layout_db.tcl flow/rule_eco/eco5.mk $(ECO3_VIEWS)
 
-$(ECO5_DIR)/stamps/eco.sum: FORCE | $(ECO5_DIR)/synth/acl_classifier.v $(ECO4_DIR)/final/acl_classifier.gds
+$(ECO5_DIR)/stamps/eco.sum: FORCE | $(ECO5_DIR)/synth/acl_classifier.v $(ECO4_DIR)/synth/acl_classifier.v \
+	$(ECO4_DIR)/final/acl_classifier.gds
 	$(call stamp,$(ECO5_INPUTS))
 
 # the plan: registers whose next state changed, and their new cones
