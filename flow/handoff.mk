@@ -50,6 +50,10 @@ HANDOFF_SPARES.1.3 = yes
 HANDOFF_REGISTERS.1.4 = $(ECO4_SOURCES)/rtl
 HANDOFF_SPARES_USED.1.4 = $(ECO4_REGISTERS)
 
+# Release 1.4.1 is defined with its ECO, which adds no spare: its three
+# levels keep the spare clusters of 1.3, whose plans hold their reach.
+HANDOFF_SPARE_PLAN.1.4.1 = $(ECO3_DIR)/$(1)/eco/plan.json
+
 HANDOFF_TOP_RUN = $(HANDOFF_TOP_RUN.$(HANDOFF_RELEASE))
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_RESULTS.$(HANDOFF_RELEASE))
 HANDOFF_FLAT = $(HANDOFF_FLAT.$(HANDOFF_RELEASE))
