@@ -260,13 +260,13 @@ flat-timing-eco5`` and ``make flat-timing-1g25``):
      - 1.19 GHz, release 1.4.1
      - 1.25 GHz, release 1.5
    * - Setup, ``clk`` to ``s_axi_aclk``
-     - 31.6 (SS)
+     - 38.8 (SS)
      - 162.2 (SS)
    * - Hold, ``clk`` to ``s_axi_aclk``
      - 38.4 (FF)
      - 18.3 (SS)
    * - Setup, ``s_axi_aclk`` to ``clk``
-     - 38.8 (SS)
+     - 39.8 (SS)
      - 54.7 (SS)
    * - Hold, ``s_axi_aclk`` to ``clk``
      - 25.5 (FF)
@@ -276,8 +276,8 @@ flat-timing-eco5`` and ``make flat-timing-1g25``):
      - 18 ps
 
 Shift mode has the same hold slacks and over 2 ns of setup on these paths.
-The 1.4.1 figures come from the layout of its sign-off run, which has two
-open items (*Releases*, section Release 1.4.1).
+The 1.4.1 figures come from ``make flat-timing-eco5`` in its release run
+(*Releases*, section Release 1.4.1).
 Release 1.4 was not timed this way. Its sign-off left at least 30.1 ps of
 setup slack at SS and 10.0 ps of hold slack at FF on every path of its top,
 the crossing paths among them, so its allowance is 10 ps either way.

@@ -93,24 +93,22 @@ The partitions are those of 1.3. ``make signoff RELEASE=1.4.1`` signs it off
 as ``field_search_eco3``, ``xp_cache_eco3`` and ``acl_classifier_eco5``, and
 ``make handoff HANDOFF_RELEASE=1.4.1`` hands it off.
 
-Release 1.4.1 is not signed off. Its first whole sign-off of
-``acl_classifier_eco5``, with the record written, passed every check of the
-top but two (run record *Release 1.4.1: the rule write through a core
-reset*):
-
-* the ECO's own goal of setup in function mode at SS within 2 ps of 1.4
-  (at least 37.1 ps) was missed at 35.7 ps, on the path from the core's
-  reset copy to ``s_axi_rdata[9]``, whose register now also drives the
-  buffer of the new cones, and
-* the level check found that the 1.3 partitions' own runs had judged their
-  streams before a rebuild wrote them again with new dates.
-
-Both stand in ``signoff/pending``. Hold at FF is 11.7 ps, and flat timing
-across the three levels gives setup 30.8 ps at SS and hold 11.7 ps at FF
-(``make flat-timing-eco5``). The bench, equivalence, LVS, DRC and the
-mutants passed, and the own checks of 1.4.1 pass. Its power and IR drop
-count no power of the partitions, whose runs it did not accept, so they are
-not yet figures of the release.
+Release 1.4.1 is commit 617380e. ``make signoff RELEASE=1.4.1 THREADS=4
+SIGNOFF_FLAGS=--release`` from a clean clone of it rebuilt the chain of
+layouts, found each earlier layout equal to its release's hashes (33 of 33
+files), made the ECO to the same routed DEF as the work tree, and gave
+SIGNOFF PASS at ``field_search_eco3``, ``xp_cache_eco3`` and
+``acl_classifier_eco5`` under the release bars, with the flat timing of the
+three levels and the own checks of 1.4.1, in one run of 1 h 39 min (run record
+*Release 1.4.1: the rule write through a core reset*, section Release run).
+Against 1.4, setup in function mode at SS is 39.146 ps (1.4: 39.126), hold
+at FF 11.7 ps (11.8), the power 199.39 mW and the IR drop 1.4437%, both
+unchanged within 0.01 mW and 0.0001 points; flat timing gives setup 30.8 ps
+at SS and hold 11.7 ps at FF, as for 1.4. The ECO adds 66 cells, removes 12
+and moves or resizes none. The 1.4.1 layouts' hashes stand in
+``runs/layouts/1.4.1.sha256``. ``make handoff HANDOFF_RELEASE=1.4.1``, in the
+same clone at commit dadee98, which changes only where the hand-off reads
+the spare reach, gave HANDOFF PASS with 155 files.
 
 Release 1.4
 -----------

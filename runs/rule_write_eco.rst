@@ -187,10 +187,8 @@ cones besides its two loads of 1.4, 0.52 fF more. The partitions' level
 check failed because their own runs (field 30 passed, cache 31 passed,
 in this work tree) judged streams that a rebuild of the chain, started to
 undo the hazard below, wrote again with new dates; the streams' contents
-are those of the 1.3 hashes. Both stand in ``signoff/pending``. Not done
-yet: the partitions' runs on the current streams, and a cone that takes the
-reset from a register of its own, or through a smaller buffer, so that the
-reset copy's path keeps its 1.4 slack.
+are those of the 1.3 hashes. Both were put in ``signoff/pending``; the
+third run answers them.
 
 The third, with the record written, ran on the layout of commit b736122
 (the reset copy's cone behind its inverter pair). The 1.3 partitions were
@@ -253,9 +251,74 @@ run. Against 1.4:
      - setup 30.8 ps at SS, hold 11.7 ps at FF
 
 The ECO added 66 cells (37 of the cones, 29 buffers), removed 12, moved and
-resized none, and routed 129 nets again. The worst crossing paths of flat
-timing are 38.8 ps of setup at SS and 25.5 ps of hold at FF, as for the
-layout of the second run, so the skew allowance of 1.4.1 stays 25 ps.
+resized none, and routed 129 nets again. In flat timing the least slack of
+the crossing paths is 25.5 ps of hold at FF, from ``s_axi_aclk`` to
+``clk``, as in the second run's layout, and their least setup slack at SS,
+from ``clk`` to ``s_axi_aclk``, rose from 31.6 to 38.8 ps, so the skew
+allowance of 1.4.1 stays 25 ps.
+
+Release run
+-----------
+
+Run: ``make signoff RELEASE=1.4.1 THREADS=4 SIGNOFF_FLAGS=--release`` in a
+fresh clone of commit 617380e, with an empty ``build/`` and an empty
+``HOME``, from 16:51:36 to 18:30:10 on 2026-12-25 (1 h 38 min 34 s),
+followed by ``make layout-hashes RELEASE=1.4.1`` and the hand-off below. It
+ended with every verdict PASS and exit status 0:
+
+* the chain of layouts (1.0 from the RTL, the ECOs of 1.1 to 1.4, and the
+  1.4.1 ECO), with 9 of 9, 3 of 3, 9 of 9, 9 of 9 and 3 of 3 files of 1.0 to
+  1.4 equal to their committed hashes; the 1.4.1 routed DEF has the MD5 sum
+  of the work tree's, ``d4e4a0e4c907fd6fa976e75923926668``;
+* ``field_search_eco3`` and ``xp_cache_eco3`` side by side, then
+  ``acl_classifier_eco5``;
+* ``flat-timing-eco5`` and ``check-own-1.4.1``.
+
+.. code-block:: text
+
+   SIGNOFF PASS field_search_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS xp_cache_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS acl_classifier_eco5: 32 passed; not applicable: antenna, rebuilt
+   FLAT TIMING PASS: 4 sessions, every slack positive, budgets as planned
+   scan flush acl_classifier: 8 of 8 chains pass, 0 faults in the chain report
+   SPARE COVERAGE PASS acl_classifier: 36 clusters hold every register and row site within 38.000 um, 1332 spare inputs tied
+   four-state files: 2 of 2 scenarios pass
+   field commands acl_classifier_eco5: 12 of 12 runs pass
+
+The record step of each configuration passed (16 of 16 items), so the
+top's figures equal those of the third run above: setup 39.146 ps at SS,
+hold 11.672 ps at FF, 199.392 mW, IR drop 1.4437%, 66 cells added, 12
+removed, 129 nets routed again. The partitions' figures equal those of the
+1.3 release run (setup 23.3 and 72.4 ps, hold 9.1 and 10.2 ps, 24.29 and
+76.44 mW). The top bench caught 27 of 30 mutants (``all``: survivors 4, 11
+and 25) and 18 of 20 (``control``: 106 and 111), each of which
+*Verification* (section *Cache and top mutants*) explains.
+
+An earlier attempt, of commit da151b3, stopped in the chain: the ECO's plan
+reads the resynthesized 1.4 netlist, which the 1.4 layout step does not
+make, and the work tree had it from earlier steps. Commit 617380e makes the
+ECO's stamp ask for it, and the layout made again in the work tree had the
+same DEF. That attempt was stopped, its clone removed, and the run above
+started in a new clone at the same path once no process of the first was
+left.
+
+``runs/layouts/1.4.1.sha256`` was written from this run's 1.4.1 layouts (the
+top's DEF, GDS with write dates zeroed, and final netlist); the partitions'
+layouts of 1.4.1 are those of 1.3.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RELEASE=1.4.1 THREADS=2`` in the release clone first
+stopped at the spare coverage of the top: it read the reach from the 1.4.1
+ECO's plan, which adds no spare and holds none. Commit dadee98 reads each
+level's reach from its 1.3 spare plan and changes nothing that the sign-off
+reads; pulled into the same clone, the hand-off read the release run's
+sign-off folders and gave::
+
+   HANDOFF PASS: release 1.4.1, 155 files in build/handoff/1.4.1, listed in MANIFEST.txt
+
+The hand-off's collection cases passed (12 of 12).
 
 A hazard of the build
 ---------------------
@@ -271,3 +334,14 @@ chain equal to its hashes again (33 of 33 files). A clean build never meets
 this, since every stage runs in order. Settings with spaces stay off the
 make command line, and a recorded sign-off is run with
 ``SIGNOFF_FLAGS=--record`` alone.
+
+Open
+----
+
+* No pending row and no ``tool:`` row.
+* The 1.25 GHz grade takes the same mend in a new layout of its top, and
+  its release run is still to be made (run record *Release 1.5: the 1.25
+  GHz grade*).
+* The rule of the edit that takes a branch behind a pair of inverters was
+  judged on this ECO alone, where it moved one tap; the other 28 signals
+  have no such branch.

@@ -97,3 +97,6 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-25,xp_cache_1g25,sign-off,56.1,0.0,9.7,0,0,3896.8,make signoff --record on the 1.4.1 sources: SIGNOFF PASS; layout unchanged; power 79.25 mW
 2026-12-25,acl_classifier_1g25,route,41.0,0.0,8.9,0,,3789.3,top laid out again from the 1.4.1 RTL; three registers over macros counted at the nearest row by the spare plan
 2026-12-25,acl_classifier_1g25,sign-off,54.7,0.0,8.6,0,0,3789.3,make signoff --record on the 1.4.1 RTL: SIGNOFF PASS; power 206.53 mW; IR 1.50%; mutants 90.0%; faults 15/15; flat +48.0/+7.0 ps (make flat-timing-1g25)
+2026-12-25,acl_classifier_eco5,route,27.4,0.0,11.8,0,0,3632.8,ECO taps each signal at a branch behind a buffer or an inverter pair (commit b736122); flow report; sign-off timing alone 39.146 ps setup at SS
+2026-12-25,acl_classifier_eco5,sign-off,39.1,0.0,11.7,0,0,3632.8,make signoff-acl_classifier_eco5 --record at b736122: every check passed; verdict FAIL only on the two stale pending rows of the earlier run (nothing failed under them); rows taken out; power 199.39 mW; IR 1.4437%
+2026-12-25,acl_classifier_eco5,release,39.1,0.0,11.7,0,0,3632.8,make signoff RELEASE=1.4.1 --release in a clean clone of 617380e: SIGNOFF PASS at field_search_eco3 xp_cache_eco3 acl_classifier_eco5; record 16/16; chain 33/33 hashes; flat and own checks pass; hand-off 155 files

@@ -13,23 +13,21 @@ The droop and temperature sensor is integrated as a black box.
 
 ## Status
 
-**Release 1.4 is signed off. Releases 1.4.1 and 1.5 are not yet
+**Releases 1.4 and 1.4.1 are signed off. Release 1.5 is not yet
 released.** Releases 1.0 to 1.4 lose a rule write that was answered OKAY
 when the core is reset before the write is made. Release 1.4.1 is release
 1.4 with that fault mended, as a functional ECO on the routed 1.4 top
-(*Functional ECO of release 1.4.1*). Release 1.5 is the 1.25 GHz grade
-(800 ps at SS, 625 M lookups per second) of the 1.4.1 RTL, register map
-and latency, implemented again from RTL at every level into the 1.4
-outline, pins and sensor place. The recorded sign-off runs of its three
-levels on the 1.4.1 RTL gave SIGNOFF PASS (run record *Release 1.5: the
-1.25 GHz grade*). Release 1.4.1 is not signed off: the first sign-off of its
-top failed its own goal of setup within 2 ps of 1.4 (35.7 ps against 37.1)
-and the check that the partitions' runs judged the current streams (run
-record *Release 1.4.1: the rule write through a core reset*). Both stand in
-`signoff/pending`, the only rows there. Neither release has had its release
-run from a clean clone yet.
+(*Functional ECO of release 1.4.1*), and its release run from a clean clone
+of commit 617380e gave SIGNOFF PASS at its three levels under the release
+bars (run record *Release 1.4.1: the rule write through a core reset*).
+Release 1.5 is the 1.25 GHz grade (800 ps at SS, 625 M lookups per second)
+of the 1.4.1 RTL, register map and latency, implemented again from RTL at
+every level into the 1.4 outline, pins and sensor place. The recorded
+sign-off runs of its three levels on the 1.4.1 RTL gave SIGNOFF PASS (run
+record *Release 1.5: the 1.25 GHz grade*), and its release run from a clean
+clone is still to be made. `signoff/pending` holds no row.
 
-Release 1.4, the 1.19 GHz grade, is commit 7e8bf26, and either grade fits
+Release 1.4.1, the 1.19 GHz grade, is commit 617380e, and either grade fits
 the same place in the chip (*Integration notes*, section Speed grades).
 `make signoff` builds every level of 1.0 from the RTL to GDS, makes the ECOs
 of 1.1 to 1.4 on it and checks those layouts against their hashes in
@@ -47,9 +45,10 @@ described in *Releases*.
 ## Targets and results
 
 Each figure of the 1.19 GHz grade comes from the run named beside it. The
-release 1.4 run is that of commit 7e8bf26, whose figures equal those of the
-recorded run of `acl_classifier_eco4`, and its partitions are the layouts of
-1.3, signed off again in that run. The release 1.1 run is that of commit
+release 1.4.1 run is that of commit 617380e, whose figures equal those of
+the recorded run of `acl_classifier_eco5`, and its partitions are the
+layouts of 1.3, signed off again in that run. The release 1.4 run is that of
+commit 7e8bf26. The release 1.1 run is that of commit
 79770ca, and the release 1.0 run that of commit eed43c5. The 1.25 GHz
 figures come from the recorded sign-off runs of the grade on the 1.4.1 RTL
 and its own checks (run record *Release 1.5: the 1.25 GHz grade*, section
@@ -58,20 +57,20 @@ The rule write mend). The sign-off figures stand in `runs/signoff.csv` and
 
 | Target (specification) | 1.19 GHz (840 ps) | 1.25 GHz (800 ps) | Run of the 1.19 GHz figure |
 |---|---|---|---|
-| Setup at SS, 25 ps uncertainty | +39.1 ps (top, func), +23.3 ps (field_search), +72.4 ps (xp_cache) | +54.7 ps (top, func), +43.3 ps (field_search), +56.1 ps (xp_cache) | each level's sign-off, release 1.4 run |
-| Hold at FF, 8 ps uncertainty | +11.8 ps (top), +9.1 ps (field_search), +10.2 ps (xp_cache) | +8.6 ps (top), +7.3 ps (field_search), +9.7 ps (xp_cache) | each level's sign-off, release 1.4 run |
-| Flat timing across the levels, both modes, partition budgets unchanged | setup +30.8 ps at SS, hold +11.7 ps at FF, budgets as planned | setup +48.0 ps at SS, hold +7.0 ps at FF, budgets as planned (`make flat-timing-1g25`) | `make flat-timing-eco4`, release 1.4 run |
-| One lookup every two cycles (595 M/s at 1.19 GHz, 625 M/s at 1.25 GHz) | 595.2 M lookups/s | 625.0 M lookups/s | bench `test=workload`, release 1.4 run |
-| At most 18 cycles from header to result | 15 cycles | 15 cycles | bench, every result checked, release 1.4 run |
-| IR drop within 3% on VDD and VSS, 2% on the sensor rail | 1.44% on VDD at the top (bumps as sources), 0.62% and 0.78% in the partitions | 1.50% on VDD at the top, 0.64% and 0.91% in the partitions | each level's sign-off, release 1.4 run |
+| Setup at SS, 25 ps uncertainty | +39.1 ps (top, func), +23.3 ps (field_search), +72.4 ps (xp_cache) | +54.7 ps (top, func), +43.3 ps (field_search), +56.1 ps (xp_cache) | each level's sign-off, release 1.4.1 run |
+| Hold at FF, 8 ps uncertainty | +11.7 ps (top), +9.1 ps (field_search), +10.2 ps (xp_cache) | +8.6 ps (top), +7.3 ps (field_search), +9.7 ps (xp_cache) | each level's sign-off, release 1.4.1 run |
+| Flat timing across the levels, both modes, partition budgets unchanged | setup +30.8 ps at SS, hold +11.7 ps at FF, budgets as planned | setup +48.0 ps at SS, hold +7.0 ps at FF, budgets as planned (`make flat-timing-1g25`) | `make flat-timing-eco5`, release 1.4.1 run |
+| One lookup every two cycles (595 M/s at 1.19 GHz, 625 M/s at 1.25 GHz) | 595.2 M lookups/s | 625.0 M lookups/s | bench `test=workload`, release 1.4.1 run |
+| At most 18 cycles from header to result | 15 cycles | 15 cycles | bench, every result checked, release 1.4.1 run |
+| IR drop within 3% on VDD and VSS, 2% on the sensor rail | 1.44% on VDD at the top (bumps as sources), 0.62% and 0.78% in the partitions | 1.50% on VDD at the top, 0.64% and 0.91% in the partitions | each level's sign-off, release 1.4.1 run |
 | SLVT at most 25% of cells | 0% at every level | 0.5% (field_search), 0.3% (xp_cache), 4.4% (top) | own target check, release 1.0 run |
 | About 110,000 placed cells | 63,200 over all levels (top 23,064, cache 24,656, four field instances of 3,870) | top 24,168, cache 24,718, four field instances of 4,162, spares included | each level's sign-off, release 1.1 run |
-| Outline about 2:1, long side west to east | 412.128 x 235.44 um (1.75:1), within the locked 97,040 um2 | the same outline, pins and sensor place as 1.4 (`make check-outline-1g25`) | top floorplan, `die_area_um2` goal, release 1.4 run |
+| Outline about 2:1, long side west to east | 412.128 x 235.44 um (1.75:1), within the locked 97,040 um2 | the same outline, pins and sensor place as 1.4 (`make check-outline-1g25`) | top floorplan, `die_area_um2` goal, release 1.4.1 run |
 | Starting utilization 54% field, 52% cache | 53.9% and 51.9% at the floorplan | 53.9% and 51.8% at the floorplan, in the 1.19 GHz outlines | own target check, release 1.0 run |
-| DRC and LVS | 0 violations, LVS pass at every level | 0 violations, LVS pass at every level | each level's sign-off, release 1.4 run |
-| Mutants, release bars (the top's bench) | top 90.0% (27 of 30 and 18 of 20), field_search 90.0%, xp_cache 96.7%, and 30 of 30 by the field partition's own bench outside the release bars | top 90.0%, field_search 100%, xp_cache 96.7% | sign-off mutant step, release 1.4 run (top) and release 1.0 run (partitions) |
+| DRC and LVS | 0 violations, LVS pass at every level | 0 violations, LVS pass at every level | each level's sign-off, release 1.4.1 run |
+| Mutants, release bars (the top's bench) | top 90.0% (27 of 30 and 18 of 20), field_search 90.0%, xp_cache 96.7%, and 30 of 30 by the field partition's own bench outside the release bars | top 90.0%, field_search 100%, xp_cache 96.7% | sign-off mutant step, release 1.4.1 run (top) and release 1.0 run (partitions) |
 | Review findings R1, R2, R6, R7, R8, cases S1 and S4 | each planted fault fails its named bench run | each planted fault fails its named bench run (top, 15 of 15 faults, the mend's three among them) | sign-off faults step, release 1.0 run |
-| No field command in the second cycle after reset | never sent in 12 of 12 bench runs on the 1.4 RTL, and a fault that sends one fails `test=resets` | never sent in 12 of 12 bench runs at 0.80 ns | `make check-field-commands`, release 1.4 run |
+| No field command in the second cycle after reset | never sent in 12 of 12 bench runs on the 1.4.1 RTL, and a fault that sends one fails `test=resets` | never sent in 12 of 12 bench runs at 0.80 ns | `make check-field-commands-eco5`, release 1.4.1 run |
 
 The block places fewer cells than the specification's estimate, because the
 field partition keeps its search state in its memories, and it holds 30 SRAM
