@@ -324,10 +324,13 @@ in it.
      - interface, `C10`_
    * - P11
      - A rule write request blocks allocation for headers accepted from the
-       next cycle on. The write itself waits 20 cycles after the request, by
-       which time every header accepted up to the request has passed stage 12
-       of the cache, and then until ``cfg_pending_count`` is 0 and the engine
-       is idle.
+       next cycle on. The write itself waits until every header accepted up
+       to the request that set ``rules_dirty`` has passed stage 12 of the
+       cache, which the design counts as 20 cycles after that request, and
+       then until ``cfg_pending_count`` is 0 and the engine is idle. A later
+       request, made while ``rules_dirty`` is still set, waits only for the
+       pending count and the engine, since no header accepted after the
+       first request allocates.
        ``rule_busy`` stays high until the write has been performed.
      - new, S1, `C11`_
    * - P12
