@@ -47,11 +47,12 @@ ci-model:
 	$(PYTHON) -m pytest -q model
 
 # the own checks and the flat step on their bad inputs, the four-state
-# reset check on the RTL and the field command check
+# reset check on the RTL, the field command check and the releases that
+# the hand-off takes
 .PHONY: ci-own-checks
 ci-own-checks:
 	$(MAKE) --no-print-directory test-checks test-flat-timing test-power-compare test-flat-compare test-layout-hashes \
-		test-spare-coverage check-four-state-rtl check-field-commands
+		test-spare-coverage check-four-state-rtl check-field-commands test-handoff-release
 
 # specification checks, bench and mutants at each level
 .PHONY: $(addprefix ci-function-,$(CI_LEVELS))

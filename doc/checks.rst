@@ -53,8 +53,8 @@ simulation that ends early is a failure too.
        release's hashes (GDS with its write dates zeroed)
    * - ``check-own``
      -
-     - The own checks of ``RELEASE`` (``check-own-1.3`` by default); each of
-       ``check-own-1.0`` to ``check-own-1.2`` keeps what that release ran
+     - The own checks of ``RELEASE`` (``check-own-1.5`` by default); each of
+       ``check-own-1.0`` to ``check-own-1.4.1`` keeps what that release ran
    * - ``test-checks``
      -
      - Each script on an input with known faults, which it must report
@@ -69,6 +69,11 @@ simulation that ends early is a failure too.
        floating inputs, and on each routed 1.3 level without one cluster;
        the hash check on a moved cell, a changed shape, a cut GDS and a
        missing hash file, each of which must fail
+   * - ``test-handoff-release``
+     - make rule in ``flow/handoff.mk``
+     - The hand-off takes releases 1.4.1 and 1.5 and stops, with the reason,
+       on each of 1.0 to 1.4, which lose a rule write answered OKAY at a
+       core reset
 
 The latency bound of 18 cycles is judged by sign-off from the figure that the
 testbench prints, so it has no script here.

@@ -28,7 +28,16 @@ at the top, its slack moved by at most 0.09 ps, and its clock arrivals, skew
 figures below stand for it. Release 1.4 changes the register map in metal
 alone at the top (`Metal-only changes`_). It changes no pin, outline or port
 budget, and the mean clock arrivals from which its constraints count the port
-delays lie within 0.03 ps of 1.3's.
+delays lie within 0.03 ps of 1.3's. Release 1.4.1 changes the top's function
+by a functional ECO (*Functional ECO of release 1.4.1*), with the
+constraints of 1.4, and keeps the placement, clock tree, pins and outline of
+1.4, which its sign-off holds against the 1.4 layout.
+
+A chip integrates release 1.4.1 (1.19 GHz) or release 1.5 (1.25 GHz,
+`Speed grades`_), which carry the rule write mend of 1.4.1. Releases 1.0 to
+1.4 lose a rule write answered OKAY when the core is reset before the write
+is made, and are not for integration (*Releases*). Their figures stand in
+this chapter where 1.4.1 keeps what they measure.
 
 Outline and placement
 ---------------------
@@ -278,9 +287,6 @@ flat-timing-eco5`` and ``make flat-timing-1g25``):
 Shift mode has the same hold slacks and over 2 ns of setup on these paths.
 The 1.4.1 figures come from ``make flat-timing-eco5`` in its release run
 (*Releases*, section Release 1.4.1).
-Release 1.4 was not timed this way. Its sign-off left at least 30.1 ps of
-setup slack at SS and 10.0 ps of hold slack at FF on every path of its top,
-the crossing paths among them, so its allowance is 10 ps either way.
 
 Inside the block the AXI clock is delayed at its port by buffers, so that
 both clocks reach their registers at nearly the same time (top sign-off in the
@@ -381,7 +387,7 @@ shifted data.
      - 2,660
      - no
 
-In release 1.4 the spare register that the change put to use joined chain 0
+From release 1.4 the spare register that the change put to use joins chain 0
 (see `Metal-only changes`_). The chain then holds 5,342 flops, does not
 invert, and takes 5,342 cycles to load.
 
@@ -649,10 +655,10 @@ Hand-off
 ``xp_cache`` and ``acl_classifier``) in ``build/handoff/<release>/<level>/``,
 from that level's build and its sign-off run. The default is release 1.5,
 the 1.25 GHz grade (156 files), whose recorded sign-off runs passed and
-whose release run is still to be made.
-``HANDOFF_RELEASE=1.4`` builds the 1.19 GHz set of the patched top on the
-1.3 partitions (155 files), and ``1.3``, ``1.2``, ``1.1`` or ``1.0`` an
-earlier set. The 1.5 set also holds ``partition_budgets_1g25.tcl``, the
+whose release run is still to be made. ``HANDOFF_RELEASE=1.4.1`` builds the
+1.19 GHz set of the 1.4.1 top on the 1.3 partitions (155 files). These are
+the two sets for a chip. The hand-off stops on releases 1.0 to 1.4, which
+lose a rule write answered OKAY at a core reset. The 1.5 set also holds ``partition_budgets_1g25.tcl``, the
 grade's least input delay of 15 ps at the partitions, and in it no register
 of any level, spare registers included, may lack a clock. The chip needs the
 top's set and the sensor views. The partitions' sets are needed to rebuild the
@@ -750,7 +756,9 @@ Release 1.4
 ~~~~~~~~~~~
 
 Release 1.4 is the first metal-only change, made at the top alone
-(*Metal-only change of release 1.4*). ``ID`` reads 0xAC1C0002, and
+(*Metal-only change of release 1.4*). It is not for integration, since it
+loses a rule write, but release 1.4.1 is made on it and keeps its register
+map, its use of the spares and its scan chains. ``ID`` reads 0xAC1C0002, and
 ``STATUS`` gains ``droop_alarm`` (bit 5), ``temp_alarm`` (bit 6) and the
 read-clear ``alarm_seen`` (bit 7), as *Interface of the ACL classifier*
 (sections AXI4-Lite register map and STATUS fields) specifies. The change
@@ -808,7 +816,7 @@ cells' M1 pins, so M1 keeps its drawn shapes. The sign-off configuration of
 the base layers, pins, pin order and outline. The partitions' streams, which
 the top's stream holds, are the 1.3 files.
 
-The chip must take these files of the 1.4 set again, in place of 1.3's:
+These files of the 1.4 set differ from 1.3's:
 
 .. list-table::
    :header-rows: 1
@@ -841,17 +849,16 @@ The chip must take these files of the 1.4 set again, in place of 1.3's:
 The top's LEF is the same file as in 1.3, so its pins, outline, blockages
 and supply pins are unchanged. The partitions' GDS, DEF, LEF, Liberty,
 netlists, SPEF, constraints and spare-cell maps are the 1.3 files, and so
-are the sensor views and the partition budgets. A chip that has integrated
-1.3 keeps all of these.
+are the sensor views and the partition budgets.
 
 Speed grades
 ------------
 
 Release 1.5 is a second speed grade of the block: 1.25 GHz (800 ps at SS)
-where releases 1.0 to 1.4.1 run at 1.19 GHz (840 ps). Either grade fits the
+where release 1.4.1 runs at 1.19 GHz (840 ps). Either grade fits the
 same place in the chip. The chip chooses a grade by the hand-off set it
-takes (``make handoff HANDOFF_RELEASE=1.5``, ``1.4.1`` or ``1.4``) and
-clocks the block to match.
+takes (``make handoff HANDOFF_RELEASE=1.5`` or ``1.4.1``) and clocks the
+block to match.
 
 What is the same in both grades:
 
@@ -872,8 +879,7 @@ What is the same in both grades:
      - ``u_sensor`` at (205.99, 117.16), its halo and its M1 to M4 blockage
    * - Function, registers, latency
      - The 1.4.1 RTL and the register map of 1.4, 15 cycles from header to
-       result, one lookup every two cycles. Release 1.4 lacks the rule write
-       mend of 1.4.1 and is otherwise the same
+       result, one lookup every two cycles
 
 What differs:
 
@@ -881,7 +887,7 @@ What differs:
    :header-rows: 1
 
    * - Item
-     - 1.19 GHz (1.4, 1.4.1)
+     - 1.19 GHz (1.4.1)
      - 1.25 GHz (1.5)
    * - ``clk``, ``s_axi_aclk``, ``sensor_clk``
      - 840 ps, 1,680 ps, 13.44 ns
@@ -894,10 +900,10 @@ What differs:
      - 340, 420, 760, 460, 420 ps
      - 324, 400, 724, 439, 400 ps
    * - Constraints
-     - ``acl_classifier.{func,shift}.*.sdc`` of the 1.4 hand-off
+     - ``acl_classifier.{func,shift}.*.sdc`` of the 1.4.1 hand-off
      - those of the 1.5 hand-off, at 800 ps with the budgets above
    * - Liberty
-     - the 1.4 top's arcs at 840 ps
+     - the 1.4.1 top's arcs at 840 ps
      - the 1.5 top's arcs, written from its own routed layout; every arc
        can differ, so the chip times the grade it takes with that grade's
        Liberty
@@ -914,14 +920,14 @@ What differs:
      - 10, 31 and 63 clusters, within 30 um, each spare register on the
        clock tree
    * - Power at the block's sign-off (SRAMs at 2.5 mW each)
-     - 199.39 mW (1.4)
+     - 199.39 mW
      - 206.53 mW
    * - IR drop on VDD at the top, bumps as sources
-     - 1.44% (1.4)
+     - 1.44%
      - 1.50%
    * - Skew allowed between the ``clk`` and ``s_axi_aclk`` pins (section
        Clocks)
-     - 10 ps (1.4), 25 ps (1.4.1)
+     - 25 ps
      - 18 ps
 
 The sensor clock is ``clk`` divided by 16 inside the block in both grades,

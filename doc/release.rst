@@ -1,6 +1,13 @@
 Releases
 ========
 
+A chip takes release 1.5, the 1.25 GHz grade, or release 1.4.1, the 1.19 GHz
+grade, which carry the rule write mend of 1.4.1, and ``make handoff`` hands
+off only these two. Releases 1.0 to 1.4 lose a rule write that was answered
+OKAY when the core is reset before the write is made (*Interface of the ACL
+classifier*, section Resets). They are kept to rebuild the chain of layouts
+that 1.4.1 is made on, and are not for integration.
+
 Release 1.5
 -----------
 
@@ -85,13 +92,13 @@ Release 1.4.1
 Release 1.4.1 is release 1.4 with a rule write that a core reset can no
 longer lose: a ``RULE_CMD`` answered OKAY whose write still waits when
 ``rst_n`` falls is made in the reset's first cycle (*Interface of the ACL
-classifier*, section Resets). Releases 1.0 to 1.4 keep the fault. The
-change is a functional ECO on the routed 1.4 top (*Functional ECO of release
-1.4.1*): nine registers take new cones of 37 cells, fed through 29 buffers
-at the drivers of the signals they read, and 12 cells of the old cones go.
-The partitions are those of 1.3. ``make signoff RELEASE=1.4.1`` signs it off
-as ``field_search_eco3``, ``xp_cache_eco3`` and ``acl_classifier_eco5``, and
-``make handoff HANDOFF_RELEASE=1.4.1`` hands it off.
+classifier*, section Resets). The change is a functional ECO on the routed
+1.4 top (*Functional ECO of release 1.4.1*): nine registers take new cones
+of 37 cells, fed through 29 buffers at the drivers of the signals they read,
+and 12 cells of the old cones go. The partitions are those of 1.3. ``make
+signoff RELEASE=1.4.1`` signs it off as ``field_search_eco3``,
+``xp_cache_eco3`` and ``acl_classifier_eco5``, and ``make handoff
+HANDOFF_RELEASE=1.4.1`` hands it off.
 
 Release 1.4.1 is commit 617380e. ``make signoff RELEASE=1.4.1 THREADS=4
 SIGNOFF_FLAGS=--release`` from a clean clone of it rebuilt the chain of
@@ -133,19 +140,15 @@ added, removed, resized or moved, and changes the masks V1, M2, V2, M3, V3
 and M4. Against 1.3, setup in shift mode at SS is 0.7 ps lower (1913.3 ps),
 every other slack goal and the IR drop are unchanged, and the power is 2.2
 uW higher. The 1.4 layouts' hashes stand in ``runs/layouts/1.4.sha256``.
-``make signoff`` and ``make handoff`` default to release 1.4.
 
-Release 1.4, like every release before it, loses a rule write that was
-answered OKAY when the core is reset before the write is made. Release
-1.4.1 mends it.
-
-One more weakness stands: the stage of the ECO net ``eco4_identity_read`` (a
-spare NAND2 driving 39.9 um and two loads) is 98.2 ps at SS, over the 84 ps
-budget from which the reach rule is drawn, because the plan's estimate
-counts one load. Its wire is within the reach of a NAND2 with one load
-(43.2 um) but over R at two loads (33 um), by the reach table by fanout that
-came later (*Spare cells*, section Reach by fanout), and its paths have 980
-ps of setup slack. No other 1.4 ECO wire is over R at its own fanout.
+A weakness of 1.4, kept in 1.4.1, stands: the stage of the ECO net
+``eco4_identity_read`` (a spare NAND2 driving 39.9 um and two loads) is 98.2
+ps at SS, over the 84 ps budget from which the reach rule is drawn, because
+the plan's estimate counts one load. Its wire is within the reach of a NAND2
+with one load (43.2 um) but over R at two loads (33 um), by the reach table
+by fanout that came later (*Spare cells*, section Reach by fanout), and its
+paths have 980 ps of setup slack. No other 1.4 ECO wire is over R at its own
+fanout.
 
 Targets of the change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -189,18 +192,17 @@ sensor's halo.
 Contents
 ~~~~~~~~
 
-``make handoff`` builds ``build/handoff/1.4/``. It holds the kinds of files
-of the 1.3 set, with the patched top in place of the 1.3 top, the flat timing
-of the patched top with the 1.3 partitions, and the top's spare-cell map with
-its 16 spares in use. The set adds the top's register map
+The 1.4 set, made by ``make handoff`` after its release run, held the kinds
+of files of the 1.3 set, with the patched top in place of the 1.3 top, the
+flat timing of the patched top with the 1.3 partitions, and the top's
+spare-cell map with its 16 spares in use. It added the top's register map
 (``acl_classifier/acl_classifier_registers.tsv``), written from the register
-tables of the interface specification. The hand-off fails when those tables
-disagree with the offsets, access, identity or ``STATUS`` bits of the patched
-RTL that the top was signed off with, or when the specification has changed
-since the map was written. The sets of 1.0 to 1.3 carry no register map,
-because the specification now describes the registers of 1.4. The
-integration notes (*Metal-only changes*) list which files of the set the chip
-must take again.
+tables of the interface specification, which the 1.4.1 and 1.5 sets carry
+too. The hand-off fails when those tables disagree with the offsets, access,
+identity or ``STATUS`` bits of the patched RTL that the top was signed off
+with, or when the specification has changed since the map was written. The
+integration notes (*Metal-only changes*) list the files of the set that
+differ from 1.3's.
 
 Release 1.3
 -----------
@@ -212,9 +214,8 @@ partition, 22 in the cache and 36 at the top, each of 17 RVT cells with its
 own tie cells, so that every register and row site lies within 38 um of a
 cluster. No cell, wire, pin, clock tree or port budget of 1.2 changed, and
 ``make`` still rebuilds 1.0, 1.1 and 1.2 exactly before the 1.3 ECOs, which
-``make signoff`` checks against each release's layout hashes. ``make
-handoff HANDOFF_RELEASE=1.3`` hands off 1.3 with a spare-cell map of each
-level.
+``make signoff`` checks against each release's layout hashes. Its hand-off
+set added a spare-cell map of each level.
 
 Release 1.3 is commit 92ad10b. ``make signoff SIGNOFF_FLAGS=--release`` from
 a clean clone of it rebuilt the chain of layouts (1.0, 1.1, 1.2), found each
@@ -296,8 +297,7 @@ changing function, clock trees, pins, outlines or the partitions' port
 budgets. LVT cells with slack to spare became RVT cells of the same
 footprint at all three levels, and the top lost the hold buffers whose paths
 keep the hold guard band without them. ``make`` still rebuilds 1.0 and 1.1
-exactly before the 1.2 ECOs, and ``make handoff HANDOFF_RELEASE=1.2`` hands
-off 1.2.
+exactly before the 1.2 ECOs.
 
 Release 1.2 is commit 2796ee3. ``make signoff SIGNOFF_FLAGS=--release`` in
 a fresh clone of it, with an empty ``build/``, rebuilt 1.0, the 1.1 ECO and
@@ -424,8 +424,8 @@ the flat timing of both tops and the own checks. ``make handoff`` followed
 Contents
 ~~~~~~~~
 
-``make handoff HANDOFF_RELEASE=1.1`` builds ``build/handoff/1.1/``. It
-holds the same kinds of files as the 1.0 set below, with the patched top in
+The 1.1 set, made by ``make handoff`` after its release run, held the same
+kinds of files as the 1.0 set below, with the patched top in
 place of the 1.0 top and the 1.0 partitions unchanged, the flat timing
 reports of the patched top with the 1.0 partitions, and a manifest that names
 commit and runs.
@@ -516,9 +516,8 @@ sign-off from a clean checkout*).
 Contents
 ~~~~~~~~
 
-The 1.0 set is rebuilt in ``build/handoff/1.0/`` by ``make handoff
-HANDOFF_RELEASE=1.0``, and holds, for each of ``field_search``, ``xp_cache``
-and ``acl_classifier``:
+The 1.0 set, made by ``make handoff`` after its release run, held, for each
+of ``field_search``, ``xp_cache`` and ``acl_classifier``:
 
 .. list-table::
    :header-rows: 1
@@ -710,8 +709,9 @@ Each release's ECO has targets of its own, besides ``make signoff``,
        targets, flat timing against 1.3, the four-state and field command
        checks on the release's RTL, and the mask comparison.
        ``check-own-1.3`` and earlier are those that each release ran.
-   * - ``make handoff HANDOFF_RELEASE=1.4``
-     - The hand-off folder ``build/handoff/1.4/`` after ``make signoff``,
-       with its read-backs, the spare-cell maps with the used spares marked
-       and the top's register map. ``HANDOFF_RELEASE=1.3``, ``1.2``, ``1.1``
-       and ``1.0`` give theirs.
+   * - ``make handoff HANDOFF_RELEASE=1.4.1``
+     - The hand-off folder ``build/handoff/1.4.1/`` after ``make signoff
+       RELEASE=1.4.1``, with its read-backs, the spare-cell maps with the
+       used spares marked and the top's register map. ``make handoff``
+       gives that of 1.5 in ``build/handoff/1.5/``, and stops on releases
+       1.0 to 1.4.

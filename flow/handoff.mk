@@ -4,54 +4,23 @@
 # input is missing, has changed since its sign-off run, or any verdict is
 # not PASS.
 #
-# Release 1.5, the 1.25 GHz grade, whose levels are all new, is the
-# default, the newest release signed off. HANDOFF_RELEASE=1.4 builds the
-# metal-only change of the top on the 1.3 partitions, which adds the top's
-# register map to the spare-cell maps, 1.3 the spare clusters of all three
-# levels, 1.2 the power recovery ECO of all three levels, 1.1 the patched
-# top with the 1.0 partitions, and 1.0 the 1.0 set. Each release has its
-# own views, checks and collection folders, so every set can be kept.
+# Only releases that carry the rule write mend of 1.4.1 are handed off:
+# 1.5, the 1.25 GHz grade, the default, and 1.4.1, the 1.19 GHz grade.
+# Releases 1.0 to 1.4 lose a rule write answered OKAY at a core reset. They
+# are kept to rebuild the chain of layouts that 1.4.1 is made on, and the
+# hand-off stops on them. Each release has its own views, checks and
+# collection folders, so both sets can be kept.
 HANDOFF_RELEASE ?= 1.5
+HANDOFF_RELEASES = 1.4.1 1.5
+HANDOFF_WITHOUT_MEND = 1.0 1.1 1.2 1.3 1.4
 
-# The top's sign-off run and configuration of a release share one name.
-# Releases 1.0 and 1.1 share the 1.0 partitions. Those of 1.2 and 1.3 are
-# their own, whose runs carry a suffix and whose builds lie under
-# build/eco2 and build/eco3.
-HANDOFF_TOP_RUN.1.0 = acl_classifier
-HANDOFF_TOP_RESULTS.1.0 = $(call results,acl_classifier)
-HANDOFF_FLAT.1.0 = build/flat
-HANDOFF_FLAT_TARGET.1.0 = flat-timing
-
-HANDOFF_TOP_RUN.1.2 = acl_classifier_eco2
-HANDOFF_TOP_BUILD.1.2 = $(ECO2_DIR)/acl_classifier
-HANDOFF_TOP_RESULTS.1.2 = $(ECO2_TOP_RESULTS)
-HANDOFF_FLAT.1.2 = build/flat_eco2
-HANDOFF_FLAT_TARGET.1.2 = flat-timing-eco2
-HANDOFF_PARTITION_SUFFIX.1.2 = _eco2
-HANDOFF_PARTITION_BUILDS.1.2 = $(ECO2_DIR)
-HANDOFF_FLOW_VARIABLES.1.2 = ASAP7_USE_VT='LVT RVT' PARTITION_VIEWS=$(CURDIR)/$(ECO2_DIR) \
-	ADDITIONAL_GDS='$(foreach level,$(ECO2_PARTITIONS),$(CURDIR)/$(ECO2_DIR)/$(level)/final/$(level).gds)'
-
-HANDOFF_TOP_RUN.1.3 = acl_classifier_eco3
-HANDOFF_TOP_BUILD.1.3 = $(ECO3_DIR)/acl_classifier
-HANDOFF_TOP_RESULTS.1.3 = $(call eco3_results,acl_classifier)
-HANDOFF_FLAT.1.3 = build/flat_eco3
-HANDOFF_FLAT_TARGET.1.3 = flat-timing-eco3
-HANDOFF_PARTITION_SUFFIX.1.3 = _eco3
-HANDOFF_PARTITION_BUILDS.1.3 = $(ECO3_DIR)
+# The flow settings of the 1.3 partitions, which the 1.4.1 top is timed
+# and modelled with (its hand-off is defined with its ECO).
 HANDOFF_FLOW_VARIABLES.1.3 = ASAP7_USE_VT='LVT RVT' PARTITION_VIEWS=$(CURDIR)/$(ECO3_DIR) \
 	ADDITIONAL_GDS='$(foreach level,$(ECO3_PARTITIONS),$(CURDIR)/$(ECO3_DIR)/$(level)/final/$(level).gds)'
-HANDOFF_SPARES.1.3 = yes
 
-# Release 1.4, the patched top on the 1.3 partitions, is defined with its
-# ECO. Its register map is held to the patched RTL that its top was signed
-# off with, and its spare register in use must have its clock in the
-# read-backs.
-HANDOFF_REGISTERS.1.4 = $(ECO4_SOURCES)/rtl
-HANDOFF_SPARES_USED.1.4 = $(ECO4_REGISTERS)
-
-# Release 1.4.1 is defined with its ECO, which adds no spare: its three
-# levels keep the spare clusters of 1.3, whose plans hold their reach.
+# Release 1.4.1 adds no spare: its three levels keep the spare clusters of
+# 1.3, whose plans hold their reach.
 HANDOFF_SPARE_PLAN.1.4.1 = $(ECO3_DIR)/$(1)/eco/plan.json
 
 HANDOFF_TOP_RUN = $(HANDOFF_TOP_RUN.$(HANDOFF_RELEASE))
@@ -76,9 +45,12 @@ HANDOFF_VIEWS_TARGET = $(HANDOFF_VIEWS_TARGET.$(HANDOFF_RELEASE))
 handoff_config = $(or $(HANDOFF_CONFIG.$(HANDOFF_RELEASE)),DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk)
 handoff_sdc_name = $(or $(HANDOFF_SDC_NAME.$(HANDOFF_RELEASE)),$(1))
 handoff_sdc_inputs = $(HANDOFF_SDC_INPUTS.$(HANDOFF_RELEASE))
-ifeq ($(HANDOFF_TOP_RUN),)
 ifneq ($(filter handoff% test-handoff%,$(MAKECMDGOALS)),)
-$(error hand-off: no release $(HANDOFF_RELEASE))
+ifneq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_WITHOUT_MEND)),)
+$(error hand-off: release $(HANDOFF_RELEASE) loses a rule write answered OKAY at a core reset and is not for integration; hand off one of $(HANDOFF_RELEASES))
+endif
+ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
+$(error hand-off: no release $(HANDOFF_RELEASE); hand off one of $(HANDOFF_RELEASES))
 endif
 endif
 
@@ -93,6 +65,30 @@ HANDOFF_COLLECT_INPUTS = --release $(HANDOFF_RELEASE) --signoff build/signoff --
 	$(foreach budget,$(HANDOFF_BUDGETS),--budgets $(budget)) \
 	$(if $(HANDOFF_VIEWS_TARGET),--partition-views-target "$(HANDOFF_VIEWS_TARGET)")
 HANDOFF_COLLECT = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/handoff_collect.py
+
+# The release that a hand-off would take, and its top's sign-off run.
+.PHONY: handoff-release test-handoff-release
+handoff-release:
+	@test -n "$(HANDOFF_TOP_RUN)" || { echo "hand-off: release $(HANDOFF_RELEASE) names no top run"; exit 1; }
+	@echo "hand-off release $(HANDOFF_RELEASE): top run $(HANDOFF_TOP_RUN), partitions $(HANDOFF_PARTITION_BUILDS)"
+
+# The hand-off takes releases 1.4.1 and 1.5, which carry the mend, and
+# stops on each of 1.0 to 1.4 with the reason. The lists are written here,
+# not read from the variables above, so that a release added to or taken
+# from them fails this test.
+test-handoff-release:
+	@mkdir -p build
+	@for release in 1.4.1 1.5; do \
+		$(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$$release || \
+			{ echo "the hand-off refused release $$release"; exit 1; }; \
+	done
+	@for release in 1.0 1.1 1.2 1.3 1.4; do \
+		if $(MAKE) --no-print-directory handoff-release HANDOFF_RELEASE=$$release > build/handoff_release.log 2>&1; then \
+			echo "the hand-off took release $$release"; exit 1; fi; \
+		grep -q "release $$release loses a rule write" build/handoff_release.log || \
+			{ cat build/handoff_release.log; echo "the hand-off stopped on release $$release without the reason"; exit 1; }; \
+	done
+	@echo "hand-off release: takes 1.4.1 and 1.5, stops on 1.0 to 1.4 with the reason"
 
 .PHONY: handoff test-handoff-collect
 handoff: handoff-views

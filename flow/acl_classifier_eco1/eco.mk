@@ -199,9 +199,3 @@ $(ECO1_DIR)/final/acl_classifier_eco1.png: $(ECO1_DIR)/final/acl_classifier.gds
 
 .PHONY: picture-acl_classifier_eco1
 picture-acl_classifier_eco1: $(ECO1_DIR)/final/acl_classifier_eco1.png $(ECO1_DIR)/final/acl_classifier_eco1_region.png
-
-# hand-off of release 1.1: the patched top with the 1.0 partitions
-HANDOFF_TOP_RUN.1.1 = acl_classifier_eco1
-HANDOFF_TOP_RESULTS.1.1 = $(ECO1_RESULTS)
-HANDOFF_FLAT.1.1 = build/flat_eco1
-HANDOFF_FLAT_TARGET.1.1 = flat-timing-eco1

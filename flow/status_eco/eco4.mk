@@ -249,17 +249,6 @@ $(ECO4_DIR)/final/acl_classifier_eco4.png: $(ECO4_DIR)/final/acl_classifier.gds 
 .PHONY: picture-eco4
 picture-eco4: $(ECO4_DIR)/final/acl_classifier_eco4.png
 
-# hand-off of release 1.4: the patched top with the 1.3 partitions
-HANDOFF_TOP_RUN.1.4 = acl_classifier_eco4
-HANDOFF_TOP_BUILD.1.4 = $(ECO4_DIR)
-HANDOFF_TOP_RESULTS.1.4 = $(ECO4_LAYOUT_RESULTS)
-HANDOFF_FLAT.1.4 = build/flat_eco4
-HANDOFF_FLAT_TARGET.1.4 = flat-timing-eco4
-HANDOFF_PARTITION_SUFFIX.1.4 = _eco3
-HANDOFF_PARTITION_BUILDS.1.4 = $(ECO3_DIR)
-HANDOFF_FLOW_VARIABLES.1.4 = $(HANDOFF_FLOW_VARIABLES.1.3)
-HANDOFF_SPARES.1.4 = yes
-
 # the masks that differ between the 1.3 and 1.4 top streams, against the
 # plan, and the same comparison with one planned mask left out, which must fail
 ECO4_MASK_DIFF = $(PYTHON) scripts/mask_diff.py --before $(ECO3_DIR)/acl_classifier/final/acl_classifier.gds \

@@ -13,16 +13,18 @@ The droop and temperature sensor is integrated as a black box.
 
 ## Status
 
-**Releases 1.4 and 1.4.1 are signed off. Release 1.5 is not yet
-released.** Releases 1.0 to 1.4 lose a rule write that was answered OKAY
-when the core is reset before the write is made. Release 1.4.1 is release
-1.4 with that fault mended, as a functional ECO on the routed 1.4 top
-(*Functional ECO of release 1.4.1*), and its release run from a clean clone
-of commit 617380e gave SIGNOFF PASS at its three levels under the release
-bars (run record *Release 1.4.1: the rule write through a core reset*).
-Release 1.5 is the 1.25 GHz grade (800 ps at SS, 625 M lookups per second)
-of the 1.4.1 RTL, register map and latency, implemented again from RTL at
-every level into the 1.4 outline, pins and sensor place. The recorded
+**Release 1.4.1 is signed off. Release 1.5 is not yet released.** These two
+carry the rule write mend and are the releases for a chip, at 1.19 and 1.25
+GHz. Releases 1.0 to 1.4 lose a rule write that was answered OKAY when the
+core is reset before the write is made. They are kept to rebuild the chain
+of layouts that 1.4.1 is made on, and are not for integration. Release 1.4.1
+is release 1.4 with that fault mended, as a functional ECO on the routed 1.4
+top (*Functional ECO of release 1.4.1*), and its release run from a clean
+clone of commit 617380e gave SIGNOFF PASS at its three levels under the
+release bars (run record *Release 1.4.1: the rule write through a core
+reset*). Release 1.5 is the 1.25 GHz grade (800 ps at SS, 625 M lookups per
+second) of the 1.4.1 RTL, register map and latency, implemented again from
+RTL at every level into the 1.4 outline, pins and sensor place. The recorded
 sign-off runs of its three levels on the 1.4.1 RTL gave SIGNOFF PASS (run
 record *Release 1.5: the 1.25 GHz grade*), and its release run from a clean
 clone is still to be made. `signoff/pending` holds no row.
@@ -33,14 +35,14 @@ the same place in the chip (*Integration notes*, section Speed grades).
 of 1.1 to 1.4 on it and checks those layouts against their hashes in
 `runs/layouts/`, then builds the 1.25 GHz grade (`make GRADE=1g25 ...`,
 under `build/1g25`) and runs the sign-off command on its three
-configurations, with flat timing at 800 ps and the own checks of 1.5.
-`make signoff RELEASE=1.4.1` (or 1.4, 1.3, 1.2, 1.1, 1.0) signs off another
-set instead, and `SIGNOFF_FLAGS=--release` applies the release bars. After
-`make signoff`, `make handoff` collects the signed-off views and reports of
-1.5 in `build/handoff/1.5/` and reads each back, and
-`make handoff HANDOFF_RELEASE=1.4.1` (or earlier) hands off another
-release. Releases 1.0 to 1.5, their runs, figures and known weaknesses are
-described in *Releases*.
+configurations, with flat timing at 800 ps and the own checks of 1.5. `make
+signoff RELEASE=1.4.1` (or 1.4, 1.3, 1.2, 1.1, 1.0) signs off another set
+instead, and `SIGNOFF_FLAGS=--release` applies the release bars. After `make
+signoff`, `make handoff` collects the signed-off views and reports of 1.5 in
+`build/handoff/1.5/` and reads each back, and `make handoff
+HANDOFF_RELEASE=1.4.1` hands off the 1.19 GHz grade. The hand-off stops on
+releases 1.0 to 1.4. Releases 1.0 to 1.5, their runs, figures and known
+weaknesses are described in *Releases*.
 
 ## Targets and results
 
@@ -83,16 +85,17 @@ limiting paths*, and the known weaknesses of each release in *Releases*.
 ## Building and testing
 
 The test command is `make ci`, which CI runs on every landing. It runs the
-reference model's tests, the own checks and the flat timing step on their bad
-inputs, the four-state reset check and the field command check, the sign-off
-command's lock, design, bench, coverage and mutant checks at every level, the
-benches of releases 1.4 and 1.4.1 and of the 1.25 GHz grade (at 0.80 ns)
-with the lock and design checks of the grade's three configurations, the main partition
+reference model's tests, the own checks and the flat timing step on their
+bad inputs, the four-state reset check and the field command check, the
+releases that the hand-off takes, the sign-off command's lock, design,
+bench, coverage and mutant checks at every level, the benches of releases
+1.4 and 1.4.1 and of the 1.25 GHz grade (at 0.80 ns) with the lock and
+design checks of the grade's three configurations, the main partition
 through global placement with its equivalence proof, and the sign-off
 command's early constraint checks at every level. The 1.2 and 1.3
 configurations have the RTL and testbench of levels that these runs cover,
-so CI runs only their lock and design checks.
-It ends with a line `N passed, N failed`.
+so CI runs only their lock and design checks. It ends with a line `N passed,
+N failed`.
 
 | Target | Does |
 |---|---|
