@@ -654,8 +654,8 @@ Hand-off
 ``make handoff`` collects the hand-off of each level (``field_search``,
 ``xp_cache`` and ``acl_classifier``) in ``build/handoff/<release>/<level>/``,
 from that level's build and its sign-off run. The default is release 1.5,
-the 1.25 GHz grade (156 files), whose recorded sign-off runs passed and
-whose release run is still to be made. ``HANDOFF_RELEASE=1.4.1`` builds the
+the 1.25 GHz grade (156 files), signed off in its release run.
+``HANDOFF_RELEASE=1.4.1`` builds the
 1.19 GHz set of the 1.4.1 top on the 1.3 partitions (155 files). These are
 the two sets for a chip. The hand-off stops on releases 1.0 to 1.4, which
 lose a rule write answered OKAY at a core reset. The 1.5 set also holds ``partition_budgets_1g25.tcl``, the

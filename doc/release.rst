@@ -20,17 +20,20 @@ off as ``field_search_1g25``, ``xp_cache_1g25`` and
 ``acl_classifier_1g25``. Releases 1.0 to 1.4 remain the 1.19 GHz grade and
 are rebuilt unchanged under it.
 
-Release 1.5 is not released yet. It carries the rule write mend of 1.4.1:
-its partitions kept their layouts, and its top was laid out again from the
-1.4.1 RTL. The recorded sign-off runs of the three levels on the 1.4.1 RTL
-passed, with flat timing at 800 ps and the own checks of 1.5, and ``make
-signoff`` and ``make handoff`` default to it. The release runs made so far
-were of the 1.4 RTL: that of commit 9b7fbdc rebuilt the chain of 1.0 to 1.4
-equal to its hashes (33 of 33 files) and signed off both partitions under
-the release bars, but the top's sign-off did not start, because a process
-left from an earlier stopped run wrote into its output folder (run record
-*Release 1.5: the 1.25 GHz grade*, section Release runs). A release run of
-the grade with the mend is still to be made.
+Release 1.5 carries the rule write mend of 1.4.1: its partitions kept
+their layouts, and its top was laid out again from the 1.4.1 RTL. ``make
+signoff`` and ``make handoff`` default to it.
+
+Release 1.5 is commit 41421ec. ``make signoff THREADS=4
+SIGNOFF_FLAGS=--release`` from a clean clone of it, with an empty ``HOME``,
+rebuilt the chain of 1.0 to 1.4 equal to its hashes (33 of 33 files), laid
+out the grade's three levels to the same routed DEFs as the recorded runs,
+and gave SIGNOFF PASS at ``field_search_1g25``, ``xp_cache_1g25`` and
+``acl_classifier_1g25`` under the release bars (record 16 of 16 at each),
+with flat timing at 800 ps and the own checks of 1.5, in one run of 1 h 53
+min. ``make handoff`` in the same clone then gave HANDOFF PASS with 156
+files (run record *Release 1.5: the 1.25 GHz grade*, section Release run
+with the mend). The 1.5 layouts' hashes stand in ``runs/layouts/1.5.sha256``.
 
 The grade's cells are LVT, with SLVT where timing repair asked for it (0.5%,
 0.3% and 4.4% of the cells of the field partition, the cache and the top)
@@ -44,8 +47,9 @@ mW, 2.9% to 3.7% above 1.4 and within the goals of the plan.
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the recorded sign-off runs of the grade on the 1.4.1
-RTL (run record *Release 1.5: the 1.25 GHz grade*, section The rule write
+The figures come from the release 1.5 run, and equal those of the recorded
+sign-off runs of the grade on the 1.4.1 RTL (run record *Release 1.5: the
+1.25 GHz grade*, sections The rule write mend and Release run with the
 mend).
 
 .. list-table::

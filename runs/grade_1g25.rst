@@ -334,9 +334,10 @@ recovery's RVT cells and the grade's SLVT cells are few beside them.
 Release runs
 ------------
 
-Two runs of ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` were made,
-each in a fresh clone under ``/work`` with an empty ``build/``. Neither
-passed, so release 1.5 has not been released.
+Two runs of ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` were made on
+the 1.4 RTL, each in a fresh clone under ``/work`` with an empty
+``build/``. Neither passed. The release run of the grade with the mend,
+which passed, is given in section Release run with the mend.
 
 The first, of commit 3350c1e from 23:56:47, rebuilt the chain of 1.0 to 1.4
 and found every layout equal to its release's hashes, then laid out the
@@ -437,7 +438,93 @@ ps). Flat timing at 800 ps (``make flat-timing-1g25``) passed with the
 budgets unchanged, and ``make check-own-1.5`` passed (scan 8 of 8 chains of
 the top, targets, spare coverage and its failing cases, footprint,
 four-state, field commands 12 of 12). The release run of commit 9b7fbdc
-below was of the 1.4 RTL, so release 1.5 needs a release run of its own.
+above was of the 1.4 RTL, so release 1.5 needed a release run of its own.
+
+Release run with the mend
+-------------------------
+
+Run: ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 41421ec at a path of its own, with an empty ``build/`` and an empty
+``HOME``, from 19:29:41 to 21:22:18 on 2026-12-25 (1 h 52 min 37 s),
+followed by ``make layout-hashes`` and ``make handoff THREADS=2`` in the
+same clone. No process of an earlier run was left on the machine. It ended
+with every verdict PASS and exit status 0:
+
+* the chain of layouts (1.0 from the RTL and the ECOs of 1.1 to 1.4), with
+  9 of 9, 3 of 3, 9 of 9, 9 of 9 and 3 of 3 files equal to their committed
+  hashes;
+* the grade's three levels from the 1.4.1 RTL, whose routed DEFs have the
+  MD5 sums of the recorded runs' (``8596503c…``, ``673851be…`` and
+  ``225e3432…`` for the field partition, the cache and the top);
+* ``field_search_1g25`` and ``xp_cache_1g25`` side by side, then
+  ``acl_classifier_1g25``;
+* ``flat-timing-1g25`` and ``check-own-1.5``.
+
+.. code-block:: text
+
+   LAYOUT HASHES PASS runs/layouts/1.0.sha256: 9 of 9 files match
+   LAYOUT HASHES PASS runs/layouts/1.4.sha256: 3 of 3 files match
+   SIGNOFF PASS field_search_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xp_cache_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS acl_classifier_1g25: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS  record       16 of 16 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 1231 s
+   FLAT TIMING PASS: 4 sessions, every slack positive, budgets as planned
+   scan flush acl_classifier: 8 of 8 chains pass, 0 faults in the chain report
+   SPARE COVERAGE PASS acl_classifier: 63 clusters hold every register and row site within 30.000 um, 2331 spare inputs tied
+   GRADE PASS: acl_classifier keeps the reference outline, 321 DEF pins, 6 instances
+   four-state files: 2 of 2 scenarios pass
+   field commands acl_classifier_1g25: 12 of 12 runs pass
+
+The record step passed 16 of 16 at each level, so every recorded figure was
+measured again within its bar. The figures are those of the recorded runs
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, func, SS
+     - Hold, FF
+     - Power
+     - IR drop
+     - SLVT share
+     - Mutants (release bars)
+   * - ``field_search_1g25``
+     - +43.3 ps
+     - +7.3 ps
+     - 25.00 mW
+     - 0.64%
+     - 0.5% (20 of 4,162)
+     - 90.0% (27 of 30)
+   * - ``xp_cache_1g25``
+     - +56.1 ps
+     - +9.7 ps
+     - 79.25 mW
+     - 0.91%
+     - 0.3% (81 of 24,718)
+     - 96.7%
+   * - ``acl_classifier_1g25``
+     - +54.7 ps
+     - +8.6 ps
+     - 206.53 mW
+     - 1.50%
+     - 4.4% (1,075 of 24,168)
+     - 90.0% (27 of 30)
+
+At the release bars only the top's bench counts for the field partition's
+mutants, so its survivors are the four ``field_search_command`` mutants,
+which its own bench catches (100% in its recorded run), and ``valid[2]``
+inverted at the root, as at 1.19 GHz (*Releases*, section Release 1.0,
+Known weaknesses). Flat timing gave setup
++48.0 ps at SS and hold +7.0 ps at FF, and the crossing paths between
+``clk`` and ``s_axi_aclk`` kept 162.2 and 54.7 ps of setup and 18.3 and
+40.3 ps of hold; its summary equals the work tree's line for line.
+
+``make layout-hashes`` wrote ``runs/layouts/1.5.sha256`` from this run's
+layouts (9 files), and the work tree's layouts match it. ``make handoff``
+from 21:24:29 to 21:26:42 gave ``HANDOFF PASS: release 1.5, 156 files in
+build/handoff/1.5``, and its collector met 12 of 12 planted cases.
 
 Not done
 --------
@@ -449,7 +536,6 @@ Not done
   flow's hold repair keeps, since the router and extraction took 2.7 ps from
   it. Flat timing holds every partition path with it. The top with the mend
   has 8.6 ps, into the rule memory.
-* No release run of the grade with the mend has been made.
 
 Pictures: ``runs/images/acl_classifier_1g25_routed.png`` (the routed top,
 ``make GRADE=1g25 route-acl_classifier``) and the threshold maps

@@ -339,9 +339,8 @@ Open
 ----
 
 * No pending row and no ``tool:`` row.
-* The 1.25 GHz grade takes the same mend in a new layout of its top, and
-  its release run is still to be made (run record *Release 1.5: the 1.25
-  GHz grade*).
+* The 1.25 GHz grade takes the same mend in a new layout of its top; its
+  release run is given in the run record *Release 1.5: the 1.25 GHz grade*.
 * The rule of the edit that takes a branch behind a pair of inverters was
   judged on this ECO alone, where it moved one tap; the other 28 signals
   have no such branch.

@@ -100,3 +100,4 @@ date,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 2026-12-25,acl_classifier_eco5,route,27.4,0.0,11.8,0,0,3632.8,ECO taps each signal at a branch behind a buffer or an inverter pair (commit b736122); flow report; sign-off timing alone 39.146 ps setup at SS
 2026-12-25,acl_classifier_eco5,sign-off,39.1,0.0,11.7,0,0,3632.8,make signoff-acl_classifier_eco5 --record at b736122: every check passed; verdict FAIL only on the two stale pending rows of the earlier run (nothing failed under them); rows taken out; power 199.39 mW; IR 1.4437%
 2026-12-25,acl_classifier_eco5,release,39.1,0.0,11.7,0,0,3632.8,make signoff RELEASE=1.4.1 --release in a clean clone of 617380e: SIGNOFF PASS at field_search_eco3 xp_cache_eco3 acl_classifier_eco5; record 16/16; chain 33/33 hashes; flat and own checks pass; hand-off 155 files
+2026-12-25,acl_classifier_1g25,release,54.7,0.0,8.6,0,0,3789.3,make signoff --release in a clean clone of 41421ec: SIGNOFF PASS at field_search_1g25 xp_cache_1g25 acl_classifier_1g25; record 16/16 at each; chain 33/33 hashes; grade layouts equal to the recorded runs'; flat and own checks pass; hand-off 156 files (runs/grade_1g25.rst)

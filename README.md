@@ -13,9 +13,8 @@ The droop and temperature sensor is integrated as a black box.
 
 ## Status
 
-**Release 1.4.1 is signed off. Release 1.5 is not yet released.** These two
-carry the rule write mend and are the releases for a chip, at 1.19 and 1.25
-GHz. Releases 1.0 to 1.4 lose a rule write that was answered OKAY when the
+**Releases 1.4.1 and 1.5 are signed off.** These two carry the rule write
+mend and are the releases for a chip, at 1.19 and 1.25 GHz. Releases 1.0 to 1.4 lose a rule write that was answered OKAY when the
 core is reset before the write is made. They are kept to rebuild the chain
 of layouts that 1.4.1 is made on, and are not for integration. Release 1.4.1
 is release 1.4 with that fault mended, as a functional ECO on the routed 1.4
@@ -24,12 +23,13 @@ clone of commit 617380e gave SIGNOFF PASS at its three levels under the
 release bars (run record *Release 1.4.1: the rule write through a core
 reset*). Release 1.5 is the 1.25 GHz grade (800 ps at SS, 625 M lookups per
 second) of the 1.4.1 RTL, register map and latency, implemented again from
-RTL at every level into the 1.4 outline, pins and sensor place. The recorded
-sign-off runs of its three levels on the 1.4.1 RTL gave SIGNOFF PASS (run
-record *Release 1.5: the 1.25 GHz grade*), and its release run from a clean
-clone is still to be made. `signoff/pending` holds no row.
+RTL at every level into the 1.4 outline, pins and sensor place, and its
+release run from a clean clone of commit 41421ec gave SIGNOFF PASS at its
+three levels under the release bars (run record *Release 1.5: the 1.25 GHz
+grade*). `signoff/pending` holds no row.
 
-Release 1.4.1, the 1.19 GHz grade, is commit 617380e, and either grade fits
+Release 1.5, the 1.25 GHz grade, is commit 41421ec, release 1.4.1, the
+1.19 GHz grade, commit 617380e, and either grade fits
 the same place in the chip (*Integration notes*, section Speed grades).
 `make signoff` builds every level of 1.0 from the RTL to GDS, makes the ECOs
 of 1.1 to 1.4 on it and checks those layouts against their hashes in
@@ -52,9 +52,10 @@ the recorded run of `acl_classifier_eco5`, and its partitions are the
 layouts of 1.3, signed off again in that run. The release 1.4 run is that of
 commit 7e8bf26. The release 1.1 run is that of commit
 79770ca, and the release 1.0 run that of commit eed43c5. The 1.25 GHz
-figures come from the recorded sign-off runs of the grade on the 1.4.1 RTL
-and its own checks (run record *Release 1.5: the 1.25 GHz grade*, section
-The rule write mend). The sign-off figures stand in `runs/signoff.csv` and
+figures come from the release 1.5 run, that of commit 41421ec, with its
+sign-offs and own checks, and equal those of the recorded runs of the grade
+on the 1.4.1 RTL (run record *Release 1.5: the 1.25 GHz grade*). The
+sign-off figures stand in `runs/signoff.csv` and
 `runs/runs.csv`.
 
 | Target (specification) | 1.19 GHz (840 ps) | 1.25 GHz (800 ps) | Run of the 1.19 GHz figure |
@@ -70,7 +71,7 @@ The rule write mend). The sign-off figures stand in `runs/signoff.csv` and
 | Outline about 2:1, long side west to east | 412.128 x 235.44 um (1.75:1), within the locked 97,040 um2 | the same outline, pins and sensor place as 1.4 (`make check-outline-1g25`) | top floorplan, `die_area_um2` goal, release 1.4.1 run |
 | Starting utilization 54% field, 52% cache | 53.9% and 51.9% at the floorplan | 53.9% and 51.8% at the floorplan, in the 1.19 GHz outlines | own target check, release 1.0 run |
 | DRC and LVS | 0 violations, LVS pass at every level | 0 violations, LVS pass at every level | each level's sign-off, release 1.4.1 run |
-| Mutants, release bars (the top's bench) | top 90.0% (27 of 30 and 18 of 20), field_search 90.0%, xp_cache 96.7%, and 30 of 30 by the field partition's own bench outside the release bars | top 90.0%, field_search 100%, xp_cache 96.7% | sign-off mutant step, release 1.4.1 run (top) and release 1.0 run (partitions) |
+| Mutants, release bars (the top's bench) | top 90.0% (27 of 30 and 18 of 20), field_search 90.0%, xp_cache 96.7%, and 30 of 30 by the field partition's own bench outside the release bars | top 90.0%, field_search 90.0%, xp_cache 96.7%, and 100% by the field partition's own bench in its recorded run, outside the release bars | sign-off mutant step, release 1.4.1 run (top) and release 1.0 run (partitions) |
 | Review findings R1, R2, R6, R7, R8, cases S1 and S4 | each planted fault fails its named bench run | each planted fault fails its named bench run (top, 15 of 15 faults, the mend's three among them) | sign-off faults step, release 1.0 run |
 | No field command in the second cycle after reset | never sent in 12 of 12 bench runs on the 1.4.1 RTL, and a fault that sends one fails `test=resets` | never sent in 12 of 12 bench runs at 0.80 ns | `make check-field-commands-eco5`, release 1.4.1 run |
 
