@@ -285,8 +285,9 @@ flat-timing-eco5`` and ``make flat-timing-1g25``):
      - 18 ps
 
 Shift mode has the same hold slacks and over 2 ns of setup on these paths.
-The 1.4.1 figures come from ``make flat-timing-eco5`` in its release run
-(*Releases*, section Release 1.4.1).
+The 1.4.1 figures come from ``make flat-timing-eco5`` in its release run,
+and the 1.5 figures from ``make flat-timing-1g25`` in its own (*Releases*,
+sections Release 1.4.1 and Release 1.5).
 
 Inside the block the AXI clock is delayed at its port by buffers, so that
 both clocks reach their registers at nearly the same time (top sign-off in the
@@ -652,17 +653,18 @@ Hand-off
 --------
 
 ``make handoff`` collects the hand-off of each level (``field_search``,
-``xp_cache`` and ``acl_classifier``) in ``build/handoff/<release>/<level>/``,
-from that level's build and its sign-off run. The default is release 1.5,
-the 1.25 GHz grade (156 files), signed off in its release run.
-``HANDOFF_RELEASE=1.4.1`` builds the
-1.19 GHz set of the 1.4.1 top on the 1.3 partitions (155 files). These are
-the two sets for a chip. The hand-off stops on releases 1.0 to 1.4, which
-lose a rule write answered OKAY at a core reset. The 1.5 set also holds ``partition_budgets_1g25.tcl``, the
-grade's least input delay of 15 ps at the partitions, and in it no register
-of any level, spare registers included, may lack a clock. The chip needs the
-top's set and the sensor views. The partitions' sets are needed to rebuild the
-top or to time it flat.
+``xp_cache`` and ``acl_classifier``) in
+``build/handoff/<release>/<level>/``, from that level's build and its
+sign-off run. The default is release 1.5, the 1.25 GHz grade (156 files),
+signed off in its release run. ``HANDOFF_RELEASE=1.4.1`` builds the 1.19 GHz
+set of the 1.4.1 top on the 1.3 partitions (155 files). These are the two
+sets for a chip. The hand-off stops on releases 1.0 to 1.4, which lose a
+rule write answered OKAY at a core reset. The 1.5 set also holds
+``partition_budgets_1g25.tcl``, the grade's least input delay of 15 ps at
+the partitions, and in it no register of any level, spare registers
+included, may lack a clock. The chip needs the top's set and the sensor
+views. The partitions' sets are needed to rebuild the top or to time it
+flat.
 
 .. list-table::
    :header-rows: 1

@@ -17,8 +17,9 @@ second, implemented again from RTL at every level into the 1.4 outline,
 pins and sensor place (*ACL classifier: design plan*, section The 1.25 GHz
 grade). It builds with ``make GRADE=1g25`` under ``build/1g25`` and signs
 off as ``field_search_1g25``, ``xp_cache_1g25`` and
-``acl_classifier_1g25``. Releases 1.0 to 1.4 remain the 1.19 GHz grade and
-are rebuilt unchanged under it.
+``acl_classifier_1g25``. Release 1.4.1 remains the 1.19 GHz grade, and
+``make signoff`` rebuilds the layouts of 1.0 to 1.4 unchanged before the
+grade's.
 
 Release 1.5 carries the rule write mend of 1.4.1: its partitions kept
 their layouts, and its top was laid out again from the 1.4.1 RTL. ``make
